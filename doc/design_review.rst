@@ -1,0 +1,175 @@
+=============
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it and worked concrete cases through it by hand. A second reading of the plan
+added the cases C1 to C5. Each finding below was fixed in the plan or in this
+design before the RTL was written, and each has a bench run or a flow run
+that shows it. Bench runs are named by their ``+test`` argument.
+
+Findings of the plan review
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A column in slot 7 of one layer and slot 0 of the next cannot be read
+       before the write 14 cycles later, so the layer takes 22 cycles and a
+       frame at 10 iterations on 48 layers takes 42,240 cycles, over both
+       the limit and the 40,960-cycle frame interval.
+     - high
+     - The sequencer issues columns with no write pending first and the
+       pending ones in the last positions of the layer, by their write
+       time. Any code in any stored order takes at most 14 cycles a layer.
+     - model schedule of every code; bench runs ``r1`` (adversarial and
+       dual-diagonal codes) and ``workload``; RTL assertions on the layer
+       gap and the read-to-write distance
+   * - R2
+     - After a window access the request toggle and the core's edge detect
+       are both 1; a core reset alone clears only one end and the core
+       replays the old access after release.
+     - high
+     - Both ends of every toggle pair return to idle when either reset is
+       asserted. Accesses while enabled or in core reset get SLVERR at
+       once.
+     - bench run ``reset_window``
+   * - R3
+     - Dropping a frame while the key output holds beat 100 lowers tvalid
+       without a handshake, and the next frame merges downstream.
+     - high
+     - Drops act at frame boundaries. A key frame that has started is sent
+       to its end, and an interrupted input frame is discarded to its
+       ``tlast``. Only a core reset may lower ``m_key_tvalid`` mid-frame.
+     - bench runs ``enable`` and ``axil_reset``
+   * - R4
+     - A synchronous AXI reset never reaches CTRL behind a closed register
+       clock gate, so enable stays 1.
+     - medium
+     - Every clock gate's enable is ORed with its domain's reset, and
+       pipeline valid bits are on ungated clocks.
+     - bench run ``axil_reset`` (register defaults), gate-level runs from
+       random states, four-state simulation
+   * - R5
+     - At an iteration limit of 2 every parity holds on the posteriors as
+       read, but the last layer flips a decision and breaks an earlier row,
+       so a flag driven by parity alone stays low.
+     - medium
+     - A slice fails when its last iteration had any parity mismatch or any
+       hard-decision change.
+     - bench run ``r5``; the bench checks every slice's syndrome against
+       its decisions independently of the model
+
+Lesser findings
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - Id
+     - Case
+     - Fix
+     - Covered by
+   * - L1
+     - The syndrome frame's ``tlast`` was placed at beat 4 x layers.
+     - ``tlast`` at beat ``L(0) + L(1) + L(2) + L(3)``.
+     - bench runs ``sparse`` and ``tlast``
+   * - L2
+     - Pass-through pins on M4 meet the macros' M1 to M4 obstruction.
+     - Pins on M6 only.
+     - floorplan check
+   * - L3
+     - The SRAMs' 50 ps input hold would need thousands of hold buffers.
+     - SRAM clock pins join the tree about 60 ps ahead of the registers.
+     - clock tree run (open until the tree is built)
+   * - L4
+     - Port-register skew planned at the sign-off bar of 50 ps leaves no
+       margin.
+     - Aim at 30 ps.
+     - clock tree run (open until the tree is built)
+   * - L5
+     - ``u_quad_mem`` cannot share an edge column with two 64x256 macros.
+     - North edge, west of centre.
+     - floorplan check, placement run
+   * - L6
+     - Scan shift would corrupt ``u_base_mem``.
+     - SRAM enables forced off while ``scan_en`` is high.
+     - wrappers; scan shift simulation
+   * - L7
+     - A column listed twice in a layer, window access while enabled, and
+       the next frame's decoding overwriting decisions not yet sent.
+     - One listing per layer, window closed while enabled, demapping waits
+       for the key output's last read.
+     - bench runs ``config`` and ``workload``
+   * - L8
+     - A slice change costs about 50 cycles, not 30.
+     - Budget kept with its margin.
+     - bench run ``workload``
+   * - L9
+     - The macro power added by the limits comes on top of the Liberty's.
+     - Power and drop figures are stated as conservative.
+     - power and drop runs
+   * - L10
+     - ``pass_out_valid`` is unknown for two cycles after power-up.
+     - The four-state check judges the pass-through after two cycles.
+     - four-state simulation
+
+Second reading of the plan
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Quadrature frame 7 is in and syndrome frame 7 has not started when
+       enable is cleared. Frame 7's quadratures are dropped, but syndrome
+       frame 7 is later paired with quadrature frame 8, and every later
+       frame fails.
+     - high
+     - Frames pair by their order since core reset. Clearing enable drops
+       every pair of which either frame has started, and both frames of a
+       dropped pair are discarded, also after enable is set again.
+     - bench run ``enable``
+   * - C2
+     - A core reset in mid-frame leaves the sources mid-frame, so the empty
+       ingest takes beat 101 as beat 1 and stays shifted.
+     - high
+     - The interface requires the chip to restart both sources at one
+       frame pair's first beat with every core reset, and the key receiver
+       to drop its partial frame.
+     - bench run ``core_reset``
+   * - C3
+     - A core reset during an accepted window read leaves the AXI master
+       without RVALID.
+     - high
+     - The slave keeps its pending response through a core reset and ends
+       the access with SLVERR, ignoring any late completion.
+     - bench run ``reset_window``
+   * - C4
+     - Skew between the two clock ports is not in the crossing paths'
+       budgets, so a block clean at sign-off can fail hold in the chip.
+     - medium
+     - The interface bounds the port skew at 20 ps, and the constraints add
+       it to the uncertainty of every crossing in both directions.
+     - timing runs, ``func`` mode
+   * - C5
+     - Clearing enable during a stalled key beat changed ``m_key_tuser``
+       while ``m_key_tvalid`` was high.
+     - medium
+     - ``m_key_tuser`` is set when the key frame starts and held to its
+       last beat. Clearing enable does not change it.
+     - bench run ``enable``

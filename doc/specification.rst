@@ -1,0 +1,414 @@
+==========================================
+Carnedd-REC reconciliation decoder
+==========================================
+
+Carnedd-REC is one reconciliation engine of a continuous-variable QKD
+receiver. It takes a frame of 2,048 quadratures and the peer's syndromes for
+the frame's four slices, decodes the slices in order with a layered offset
+min-sum QC-LDPC decoder, and returns the corrected slice bits, four per
+quadrature. The receiver carries 20 engines that are dealt frames round-robin
+from a stream of 10^9 quadratures per second, so each engine must finish a
+frame every 20 x 2,048 = 40,960 cycles of the 1.0 GHz core clock.
+
+The block is hardened flat on ASAP7 as the level ``carnedd_rec``, with nine
+SRAM macros and about 50,000 standard cells. Ports, registers, stream framing
+and reset behaviour are given in the interface description. This document
+gives the function, the micro-architecture and the derived budgets.
+
+Function
+========
+
+Slices
+------
+
+A quadrature ``x`` is a 16-bit two's complement number with 12 fraction bits.
+The 15 thresholds ``T1`` to ``T15`` (register THRESH, ascending) cut the line
+into 16 intervals. Interval ``k`` (0 to 15) is ``T(k) <= x < T(k+1)``, with
+``T(0)`` at minus infinity and ``T(16)`` at plus infinity. The peer labels
+its own quadrature ``y`` with the index ``k`` of its interval, and slice ``s``
+(0 to 3) of a quadrature is bit ``s`` of that label, so slice 0 is the least
+significant bit. Each slice of a frame is a code word of 2,048 bits; bit ``n``
+of slice ``s`` belongs to quadrature ``n``.
+
+The slices are decoded in the order 0, 1, 2, 3. The likelihoods of slice ``s``
+are conditioned on the final decisions of slices 0 to ``s-1`` of the same
+quadrature.
+
+Demapper
+--------
+
+For slice ``s`` and a quadrature ``x`` whose earlier slices were decided as
+the value ``B`` (bits 0 to ``s-1``), the demapper forms the max-log
+likelihood ratio from interval distances and a piecewise-linear table of the
+Gaussian log tail probability. All arithmetic is exact integer arithmetic.
+
+1. Interval distance, for each interval ``k``:
+   ``dist(k) = max(0, T(k) - x, x - T(k+1))``, where a missing bound gives no
+   term. The result is clamped to 65,535.
+2. Candidate sets: ``S(v)`` holds the intervals ``k`` with
+   ``k mod 2^s = B`` and bit ``s`` of ``k`` equal to ``v``.
+3. ``d(v)`` is the smallest ``dist(k)`` over ``S(v)``.
+4. Table look-up: ``u = min(d(v) >> DSHIFT, 4095)``, ``i = u >> 8``,
+   ``f = u mod 256``, and
+   ``cost(v) = 256 * C(i) + (C(i+1) - C(i)) * f``,
+   with the knots ``C(0)`` to ``C(16)`` of register LOGCDF (10-bit unsigned,
+   in quarters of a likelihood LSB) and ``DSHIFT`` of register DEMAP.
+5. ``raw = cost(1) - cost(0)``, in units of 1/1024 LSB.
+6. Rounding to nearest, ties away from zero:
+   ``L = sign(raw) * floor((|raw| + 512) / 1024)``, then saturation to the
+   7-bit symmetric range -63 to +63.
+
+A positive likelihood favours bit value 0. The hard decision of a likelihood
+or posterior is 1 when it is negative and 0 otherwise. Software normally
+loads ``C`` with the scaled negative log of the Gaussian tail probability at
+distance ``i * 2^(8+DSHIFT)`` LSBs, so that ``C(0) = 0`` and ``C`` rises, but
+the block accepts any values.
+
+Code
+----
+
+Each slice uses a quasi-cyclic code with circulant size Z = 32, 64 block
+columns and up to 64 block rows (layers). Slice ``s`` uses the layer count
+``L(s)`` (2 to 64) and the base-matrix rows ``F(s)`` to ``F(s) + L(s) - 1``,
+taken modulo 64, where ``F(s)`` is the slice's first layer. A base-matrix
+row has eight slots. A valid slot holds a block column ``c`` and a shift
+``h``, and row ``r`` (0 to 31) of the layer then checks code bit
+``32c + ((r + h) mod 32)``. A block column may appear at most once in a
+layer. Row ``r`` of layer ``i`` of slice ``s`` must have an even parity over
+its code bits when the syndrome bit ``r`` of that layer (syndrome word
+``i`` of slice ``s``) is 0, and an odd one when it is 1.
+
+Decoding
+--------
+
+Posteriors are 8-bit saturating (-127 to +127), check-to-variable messages
+are a sign and a 5-bit magnitude, and the offset is one LSB. A slice starts
+with every posterior equal to its channel likelihood. An iteration runs the
+slice's layers in order. For each row of a layer and each valid slot ``j``
+of the layer:
+
+1. ``Q(j) = sat8(P(j) - R_old(j))``, where ``R_old`` is the row's message from
+   the previous iteration, and 0 in iteration 0.
+2. ``m(j) = min(|Q(j)|, 31)``. The row keeps the smallest magnitude ``min1``
+   and its slot ``idx`` (on equal magnitudes the lower slot number), the
+   second smallest ``min2`` (equal to ``min1`` when two slots share the
+   smallest), and the parity ``p``: the syndrome bit XOR the sign bits of
+   every ``Q(j)``.
+3. ``R_new(j)`` has the magnitude ``max(0, (j = idx ? min2 : min1) - 1)``
+   and the sign bit ``p XOR sign(Q(j))``.
+4. ``P_new(j) = sat8(Q(j) + R_new(j))``.
+
+Here ``sat8`` saturates to -127 to +127, and a sign bit is 1 for a negative
+number. With a single valid slot, ``min2`` stays at its start value of 31.
+
+An iteration is clean when, in every row of every layer, the parity of the
+hard decisions of the posteriors as read (before the update) equals the
+syndrome bit, and no posterior changes its hard decision. With early stop on
+(CTRL), a slice ends after its first clean iteration; it always ends after
+its iteration limit. A slice fails when its last iteration was not clean.
+The iteration count is part of the bit-exact result.
+
+The decisions of a slice are the hard decisions of its final posteriors.
+``m_key_tuser`` is 1 on every beat of a frame in which any slice failed.
+
+Reference model
+---------------
+
+The Python model (``model/``) implements this function bit-exactly, together
+with the decoder's issue order and layer timing, so that the frame cycle
+count of a code is known before the RTL runs. Its code compiler writes the
+base-matrix image of a code, and its vector generator writes the test cases
+in ``tests/cases/``.
+
+Micro-architecture
+==================
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Work
+   * - Quadrature ingest
+     - ``quad_ingest``
+     - writes beats into ``u_quad_mem``, checks framing
+   * - Syndrome ingest
+     - ``synd_ingest``
+     - writes beats into ``u_synd_mem``, checks framing
+   * - Demapper
+     - ``demapper``, ``demap_lane``
+     - ``DEMAP_LANES`` likelihoods a cycle into the posterior store and the
+       decision memory
+   * - Decoder
+     - ``ldpc_decoder``
+     - holds the sequencer, the posterior store, the rotators and the check
+       units
+   * - Layer sequencer
+     - ``layer_sequencer``
+     - reads the base matrix, orders each layer's slots, keeps the hazard
+       scoreboard, times the layers
+   * - Posterior store
+     - ``posterior_store``
+     - two banks and the bank table
+   * - Rotators
+     - ``circulant_rotator``
+     - forward and back rotation of 32 posteriors, five stages
+   * - Check units
+     - ``check_unit`` (32)
+     - one row each: Q, min finder, message delay line, R and P update
+   * - Frame control
+     - ``frame_control``
+     - frame pairs, slice order, iteration limits, early stop, drops
+   * - Key output
+     - ``key_output``
+     - reads the decision memory and sends 256 beats
+   * - Registers
+     - ``axil_regs``
+     - AXI4-Lite slave, configuration, status and the base-matrix window
+   * - Pass-through
+     - ``pass_through``
+     - two flop stages on the frame bus
+   * - Wrappers
+     - ``sram_256x128``, ``sram_64x256``, ``sram_256x32``, ``clock_gate``
+     - macros and the ICG cell
+
+A frame is processed as follows. The quadrature beats are written to
+``u_quad_mem`` in arrival order. Once the whole quadrature frame is in, the
+demapper runs slice 0: for each block column it reads the quadratures and
+the earlier slices' decisions, and writes 32 likelihoods (sign-extended to
+8 bits) into the posterior store and their hard decisions into
+``u_dec_mem``. Once the syndrome frame is in and the slice is demapped, the
+decoder runs the slice's layers for up to its iteration limit. Every
+posterior write also writes that block column's 32 hard decisions to
+``u_dec_mem``, so the decisions are final when the slice ends. After slice 3
+the key output reads ``u_dec_mem`` and sends the frame. The demapper does
+not start the next frame until the key output has read the last word.
+
+Demapping of slice 0 waits for the quadrature frame's last beat instead of
+following the write pointer. This costs 256 cycles on the first frame of a
+stream only, since later frames are loaded while the previous frame decodes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Word and address
+     - Users
+   * - ``u_quad_mem``
+     - ``fakeram_256x128``
+     - beat ``b`` at address ``b``
+     - ingest (write), demapper (read)
+   * - ``u_post_mem0``, ``u_post_mem1``
+     - ``fakeram7_64x256``
+     - block column ``c`` at address ``c``, posterior ``j`` in bits
+       ``8j+7:8j``
+     - demapper (write), decoder (read and write)
+   * - ``u_msg_mem0`` to ``u_msg_mem2``
+     - ``fakeram7_64x256``
+     - layer ``i`` of the slice at address ``i``, 32 rows of 24 bits
+     - decoder
+   * - ``u_synd_mem``
+     - ``fakeram7_256x32``
+     - ``64s + i`` for layer ``i`` of slice ``s``, bit ``r`` for row ``r``
+     - ingest (write), decoder (read)
+   * - ``u_dec_mem``
+     - ``fakeram7_256x32``
+     - ``64s + c``, bit ``j`` for code bit ``32c + j``
+     - demapper, decoder, key output
+   * - ``u_base_mem``
+     - ``fakeram7_256x32``
+     - ``4l + q``, slot ``2q`` in bits 15:0 and slot ``2q+1`` in bits 31:16
+     - registers (window), sequencer (read)
+
+Each memory has one user at a time, chosen by the frame state, so no
+arbitration is needed: ingest writes a buffer only when the frame before has
+finished with it, and the demapper, the decoder and the key output own
+``u_dec_mem`` in turn. A base-matrix entry is ``{valid, 1'b0, column[5:0],
+3'b000, shift[4:0]}`` in bits 15:0; the zero bits are stored as written and
+ignored.
+
+The message word of a row holds ``min1`` (5 bits), ``min2`` (5), ``idx``
+(3), the eight message sign bits by slot number (8) and three zero bits.
+Row ``r`` occupies bits ``24r+23:24r`` of the 768-bit word across the three
+macros. Iteration 0 reads every message as zero by a flag, so the memory is
+never cleared.
+
+The posterior store keeps each block column in one of its two single-port
+banks. A 64-bit bank table says which. In every cycle with a read, a write
+goes to the other bank and the table is updated, so that one read and one
+write proceed each cycle. A write in a cycle with no read goes to the bank
+that does not hold the column. The demapper writes column ``c`` into bank
+``c mod 2``.
+
+Every SRAM enable is forced off while ``scan_en`` is high, so that scan shift
+leaves the contents alone. The macros have a typical timing view only, so
+their figures are estimates, and timing puts a 10% derate on them.
+
+Decoder pipeline
+----------------
+
+The decoder reads one block column per cycle. A slot issued in cycle 0 goes
+through these steps, and its write lands at the edge that ends cycle 13, so
+the read-to-write distance is 14 cycles against the specification's bound of
+15. The spare cycle is kept for the cycle budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - bank table look-up, posterior read address
+   * - 1
+     - read data, bank select, forward rotation by the slot's shift, register
+   * - 2
+     - ``Q = P - R_old``, saturation, sign and magnitude, register; Q enters
+       the delay line
+   * - 3 to 10
+     - one min-finder update per slot position
+   * - 11
+     - ``R_new``, ``P_new = Q + R_new`` saturated, hard-decision change flag,
+       register
+   * - 12
+     - back rotation, register
+   * - 13
+     - posterior and decision write
+
+The message word of a layer is read before its first slot reaches cycle 2,
+and the new word is written once the min finder has finished; the write
+waits a cycle where it meets the next layer's read. The syndrome word is read
+with the message word. Because ``min1``, ``min2`` and ``idx`` are complete
+only after the eighth slot position, a layer occupies eight positions even
+when it has fewer valid slots, and the finished row state is held for the
+eight cycles in which the layer's slots leave the delay line.
+
+Issue order and hazards
+-----------------------
+
+A column issued in cycle ``t`` may be read again from cycle ``t + 14``. A
+layer has eight issue positions, 0 to 7, read in consecutive cycles from its
+start, and every step of a slot is timed from its own position, so an empty
+position stretches nothing. The sequencer plans each layer from the earliest
+start ``d0``, eight cycles after the previous layer's start. A column of the
+layer is pending if its last issue ``t`` gives ``t + 14 > d0``. The slots
+whose column is not pending take the positions from 0 upwards in slot order.
+The ``m`` pending ones take the last ``m`` positions, up to 7, in order of
+their last issue. Positions in between stay empty in a layer with fewer than
+eight valid slots. The layer starts at the smallest ``d >= d0`` at which
+every pending column at position ``p`` satisfies ``d + p >= t + 14``. The
+message index and signs keep the slot number, so the order changes no
+result.
+
+Writes are one per cycle, so the ``i``-th of ``m`` pending columns (counted
+from 0) was issued no later than ``prev + 8 - m + i``, where ``prev`` is the
+previous layer's start, and it is read at ``d + 8 - m + i``. ``d = prev + 14``
+therefore always suffices: a layer takes 8 cycles when it shares no column
+with the layers before, and at most 14 for any code in any stored order. The
+RTL checks the layer gap (at most 15) and the read-to-write distance (at most
+15) with assertions, and keeps the largest read-to-write distance in register
+WRITEBACK_CYCLES.
+
+The first layer of a slice waits until the demapper has written every
+column, and a slice ends only when its last write has landed.
+
+Early stop and speculation
+--------------------------
+
+The clean flag of an iteration is complete when the last slot of its last
+layer has left cycle 11. The first layer of the next iteration may issue
+before that. When the slice ends, every slot of the next iteration still in
+the pipeline is cancelled before its write, which is always possible because
+the first write of the next iteration comes at least two cycles after the
+flag is known. The posterior store and the decision memory then hold the
+result of the clean iteration.
+
+Frame control
+-------------
+
+Frames are processed one at a time. The quadrature buffer takes the next
+frame once the demapper has finished slice 3, and the syndrome memory takes
+the next frame once the decoder has finished slice 3. Frame pairs, drops and
+the effect of the enable bit are given in the interface description.
+
+Cycle budget
+------------
+
+The frame cycle count is taken with every input beat offered as soon as it
+can be accepted and the key output never stalled. Per slice, the demapper
+takes 2,048 / ``DEMAP_LANES`` cycles plus its latency, and the decoder takes
+the sum of its layer gaps over the iterations plus a drain of about 14
+cycles. With 14 cycles a layer, the worst case of any stored order, a
+48-layer code at 10 iterations takes 4 x 10 x 48 x 14 = 26,880 decoder
+cycles, the demapper 2,048 at four lanes, the slice changes about 4 x 50 and
+the key output 256, about 29,400 cycles in all against the limit of
+31,000 + 8,192 / 4 = 33,048. The model gives the exact count for each code.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 1.0 GHz. ``axil_clk`` runs at 500 MHz, divided by two
+from the core clock at chip level with rising edges aligned. The two clocks
+are synchronous, so signals cross between them with no synchroniser and are
+timed by static timing analysis over 1 ns. Commands cross as held levels or
+toggles, and both ends of each toggle pair return to idle when either reset
+is asserted. The chip must keep the skew between the two clock ports within
+20 ps, which the constraints add to the uncertainty of every crossing path.
+
+Clock gates (``clock_gate``, the kit's ICG cell) gate the decoder datapath,
+the demapper and the register write groups. Each gate's enable is ORed with
+its domain's reset, and the valid bits of every pipeline are on ungated
+clocks, so a synchronous reset reaches every flop that needs one. The
+pass-through flops have no reset and no enable.
+
+Scan
+----
+
+Every flop is a scan flop (SDFH, no asynchronous reset). The chains are
+stitched by placement within one clock domain each: chains 0 to 6 on
+``core_clk`` and chain 7 on ``axil_clk``. ``scan_en`` drives the test enable
+of every clock gate and forces the SRAM enables off.
+
+Floorplan
+=========
+
+The core is a 4:3 rectangle sized for 53% utilization by standard cells,
+with scan, and macros. The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Pins face
+   * - ``u_msg_mem0`` to ``u_msg_mem2``
+     - west edge, stacked
+     - east
+   * - ``u_post_mem0``, ``u_post_mem1``
+     - east edge, stacked about mid-height
+     - west
+   * - ``u_quad_mem``
+     - north edge, west of centre
+     - east, towards the demapper
+   * - ``u_synd_mem``
+     - north edge, near ``s_synd_*``
+     - the check units
+   * - ``u_dec_mem``, ``u_base_mem``
+     - south edge, near the key output and the sequencer
+     - the logic
+
+The posterior banks and the rotators form the tightest loop, so the rotators
+sit against the banks' pin bands and the check units between the rotators
+and the message memories, whose traffic is once per layer. The demapper sits
+in the north between the quadrature buffer and the posterior banks, and
+control, registers and key output in the south. The stream inputs are on the
+north edge, and the key output, AXI4-Lite, clocks, resets and scan on the
+south. The pass-through pins are spread over the full height of the west and
+east edges on M6, in the same order on both edges. Signals use M1 to M7, and
+M8 and M9 carry power only, with the supply pins on M9.
