@@ -280,10 +280,13 @@ def schedule_slice(layers, iterations):
 
 
 def decoder_cycles(issues):
-    """Cycles from the first read of a slice to the edge at which its last write lands."""
-    last_read = max(issue.start + position for issue in issues
-                    for position, slot in enumerate(issue.positions) if slot is not None)
-    return last_read + READ_TO_WRITE
+    """Cycles from the first read of a slice to the edge at which its last write lands.
+
+    The slice ends after the write slot of the last layer's position 7, whether or
+    not that position holds a slot.
+    """
+    last_start = max(issue.start for issue in issues)
+    return last_start + LAYER_POSITIONS - 1 + READ_TO_WRITE
 
 
 def iteration_cycles(issues, iteration):
