@@ -159,8 +159,12 @@ clock arrival at the block's registers.
      -
    * - ``scan_in``, ``scan_out``
      - chain clock
-     - 2,000 (scan shift)
-     - 2,000 (scan shift)
+     - 200 (``core_clk``), 400 (``axil_clk``)
+     - 200 (``core_clk``), 400 (``axil_clk``)
+
+In the scan shift mode both clocks run at 100 MHz, ``scan_en`` is 1, and
+every input and output, the scan ports included, has 2,000 ps on its chain's
+clock.
 
 The skew between the ``core_clk`` and ``axil_clk`` ports must stay within
 20 ps at the chip level, because the block's crossing paths are timed with

@@ -22,8 +22,9 @@ Slices
 ------
 
 A quadrature ``x`` is a 16-bit two's complement number with 12 fraction bits.
-The 15 thresholds ``T1`` to ``T15`` (register THRESH, ascending) cut the line
-into 16 intervals. Interval ``k`` (0 to 15) is ``T(k) <= x < T(k+1)``, with
+The 15 thresholds ``T1`` to ``T15`` (register THRESH) cut the line into 16
+intervals. They must be non-decreasing; for other values the likelihoods are
+unspecified. Interval ``k`` (0 to 15) is ``T(k) <= x < T(k+1)``, with
 ``T(0)`` at minus infinity and ``T(16)`` at plus infinity. The peer labels
 its own quadrature ``y`` with the index ``k`` of its interval, and slice ``s``
 (0 to 3) of a quadrature is bit ``s`` of that label, so slice 0 is the least
@@ -57,6 +58,13 @@ Gaussian log tail probability. All arithmetic is exact integer arithmetic.
 6. Rounding to nearest, ties away from zero:
    ``L = sign(raw) * floor((|raw| + 512) / 1024)``, then saturation to the
    7-bit symmetric range -63 to +63.
+
+Because the thresholds are non-decreasing, ``dist(k)`` falls towards the
+interval that holds ``x`` from either side, so ``d(v)`` is the distance to
+the nearest member of ``S(v)`` at or below that interval or the nearest at or
+above it. The demapper computes it that way, from the interval index of
+``x`` and two threshold look-ups for each ``v``, which gives the same result
+with far less logic than the minimum over all 16 intervals.
 
 A positive likelihood favours bit value 0. The hard decision of a likelihood
 or posterior is 1 when it is negative and 0 otherwise. Software normally

@@ -1,0 +1,54 @@
+TOP := carnedd_rec
+BUILD := build
+PYTHON ?= python3
+JOBS ?= 8
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MODEL_FILES := $(wildcard models/*.v)
+ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.PHONY: all ci model-test cases cases-check sim bench function early check-floorplan clean
+
+all: place
+
+include flow/flow.mk
+
+# model
+model-test:
+	$(PYTHON) -m unittest discover -s model -t . -p 'test_*.py'
+
+cases:
+	$(PYTHON) -m model.gen_cases --out tests/cases
+
+# The committed cases must be what the generator writes now.
+cases-check:
+	rm -rf $(BUILD)/cases
+	$(PYTHON) -m model.gen_cases --out $(BUILD)/cases
+	diff -r -x README.rst tests/cases $(BUILD)/cases
+
+# bench
+sim:
+	mkdir -p $(BUILD)/sim
+	verilator --binary --timing -Wno-fatal -j $(JOBS) --Mdir $(BUILD)/sim/obj \
+		--top-module $(TOP)_tb tb/$(TOP)_tb.sv $(RTL_FILES) $(MODEL_FILES) $(ICG_MODEL) \
+		> $(BUILD)/sim/build.log 2>&1
+	for run in $$($(PYTHON) -c 'import json; print(" ".join(a.replace(" ", "%") for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
+		args=$$(echo $$run | tr '%' ' '); \
+		echo "== $$args"; \
+		$(BUILD)/sim/obj/V$(TOP)_tb $$args +period_ns=1.0 | tail -3; \
+	done
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff-function
+
+early: $(FLOW_BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out $(BUILD)/signoff-early
+
+# the continuous-integration sequence
+ci: model-test cases-check function place flow-ci-checks check-floorplan early
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,49 @@
+source $::env(FLOW_SCRIPTS)/common.tcl
+open_stage tapcell
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# core grid
+# Rails on M1 and M2, sparse straps on M5 and M6, and a mesh on M8 and M9
+# whose M9 straps are the block's supply pins. M7 is left to signals.
+define_pdn_grid -name core -pins $grid_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays break the deck's V6 and V8 spacing, so the cut
+# pitch is set on the stacks through M6 and M7 and between M8 and M9.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM grid
+# The SRAM supplies are M4 stripes across the whole macro. Dense M5 straps
+# over each macro pick them up and join the core grid above.
+define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+
+# M8 and M9 have no resistance in the platform's settings, which stops the
+# grid analysis, so they get the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage pdn
+write_report pdn

@@ -1,0 +1,211 @@
+source $::env(FLOW_SCRIPTS)/common.tcl
+open_stage global_place
+
+set core [[block] getCoreArea]
+set core_bottom [$core yMin]
+set band_height [dbu 5.4]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc signal_inputs {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    return $inputs
+}
+
+proc is_buffer {inst} {
+    return [string match BUFx* [[$inst getMaster] getName]]
+}
+
+# The clock port behind a clock pin, through clock gates, buffers and inverters.
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        set inputs [signal_inputs $inst]
+        if {[llength $inputs] != 1} break
+        set net [[lindex $inputs 0] getNet]
+    }
+    error "clock of [[$iterm getInst] getName] does not come from a port"
+}
+
+proc position {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Orders flops in bands of rows, alternating direction from band to band.
+proc snake {flops upward} {
+    global core_bottom band_height
+    set keyed {}
+    foreach flop $flops {
+        lassign [position $flop] x y
+        set band [expr {($y - $core_bottom) / $band_height}]
+        if {!$upward} {
+            set band [expr {-$band}]
+        }
+        set sweep [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $sweep $flop]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+# Splits a domain's flops into stripes from west to east. Each chain runs
+# north through the west half of its stripe and back south through the east
+# half, so it starts and ends near the scan pins on the south edge.
+proc chains_for {flops count} {
+    set by_x {}
+    foreach flop $flops {
+        lappend by_x [list [lindex [position $flop] 0] $flop]
+    }
+    set by_x [lsort -integer -index 0 $by_x]
+    set total [llength $by_x]
+    set chains {}
+    for {set index 0} {$index < $count} {incr index} {
+        set first [expr {$index * $total / $count}]
+        set last [expr {($index + 1) * $total / $count - 1}]
+        set stripe {}
+        foreach item [lrange $by_x $first $last] {
+            lappend stripe [lindex $item 1]
+        }
+        set half [expr {[llength $stripe] / 2}]
+        lappend chains [concat [snake [lrange $stripe 0 [expr {$half - 1}]] 1] \
+            [snake [lrange $stripe $half end] 0]]
+    }
+    return $chains
+}
+
+# a port buffer at the core edge next to its pin, for detailed placement to legalize
+proc new_buffer {name x y} {
+    global port_buffer core
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $port_buffer] $name]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [dbu 1.0])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [dbu 1.0])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc bterm_position {bterm} {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+}
+
+# scan flops by clock domain
+set domains {}
+foreach inst [[block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    dict lappend domains [clock_root [$inst findITerm CLK]] $inst
+}
+foreach clock [dict keys $domains] {
+    if {$clock ni $scan_chain_clocks} {
+        error "scan flops on $clock, which has no chain"
+    }
+}
+
+set chains {}
+foreach clock [lsort -unique $scan_chain_clocks] {
+    set count [llength [lsearch -all $scan_chain_clocks $clock]]
+    set flops [expr {[dict exists $domains $clock] ? [dict get $domains $clock] : {}}]
+    if {[llength $flops] < $count} {
+        error "$clock has [llength $flops] scan flops for $count chains"
+    }
+    set numbers [lsearch -all $scan_chain_clocks $clock]
+    foreach number $numbers chain [chains_for $flops $count] {
+        dict set chains $number $chain
+    }
+}
+
+# stitching
+# Each scan input reaches its first flop through a port buffer, every flop's
+# QN feeds the next flop's SI, and the last QN drives the scan output
+# through a port buffer. The scan outputs were tied low in the RTL, and
+# those ties are dropped once nothing else uses them.
+set listing [open $build_dir/scan_chains.txt w]
+puts $listing "# generated by flow/scan_stitch.tcl"
+puts $listing "# SDFH has only QN, so the state of flop k is the bit shifted into it inverted k times (column inverted),"
+puts $listing "# and a chain of odd length inverts from scan_in to scan_out."
+foreach number [lsort -integer [dict keys $chains]] {
+    set chain [dict get $chains $number]
+    set clock [lindex $scan_chain_clocks $number]
+
+    set port [[block] findBTerm "scan_in\[$number\]"]
+    lassign [bterm_position $port] x y
+    set buffer [new_buffer "scan_in_${number}_buffer" $x $y]
+    [$buffer findITerm A] connect [$port getNet]
+    set net [odb::dbNet_create [block] "scan_in_${number}_buffered"]
+    [$buffer findITerm Y] connect $net
+
+    foreach flop $chain {
+        [$flop findITerm SI] connect $net
+        set output [$flop findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create [block] "[$flop getName]_scan"]
+            $output connect $net
+        }
+    }
+
+    set port [[block] findBTerm "scan_out\[$number\]"]
+    set old_net [$port getNet]
+    set old_driver [driver_of $old_net]
+    lassign [bterm_position $port] x y
+    if {$old_driver ne "" && [is_buffer [$old_driver getInst]]} {
+        set buffer [$old_driver getInst]
+        set tie_net [[$buffer findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+    } else {
+        $port disconnect
+        set tie_net $old_net
+        set port_net [odb::dbNet_create [block] "scan_out_${number}_port"]
+        $port connect $port_net
+        set buffer [new_buffer "scan_out_${number}_buffer" $x $y]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+    }
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+    }
+
+    puts $listing ""
+    puts $listing "chain $number clock $clock in scan_in\[$number\] out scan_out\[$number\] length [llength $chain] output_inverted [expr {[llength $chain] % 2}]"
+    set index 0
+    foreach flop $chain {
+        puts $listing "$index [$flop getName] inverted [expr {$index % 2}]"
+        incr index
+    }
+    puts "chain $number: $clock, [llength $chain] flops"
+}
+close $listing
+
+save_stage scan_stitch
+write_report scan_stitch 1
