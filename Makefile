@@ -35,7 +35,7 @@ sim:
 	for run in $$($(PYTHON) -c 'import json; print(" ".join(a.replace(" ", "%") for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
 		args=$$(echo $$run | tr '%' ' '); \
 		echo "== $$args"; \
-		$(BUILD)/sim/obj/V$(TOP)_tb $$args +period_ns=1.0 | tail -3; \
+		$(BUILD)/sim/obj/V$(TOP)_tb $$args +period_ns=1.0 | grep -E "BENCH|FIGURE"; \
 	done
 
 bench:

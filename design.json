@@ -33,7 +33,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=iterations",
+      "+test=r5",
+      "+test=sparse",
+      "+test=config",
+      "+test=tlast",
+      "+test=core_reset",
+      "+test=axil_reset",
+      "+test=both_resets",
+      "+test=reset_window",
+      "+test=r1",
+      "+test=enable"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/carnedd_model.py",

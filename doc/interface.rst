@@ -176,8 +176,10 @@ Streams
 
 All three streams follow AXI4-Stream: a beat transfers when valid and ready
 are both 1 at a rising edge of ``core_clk``, and a master holds valid, data,
-last and user until the transfer. ``s_quad_tready`` and ``s_synd_tready`` are
-0 during ``core_rst_n`` and may be 0 at any time.
+last and user until the transfer. ``s_quad_tready`` and ``s_synd_tready`` may
+be 0 at any time. Every handshake output is driven from a flop, so the
+effect of a reset shows one cycle after it is first sampled, as the Resets
+section gives.
 
 Quadrature frame
    256 beats, ``tlast`` on beat 256. Beat ``b`` carries quadratures ``8b``
@@ -353,8 +355,9 @@ are valid, with ``awready`` and ``wready`` high together, and a read when AR
 is valid. When a read and a write are both waiting as the slave falls idle,
 the write is served first, so a read of the same address returns the new
 value. Register accesses complete in a few cycles, window accesses in a
-few more. ``awready``, ``wready`` and ``arready`` are 0 during
-``axil_rst_n``, and so are ``bvalid`` and ``rvalid``.
+few more. ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are
+0 from the first ``axil_clk`` edge at which ``axil_rst_n`` is sampled low
+until the first edge at which it is sampled high again.
 
 Resets
 ======
@@ -386,6 +389,16 @@ leaves the other domain running.
 
 The lengths cover the deepest pipeline that each reset clears, with both
 ends of every crossing handshake held idle meanwhile.
+
+The handshake outputs of a domain come from flops and fall at the first
+rising edge of the domain's clock at which its reset is sampled low, and
+stay 0 until the first edge at which it is sampled high again: ``s_quad_tready``,
+``s_synd_tready`` and ``m_key_tvalid`` for ``core_rst_n``, and the AXI4-Lite
+ready and valid outputs for ``axil_rst_n``. A transfer that completes at
+that first edge, while the output still shows its value from before the
+reset, is dropped with the rest of its frame or access, so a master must
+treat it as lost. The restart rule below makes this harmless on the
+streams.
 
 A core reset breaks the framing of all three streams, since the block drops
 its partly taken frames. With every core reset the chip must restart both

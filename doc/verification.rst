@@ -1,0 +1,276 @@
+============
+Verification
+============
+
+The top level is verified by one self-checking testbench, ``carnedd_rec_tb``
+in ``tb/carnedd_rec_tb.sv``. It is written from the interface description
+and the specification and sees the block only at its ports, so the same
+bench runs on the RTL and on the netlists. Expected key frames, iteration
+counts and failed slices come from the test cases in ``tests/cases``, which
+the reference model generates. Everything else, including the syndrome of
+every output slice, the register contents and the frame pairing, is worked
+out by the bench itself.
+
+The bench is built by Verilator with ``--binary --timing`` and runs twelve
+times, once for each ``+test`` argument listed in ``design.json``. The
+sign-off command adds ``+period_ns``, the ``core_clk`` period, and
+``axil_clk`` is generated at twice that period with its rising edges on
+rising edges of ``core_clk``. A run passes when its last line is
+``BENCH PASS``. The first failed check prints ``BENCH FAIL`` with the cycle
+and the reason and ends the run.
+
+Testbench
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Work
+   * - Sources
+     - send quadrature and syndrome frames of a list of frame pairs, each
+       frame either well formed or with its ``tlast`` early or late, with
+       optional random gaps and a pause at a chosen beat
+   * - Key receiver
+     - drives ``m_key_tready`` (always high, random, or low at a chosen
+       beat), matches each key frame to the next pair that must be decoded
+       and checks it
+   * - Register model
+     - keeps the expected value of every register and window word, applies
+       the access rules to every accepted AXI4-Lite access and checks every
+       response
+   * - AXI4-Lite master
+     - one write or read at a time, with optional offsets between the
+       address and data phases and random ``bready`` and ``rready``
+   * - Pass-through check
+     - random data and valid on ``pass_in_*`` every cycle, compared with
+       ``pass_out_*`` two cycles later
+   * - Watchdog
+     - ends a run that passes 1,500,000 core cycles; every wait has its own
+       time-out as well
+
+The bench keeps a record of each frame pair: the case and frame it carries,
+the beats sent on each stream, and whether the pair must give a key frame. A
+pair is dropped by the bench's own rules. A pair with a malformed frame is
+dropped when it is listed. Clearing enable, by a write or by an AXI reset,
+drops every pair of which a frame has started and whose key frame has not
+started, where a key frame has started once ``m_key_tvalid`` has been seen
+high. A core reset discards every pair still open, and both sources then
+start again at the first beat of a new pair.
+
+Sequences change inputs at a falling edge of ``core_clk`` and sample the
+block at rising edges. Verilator commits the nonblocking assignments of a
+sequence before the clocked blocks of the same edge run, so a sequence never
+assigns an input at a rising edge.
+
+Checks in every run
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Key data
+     - Every beat equals the case's ``key.hex`` word for the pair's frame.
+   * - Key framing
+     - ``tvalid``, ``tdata``, ``tlast`` and ``tuser`` hold from ``tvalid``
+       until the transfer, and ``tlast`` is 1 on beat 256 only. ``tuser``
+       is equal on every beat and equals the OR of the frame's failed
+       slices in ``meta.hex``. No key frame comes before both frames of its
+       pair are taken, and none comes for a dropped pair.
+   * - Syndromes
+     - The bench computes the parity of every row of every slice from the
+       received decisions, the syndromes sent, the case's base matrix and
+       its slice registers. With ``tuser`` 0 every row must hold. A slice
+       that breaks a row must also be marked failed in ``meta.hex``.
+   * - Input streams
+     - ``tready`` is 0 from the second cycle of ``core_rst_n`` to its end,
+       and a beat taken in its first cycle counts as lost. No frame of a
+       pair that is not dropped starts while enable is 0.
+   * - AXI4-Lite protocol
+     - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0
+       from the second cycle of ``axil_rst_n`` to its end. A transfer in its
+       first cycle counts as lost, and a window write taken there may or may
+       not reach the window. The address and data of a write
+       are taken together, and at most one access of each kind is
+       outstanding. No response comes without an outstanding access, every
+       response holds until its transfer, and only OKAY and SLVERR occur. No
+       read is answered before a write accepted with it or before it.
+   * - Access rules
+     - An unmapped address, a write to ID, STATUS or a counter, a window
+       write with ``wstrb`` other than 0xF, and a CFG or window access
+       accepted while CTRL.enable is 1 or STATUS.core_ready is 0 get
+       SLVERR, with core_ready taken as ``core_rst_n`` delayed by one
+       ``core_clk`` cycle. Every other access gets OKAY, except that a
+       window access during which ``core_rst_n`` was asserted may end with
+       SLVERR.
+   * - Read data
+     - ID reads 0x4352_01xx with 2 to 8 lanes. CTRL and the CFG registers
+       read as the register model, with ``wstrb`` applied byte by byte and
+       unused bits 0. Unused STATUS and ITERATIONS bits read 0. A window word
+       reads as the shadow copy, or as the old or new value of a write that
+       a reset interrupted, and a window read ended by SLVERR returns 0.
+   * - Counters
+     - Whenever a run settles, FRAMES, FAILED and DROPPED equal the bench's
+       counts since the last core reset, and STATUS bits 2:0 read 001.
+   * - Pass-through
+     - ``pass_out_data`` and ``pass_out_valid`` equal the inputs of two
+       cycles earlier, from the third cycle of the run.
+   * - Reset state
+     - After the first reset ``m_key_tvalid``, ``bvalid`` and ``rvalid`` are
+       0 and no control output is unknown. Every core reset lowers
+       ``m_key_tvalid`` from its second cycle.
+
+Runs
+====
+
+The light cases are ``early_stop``, whose three frames decode in one to
+three iterations a slice, and ``short``, whose frame ends every slice after
+one iteration with ``tuser`` 1. Runs that switch cases clear enable and
+write the new configuration first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 44 30
+
+   * - Run
+     - Cases
+     - Drives and checks
+     - Covers
+   * - ``workload``
+     - ``workload``
+     - All four frames are sent back to back at 10 iterations with early
+       stop off, every input beat offered at once and ``m_key_tready``
+       always high. The run prints ``FIGURE frame_cycles``, ``FIGURE
+       writeback_cycles`` (register WRITEBACK_CYCLES, which must read 14)
+       and ``FIGURE demap_lanes`` (ID bits 7:0), and checks frame_cycles
+       against 31,000 + 8,192 / lanes. After every frame FRAME_CYCLES must
+       equal the bench's count and ITERATIONS the case, and STATUS must
+       show the next pair in progress.
+     - R1, L7, L8
+   * - ``iterations``
+     - ``early_stop``, ``slice_limits``
+     - ITERATIONS and STATUS bits 7:4 are read after every key frame and
+       compared with ``meta.hex``. The per-slice limits give one frame of
+       each ``tuser``.
+     - early stop, iteration limits
+   * - ``r5``
+     - ``r5``, ``r5_syndrome_holds``
+     - ``tuser`` must be 1 for a slice that changed a decision in its last
+       iteration, once with the output syndrome broken and once with it
+       holding.
+     - R5
+   * - ``sparse``
+     - ``sparse``
+     - Five pairs on the degree-6 code, whose slices wrap past base row 63,
+       are sent with random gaps on both inputs and ``m_key_tready`` high
+       40% of the time. Random ``bready`` and ``rready`` and status reads
+       run during the traffic.
+     - L1, key back-pressure
+   * - ``config``
+     - none
+     - Every register is read at its reset value, then written with ones,
+       zeros and random values and read back. Each byte strobe and an empty
+       strobe are tried. Read-only registers refuse writes, and unmapped
+       addresses refuse reads and writes. All 256 window words are written
+       and read back, and window writes with partial strobes are refused.
+       CFG and window accesses are refused while enabled and during a core
+       reset. A read and a write arrive together on a register and on the
+       window, and writes come with split address and data phases. An AXI
+       reset then returns every default and keeps the window.
+     - L7, access rules
+   * - ``tlast``
+     - ``early_stop``
+     - Thirteen pairs are sent, six of them malformed: quadrature ``tlast``
+       one beat early and 40 beats late, syndrome frames of one beat, three
+       beats late and one beat early, and one pair with both frames
+       malformed. Each is followed by a pair of another frame that must
+       decode, and DROPPED must count six.
+     - L1, frame pairs
+   * - ``core_reset``
+     - ``early_stop``
+     - A core reset of 32 cycles comes while a pair decodes and the
+       quadrature stream waits at beat 100, and another at key beat 100 to
+       160. Reads in the first cycle after each reset find FRAMES and
+       WRITEBACK_CYCLES at 0 and CTRL kept. The sources restart at a new
+       pair, the partial key frame is dropped, and the next pairs must be
+       bit-exact without a new configuration.
+     - C2
+   * - ``axil_reset``
+     - ``short``
+     - An AXI reset of 16 cycles comes while key beat 100 is held with
+       ``m_key_tready`` low. The frame must keep its data and ``tuser`` 1
+       and end with 256 beats. A read in the first cycle after the reset
+       finds CTRL at its default, every other register follows, and STATUS
+       shows the key frame. A second AXI reset comes with the quadrature
+       stream at beat 128. Frames after each reset and a new configuration
+       must be bit-exact.
+     - R3, R4, C5
+   * - ``both_resets``
+     - ``early_stop``
+     - Six rounds of random traffic, with input gaps, ``m_key_tready`` high
+       60% of the time and status reads, are each stopped at a random cycle
+       by both resets for 32 core cycles. Every register and counter must
+       then read its default, and a frame after the new configuration must
+       be bit-exact.
+     - R4
+   * - ``reset_window``
+     - ``early_stop``
+     - A window write and a window read each get a core reset asserted in
+       every core cycle, and an AXI reset in every AXI cycle, from the start
+       of the access to two cycles past its end. An access on the other
+       channel comes in the first cycle after each reset. The touched words
+       and word 0 are read back after each trial and all 256 words after
+       each sweep. CTRL.enable is then written with each reset at each
+       cycle, and a frame must be taken after a core reset and refused
+       after an AXI reset. FRAMES is read across a core reset at each
+       cycle, and a bit-exact frame ends the run.
+     - R2, C3
+   * - ``r1``
+     - ``adversarial``, ``dualdiag``
+     - Two frames of each code are sent back to back at 10 iterations.
+       frame_cycles must stay within the bound and WRITEBACK_CYCLES must
+       read 14.
+     - R1
+   * - ``enable``
+     - ``short``, ``early_stop``
+     - (a) Enable is cleared at key beat 100 with ``m_key_tready`` low. The
+       beat holds, STATUS shows the key frame, the frame ends with 256
+       beats and ``tuser`` 1, and the pairs already started are dropped.
+       (b) Quadrature frame N is taken and syndrome frame N has not started
+       when enable is cleared and set again. Pair N is dropped and pair N+1
+       must be bit-exact. (c) Enable is cleared in the middle of the
+       quadrature frame, of the syndrome frame and of both, and the rest of
+       each frame is sent afterwards.
+     - R3, C1, C5
+
+Figures and budget
+==================
+
+The ``workload`` run gives the figures that the sign-off command records
+(``bench_frame_cycles``, ``bench_writeback_cycles`` and
+``bench_demap_lanes``). The bench counts a frame's cycles as the number of
+``core_clk`` edges between the edge at which the previous key frame's last
+beat transfers and the edge at which this frame's last beat transfers. For
+the first frame it counts from the edge at which the first quadrature beat
+transfers. Register FRAME_CYCLES must give the same number. The ``r1`` run
+prints its own frame cycles as notes.
+
+All twelve runs together simulate about 0.65 million core cycles, which
+take about three seconds of Verilator time on the RTL against the budget of
+40 seconds, so mutant and gate-level runs can repeat them.
+
+Open items
+==========
+
+Runs that fail on the current RTL stand in ``tb/pending`` with their
+figure. The bench does not check the following:
+
+* STATUS bit 1 outside a decode, because "frame in progress" is not defined
+  for a pair that is loading or dropped.
+* The read data of a refused CFG access, which the interface leaves open.
+* The scan chains, which are stitched in the layout and checked by the scan
+  shift simulation.
+* DSHIFT other than 0, a layer count outside 2 to 64 and an iteration limit
+  of 0, because no test case uses them.

@@ -1,0 +1,46 @@
+"""Render a PNG of a placed or routed layout from its DEF and the kit's LEFs.
+
+usage: python layout_picture.py DEF OUTPUT.png [WIDTH]
+"""
+import glob
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+
+def main():
+    def_path, png_path = sys.argv[1], sys.argv[2]
+    width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+
+    # technology LEF first, then cells and macros
+    lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+    lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+    lefs += [os.path.join(platform, "lef", name + ".lef")
+             for name in ("fakeram_256x128", "fakeram7_64x256", "fakeram7_256x32")]
+    for path in lefs:
+        if not os.path.exists(path):
+            sys.exit(f"missing LEF {path}")
+
+    options = db.LoadLayoutOptions()
+    options.lefdef_config.macro_resolution_mode = 1
+    options.lefdef_config.lef_files = lefs
+    options.lefdef_config.read_lef_with_def = False
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.load_layout(def_path, options, True)
+    view.max_hier()
+    view.zoom_fit()
+    layout = view.cellview(0).layout()
+    box = layout.top_cell().dbbox()
+    height = max(1, int(width * box.height() / max(box.width(), 1e-9)))
+    view.save_image(png_path, width, height)
+    print(f"wrote {png_path} ({width} x {height})")
+
+
+if __name__ == "__main__":
+    main()
