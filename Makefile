@@ -4,7 +4,8 @@ PYTHON ?= python3
 JOBS ?= 8
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODEL_FILES := $(wildcard models/*.v)
-ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ICG_MODEL := $(BUILD)/sim/seq_lvt.v
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: all ci model-test cases cases-check sim bench function early check-floorplan clean
@@ -27,7 +28,12 @@ cases-check:
 	diff -r -x README.rst tests/cases $(BUILD)/cases
 
 # bench
-sim:
+# The kit ships Verilog for its RVT cells only; the LVT names get a run-time copy.
+$(ICG_MODEL): $(KIT_SEQ_MODEL)
+	mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+sim: $(ICG_MODEL)
 	mkdir -p $(BUILD)/sim
 	verilator --binary --timing -Wno-fatal -j $(JOBS) --Mdir $(BUILD)/sim/obj \
 		--top-module $(TOP)_tb tb/$(TOP)_tb.sv $(RTL_FILES) $(MODEL_FILES) $(ICG_MODEL) \

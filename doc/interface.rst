@@ -207,7 +207,11 @@ the expected last one are taken and discarded up to ``tlast``. A pair with a
 malformed frame is dropped, and the other frame of that pair is still taken
 in full and discarded.
 
-Key frames leave in pair order. Register DROPPED counts dropped pairs.
+Key frames leave in pair order. Register DROPPED counts dropped pairs. A
+long frame is found malformed at its expected last beat, when ``tlast`` is
+missing there, and a short one at its early ``tlast``. After every ``tlast``
+a stream's ready is 0 for one cycle. A stream never starts a frame more than
+one pair ahead of the other stream.
 
 A stream takes the next frame once the block has room for it. The
 quadrature buffer holds one frame and is free once slice 3 of the pair
@@ -234,6 +238,15 @@ register write or by an AXI reset, acts at frame boundaries:
 
 So both halves of a pair always go together, and the pairing of the two
 streams survives any sequence of enable changes.
+
+A key frame has started once frame control has handed its pair to the key
+output, which happens when slice 3 has been decoded and at most a few cycles
+before ``m_key_tvalid`` rises. A change of CTRL.enable reaches the core two
+``core_clk`` edges after the ``axil_clk`` edge at which it is written: a
+frame whose first beat transfers at either of those edges still belongs to
+a dropped pair, and after enable is set again the first new frame can
+transfer at the third edge. The early-stop bit is sampled at each slice
+start.
 
 Configuration registers must not be changed while CTRL.enable is 1, and the
 block refuses such writes (SLVERR).
@@ -328,9 +341,16 @@ every register is 32 bits, and reads of unused bits return 0.
      - word ``w`` (0 to 255) of ``u_base_mem``
 
 The counters and FRAME_CYCLES, WRITEBACK_CYCLES, ITERATIONS and STATUS bits
-[7:1] are kept in the core domain and cleared by ``core_rst_n``; counters
-wrap. A layer count outside 2 to 64 and an iteration limit of 0 are taken as
-2 and 1. Reset values of the CFG registers apply on ``axil_rst_n`` only; the
+[7:1] are kept in the core domain. They are cleared by ``core_rst_n`` and
+kept through an AXI reset alone, and the counters wrap. FRAMES and FAILED
+step at each key frame's last beat and can be read one cycle later.
+FRAME_CYCLES is the number of ``core_clk`` edges between the transfers of the
+two last beats. ITERATIONS and STATUS bits [7:4] are updated when a key frame
+starts, so they describe that frame. WRITEBACK_CYCLES reads 14 with the
+decoder pipeline of the specification. STATUS bit 1 is 1 while a pair has
+started and is neither dropped nor handed to the key output, and bit 2 from
+that hand-over until one cycle after the key frame's last beat. A layer count outside 2 to 64 and an iteration limit of 0 are read back as
+written and taken as 2 and 1. Reset values of the CFG registers apply on ``axil_rst_n`` only; the
 base-matrix window has no reset value, since SRAM contents are never cleared.
 
 Access rules
@@ -343,9 +363,13 @@ Access rules
   register, and a window write whose ``wstrb`` is not 0xF get SLVERR and have
   no effect. Register writes honour ``wstrb`` byte by byte.
 * STATUS.core_ready is ``core_rst_n`` delayed by one ``core_clk`` cycle.
+* A refused read, and a window read ended by a core reset, return 0.
+* Address bits 1:0 are ignored. CTRL can be written at any time, also while
+  the core is in reset.
 * A window access that has been accepted always completes. If ``core_rst_n``
   is asserted before it completes, it ends with SLVERR (a read then returns
-  0), and a write may or may not have reached ``u_base_mem``.
+  0), and a write may or may not have reached ``u_base_mem``. A window write
+  cut short by an AXI reset may or may not have reached it either.
 
 AXI4-Lite
 ---------

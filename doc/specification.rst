@@ -111,7 +111,11 @@ number. With a single valid slot, ``min2`` stays at its start value of 31.
 
 An iteration is clean when, in every row of every layer, the parity of the
 hard decisions of the posteriors as read (before the update) equals the
-syndrome bit, and no posterior changes its hard decision. With early stop on
+syndrome bit, and no posterior write changes the hard decision of the value
+that its own slot read. A decision that changes in one layer and changes
+back in a later one therefore still makes the iteration unclean. A row with
+no valid slot has an even parity, so it mismatches when its syndrome bit is
+1. With early stop on
 (CTRL), a slice ends after its first clean iteration; it always ends after
 its iteration limit. A slice fails when its last iteration was not clean.
 The iteration count is part of the bit-exact result.
@@ -323,8 +327,12 @@ RTL checks the layer gap (at most 15) and the read-to-write distance (at most
 15) with assertions, and keeps the largest read-to-write distance in register
 WRITEBACK_CYCLES.
 
-The first layer of a slice waits until the demapper has written every
-column, and a slice ends only when its last write has landed.
+The first layer of a slice starts in cycle 0 with an empty issue history,
+after the demapper has written every column. The history is carried across
+iterations, so layer 0 of an iteration follows the last layer of the one
+before under the same rule. A slice ends at its last layer's start plus 21,
+the edge at which the write of position 7 lands, whether or not that
+position holds a slot.
 
 Early stop and speculation
 --------------------------
@@ -351,12 +359,17 @@ Cycle budget
 The frame cycle count is taken with every input beat offered as soon as it
 can be accepted and the key output never stalled. Per slice, the demapper
 takes 2,048 / ``DEMAP_LANES`` cycles plus its latency, and the decoder takes
-the sum of its layer gaps over the iterations plus a drain of about 14
-cycles. With 14 cycles a layer, the worst case of any stored order, a
+the sum of its layer gaps over the iterations plus 21 cycles for the last
+layer. With 14 cycles a layer, the worst case of any stored order, a
 48-layer code at 10 iterations takes 4 x 10 x 48 x 14 = 26,880 decoder
-cycles, the demapper 2,048 at four lanes, the slice changes about 4 x 50 and
-the key output 256, about 29,400 cycles in all against the limit of
-31,000 + 8,192 / 4 = 33,048. The model gives the exact count for each code.
+cycles, the demapper 4 x 1,024 = 4,096 at two lanes, the slice changes
+about 4 x 50 and the key output 256, about 31,400 cycles in all against the
+limit of 31,000 + 8,192 / 2 = 35,096. The model gives the exact count for
+each code, and the codes and their constructions are described with it.
+
+``DEMAP_LANES`` may be 2, 4 or 8. Trial synthesis gave about 50,200 cells at
+two lanes, 57,300 at four and 71,700 at eight, so the block is built with two
+lanes, nearest to the specification's 50,000 cells.
 
 Clocks and resets
 -----------------

@@ -16,7 +16,6 @@ proc read_libraries {} {
             read_liberty -corner $corner $library_dir/asap7sc7p5t_SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz
             read_liberty -corner $corner $library_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
         }
-        read_liberty -corner $corner $library_dir/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib
         # the SRAMs have one typical view, read for both corners
         foreach master $sram_masters {
             read_liberty -corner $corner $library_dir/$master.lib

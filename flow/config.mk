@@ -10,9 +10,9 @@ PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/carnedd_rec_func.sdc
 
 # libraries
-# The clock gate wrapper instantiates the RVT ICG, so RVT is loaded beside
-# LVT and SLVT. LVT comes first and gives the flops, ties and buffers.
-export ASAP7_USE_VT = LVT SLVT RVT
+# LVT comes first and gives the flops, ties, buffers and the clock gates'
+# ICG; SLVT is allowed for repair.
+export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 
 # SRAM macros

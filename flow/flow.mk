@@ -13,7 +13,7 @@ FLOW_OPENROAD := $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 is barred because it has no scan twin.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 export FLOW_BUILD FLOW_SCRIPTS NUM_CORES FLOW_HOME
 

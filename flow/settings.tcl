@@ -4,11 +4,9 @@ set library_dir $platform_dir/lib/NLDM
 set sram_masters {fakeram_256x128 fakeram7_64x256 fakeram7_256x32}
 
 # libraries
-# LVT is the main flavour and SLVT is allowed for speed. Only the RVT
-# sequential library is read, for the clock gate wrapper's ICG, and repair
-# may not pick RVT cells.
+# LVT is the main flavour and SLVT is allowed for speed.
 set vt_flavours {L SL}
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* *_ASAP7_75t_R}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 set tie_low_port TIELOx1_ASAP7_75t_L/L
