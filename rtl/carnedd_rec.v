@@ -354,6 +354,7 @@ module carnedd_rec #(
   ldpc_decoder u_decoder (
     .clk(core_clk),
     .rst(core_reset),
+    .port_rst(core_port_reset),
     .scan_en(scan_en),
     .slice_start(slice_start),
     .slice_index(slice_index),

@@ -92,6 +92,7 @@ module frame_control (
   reg [1:0] slice;
   reg [3:0] failed;
   reg [19:0] iteration_log;
+  integer index;
 
   reg quad_start;
   reg quad_live;
@@ -311,9 +312,11 @@ module frame_control (
 
   // per slice results
   always @(posedge clk) begin
-    if ((phase == DECODE) & slice_done & !drop_front) begin
-      failed[slice] <= slice_failed;
-      iteration_log[5*slice +: 5] <= slice_iterations;
+    for (index = 0; index < 4; index = index + 1) begin
+      if ((phase == DECODE) & slice_done & !drop_front & (slice == index)) begin
+        failed[index] <= slice_failed;
+        iteration_log[5*index +: 5] <= slice_iterations;
+      end
     end
     if (commit) begin
       key_failed <= failed != 4'd0;

@@ -1,6 +1,7 @@
 module layer_sequencer (
     input clk,
     input rst,
+    input port_rst,
 
     input slice_start,
     input [5:0] first_layer,
@@ -368,7 +369,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !port_rst) begin
         assert (!(slice_start && busy));
         if (planning && phase == 3'd6)
             assert (delay <= 4'd7);

@@ -1,6 +1,7 @@
 module ldpc_decoder (
     input clk,
     input rst,
+    input port_rst,
     input scan_en,
 
     input slice_start,
@@ -77,6 +78,7 @@ wire [2:0] issue_slot;
 layer_sequencer u_sequencer (
     .clk(clk),
     .rst(rst),
+    .port_rst(port_rst),
     .slice_start(slice_start),
     .first_layer(first_layer),
     .layer_count(layer_count),
@@ -177,6 +179,7 @@ wire [255:0] write_data;
 posterior_store u_posterior_store (
     .clk(clk),
     .rst(rst),
+    .port_rst(port_rst),
     .read_valid(issue_valid),
     .read_column(issue_column),
     .read_data(read_data),
@@ -347,7 +350,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !port_rst) begin
         if (stage_valid[13])
             assert (distance <= 5'd15);
         assert (!(message_ready && message_deferred));

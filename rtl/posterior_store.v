@@ -1,6 +1,7 @@
 module posterior_store (
     input clk,
     input rst,
+    input port_rst,
 
     input read_valid,
     input [5:0] read_column,
@@ -71,7 +72,7 @@ end
 assign read_data = read_bank_hold ? post1_rdata : post0_rdata;
 
 always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !port_rst) begin
         assert (!(read_valid && write_valid && read_column == write_column));
         assert (!(demap_valid && (read_valid || write_valid)));
     end

@@ -34,6 +34,15 @@ def main():
     view.set_config("grid-visible", "false")
     view.load_layout(def_path, options, True)
     view.max_hier()
+
+    # supply straps above M4 hide the cells, so they are left out
+    hidden = ("M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8")
+    layers = view.begin_layers()
+    while not layers.at_end():
+        node = layers.current()
+        if node.source_name.split("/")[0].split(".")[0] in hidden or any(node.name.startswith(h) for h in hidden):
+            node.visible = False
+        layers.next()
     view.zoom_fit()
     layout = view.cellview(0).layout()
     box = layout.top_cell().dbbox()

@@ -1,0 +1,51 @@
+====
+Runs
+====
+
+Every run that decided something, with the commit of the RTL and scripts it
+ran on. Timing is at the slow corner (SS) with the functional constraints,
+5% derates and the clock uncertainty; before the clock tree the clocks are
+ideal, so hold is not judged. Overflow is the global placer's routing
+estimate. Area is standard cells plus macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``trial-4-lanes``
+     - working copy before 21ca465
+     - detailed placement
+     - -59.9
+     - -360.4
+     - not judged
+     - 409 tiles (0.34%), congestion 1.15
+     - not run
+     - 20,258
+   * - ``place-2-lanes``
+     - 1e008af
+     - detailed placement
+     - +0.5
+     - 0.0
+     - not judged
+     - 407 tiles (0.36%), congestion 1.16
+     - not run
+     - 18,939
+
+Records
+=======
+
+* ``synthesis-cell-count.rst``: cell counts by unit at the first synthesis,
+  and the choice of ``DEMAP_LANES``.
+* ``placement.rst``: the two placement runs, the counter paths that failed
+  the first, and the CI gates on the second.
+* ``function.rst``: bench, coverage and mutants under ``signoff``.
+* ``pictures/placed.png``: the placed design of ``place-2-lanes``, supply
+  straps above M4 hidden.
