@@ -8,7 +8,7 @@ KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 ICG_MODEL := $(BUILD)/sim/seq_lvt.v
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci model-test cases cases-check sim bench function early check-floorplan clean
+.PHONY: all ci model-test cases cases-check sim xcheck xcheck-bad bench function early check-floorplan clean
 
 all: place
 
@@ -44,6 +44,22 @@ sim: $(ICG_MODEL)
 		$(BUILD)/sim/obj/V$(TOP)_tb $$args +period_ns=1.0 | grep -E "BENCH|FIGURE"; \
 	done
 
+# four-state simulation in Icarus: no control output unknown after reset
+$(BUILD)/xcheck/xcheck.vvp: tb/$(TOP)_xcheck.v $(RTL_FILES) $(MODEL_FILES) $(ICG_MODEL)
+	mkdir -p $(dir $@)
+	iverilog -g2012 -o $@ -s $(TOP)_xcheck $^ > $(BUILD)/xcheck/build.log 2>&1
+
+xcheck: $(BUILD)/xcheck/xcheck.vvp
+	vvp -n $< | tee $(BUILD)/xcheck/run.log
+	grep -q '^XCHECK PASS' $(BUILD)/xcheck/run.log
+	! grep -q '^XCHECK FAIL' $(BUILD)/xcheck/run.log
+
+# The same check on a bad start: the AXI reset is never asserted, so it must fail.
+xcheck-bad: $(BUILD)/xcheck/xcheck.vvp
+	vvp -n $< +skip_axil_reset > $(BUILD)/xcheck/bad.log
+	grep -q '^XCHECK FAIL' $(BUILD)/xcheck/bad.log
+	@echo "xcheck rejected the unreset start as expected"
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
@@ -54,7 +70,7 @@ early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out $(BUILD)/signoff-early
 
 # the continuous-integration sequence
-ci: model-test cases-check function place flow-ci-checks check-floorplan early
+ci: model-test cases-check xcheck xcheck-bad function place flow-ci-checks check-floorplan early
 
 clean:
 	rm -rf $(BUILD)/*

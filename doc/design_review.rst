@@ -55,7 +55,7 @@ Findings of the plan review
      - medium
      - Every clock gate's enable is ORed with its domain's reset, and
        pipeline valid bits are on ungated clocks.
-     - bench run ``axil_reset`` (register defaults), gate-level runs from
+     - bench runs ``axil_reset`` and ``both_resets`` (register defaults), gate-level runs from
        random states, four-state simulation
    * - R5
      - At an iteration limit of 2 every parity holds on the posteriors as

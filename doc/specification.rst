@@ -367,6 +367,17 @@ about 4 x 50 and the key output 256, about 31,400 cycles in all against the
 limit of 31,000 + 8,192 / 2 = 35,096. The model gives the exact count for
 each code, and the codes and their constructions are described with it.
 
+The frame cycle count is exact. With the next frame's quadratures loaded
+while a frame decodes, the cycles between two key frames' last beats are
+the decoder cycles of the frame's four slices, plus 4 x 2,048 /
+``DEMAP_LANES``, plus 169 for the slice changes, the key output and the
+hand-overs. The first frame after a core reset or after enable is set,
+counted from its first quadrature beat, takes 519 cycles more for loading.
+The constants were measured on the RTL at two lanes, and the bench holds
+every frame of its sustained runs to this count, so that the layer schedule
+is checked cycle by cycle. On the densest code at 10 iterations this gives
+15,412 + 4,096 + 169 = 19,677 cycles.
+
 ``DEMAP_LANES`` may be 2, 4 or 8. Trial synthesis gave about 50,200 cells at
 two lanes, 57,300 at four and 71,700 at eight, so the block is built with two
 lanes, nearest to the specification's 50,000 cells.
@@ -400,7 +411,12 @@ Floorplan
 =========
 
 The core is a 4:3 rectangle sized for 53% utilization by standard cells,
-with scan, and macros. The outline is fixed at RTL freeze.
+with scan, and macros. The floorplan stage derives it from the synthesized
+netlist: 7,788 um2 of standard cells, 756 um2 more for the scan twins of
+10,368 flops and 10,238 um2 of macros give 18,782 um2, and at 53% a core of
+35,440 um2, or 217.5 x 163.1 um after rounding to rows and sites (run
+``place-2-lanes``). A 2.16 um margin makes the die 221.8 x 167.4 um. The
+outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1

@@ -145,9 +145,11 @@ write the new configuration first.
        always high. The run prints ``FIGURE frame_cycles``, ``FIGURE
        writeback_cycles`` (register WRITEBACK_CYCLES, which must read 14)
        and ``FIGURE demap_lanes`` (ID bits 7:0), and checks frame_cycles
-       against 31,000 + 8,192 / lanes. After every frame FRAME_CYCLES must
-       equal the bench's count and ITERATIONS the case, and STATUS must
-       show the next pair in progress.
+       against 31,000 + 8,192 / lanes. Every frame's cycle count must equal
+       the specification's exact count from the frame's decoder cycles
+       (``cycles.hex``). After every frame FRAME_CYCLES must equal the
+       bench's count and ITERATIONS the case, and STATUS must show the next
+       pair in progress.
      - R1, L7, L8
    * - ``iterations``
      - ``early_stop``, ``slice_limits``
@@ -156,11 +158,13 @@ write the new configuration first.
        each ``tuser``.
      - early stop, iteration limits
    * - ``r5``
-     - ``r5``, ``r5_syndrome_holds``
+     - ``r5``, ``r5_syndrome_holds``, ``demap_table``
      - ``tuser`` must be 1 for a slice that changed a decision in its last
        iteration, once with the output syndrome broken and once with it
-       holding.
-     - R5
+       holding. Then a frame with equal thresholds, knots that rise and
+       fall and ``DSHIFT`` 3 must decode bit-exact, which reaches every
+       table segment of the demapper.
+     - R5, demapper
    * - ``sparse``
      - ``sparse``
      - Five pairs on the degree-6 code, whose slices wrap past base row 63,
@@ -230,8 +234,9 @@ write the new configuration first.
    * - ``r1``
      - ``adversarial``, ``dualdiag``
      - Two frames of each code are sent back to back at 10 iterations.
-       frame_cycles must stay within the bound and WRITEBACK_CYCLES must
-       read 14.
+       frame_cycles must stay within the bound, every frame must take
+       exactly the specification's count, and WRITEBACK_CYCLES must read
+       14.
      - R1
    * - ``enable``
      - ``short``, ``early_stop``

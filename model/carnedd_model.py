@@ -19,13 +19,12 @@ LIKELIHOOD_MAX = 63
 POSTERIOR_MAX = 127
 MAGNITUDE_MAX = 31
 
-# cycle overheads of the frame estimate, not taken from the schedule
-OVERHEADS = {
-    "demap_latency": 12,
-    "slice_control": 24,
-    "key_latency": 4,
-    "ingest_latency": 2,
-}
+# Frame cycles beyond the decoder and the demapping cycles, measured on the
+# RTL at two lanes (bench runs workload and r1): a frame whose quadratures were
+# loaded while the previous frame decoded, and the extra of the first frame
+# after a core reset, which is counted from its first quadrature beat.
+FRAME_OVERHEAD = 169
+FIRST_FRAME_EXTRA = 519
 
 
 def sat(value, limit):
@@ -364,14 +363,14 @@ def run_frame(quads, syndromes, config, base_rows, keep_flips=False):
     return FrameResult(results, decisions, key_words(decisions), tuser, issues)
 
 
-def frame_cycles(issues_by_slice, lanes, first_frame=False, overheads=OVERHEADS):
-    cycles = 0
-    for issues in issues_by_slice:
-        cycles += FRAME_QUADS // lanes + overheads["demap_latency"]
-        cycles += decoder_cycles(issues) + overheads["slice_control"]
-    cycles += KEY_BEATS + overheads["key_latency"]
+def frame_decoder_cycles(issues_by_slice):
+    return sum(decoder_cycles(issues) for issues in issues_by_slice)
+
+
+def frame_cycles(issues_by_slice, lanes, first_frame=False):
+    cycles = frame_decoder_cycles(issues_by_slice) + SLICES * (FRAME_QUADS // lanes) + FRAME_OVERHEAD
     if first_frame:
-        cycles += QUAD_BEATS + overheads["ingest_latency"]
+        cycles += FIRST_FRAME_EXTRA
     return cycles
 
 

@@ -8,6 +8,10 @@ module carnedd_rec_tb;
   localparam int CONFIG_SLOTS = 64;
   localparam int PAIR_SLOTS = 128;
 
+  // frame cycles beyond the decoder and demapping cycles (specification, Cycle budget)
+  localparam int FRAME_OVERHEAD = 169;
+  localparam int FIRST_FRAME_EXTRA = 519;
+
   localparam logic [11:0] ID_ADDR = 12'h000;
   localparam logic [11:0] CTRL_ADDR = 12'h004;
   localparam logic [11:0] STATUS_ADDR = 12'h008;
@@ -167,6 +171,7 @@ module carnedd_rec_tb;
   int case_layers [CASE_SLOTS][4];
   logic [31:0] case_base [CASE_SLOTS][256];
   logic [31:0] case_meta [CASE_SLOTS][FRAME_SLOTS];
+  logic [31:0] case_decoder_cycles [CASE_SLOTS][FRAME_SLOTS];
   logic [127:0] case_quad [CASE_SLOTS][FRAME_SLOTS * BEATS];
   logic [31:0] case_synd [CASE_SLOTS][FRAME_SLOTS * BEATS];
   logic [31:0] case_key [CASE_SLOTS][FRAME_SLOTS * BEATS];
@@ -232,6 +237,7 @@ module carnedd_rec_tb;
   logic [31:0] key_words [BEATS];
   longint key_last_cycle;
   longint frame_cycles_max;
+  bit exact_cycles;
   longint frame_cycles_last;
   int key_last_done_pair;
 
@@ -335,6 +341,12 @@ module carnedd_rec_tb;
     end
 
     // register writes as address and data lines
+    read_words({directory, "cycles.hex"});
+    if (count_words(FRAME_SLOTS + 1) != case_frames[slot])
+      fail($sformatf("case %s: cycles.hex does not hold %0d frames", name, case_frames[slot]));
+    for (int f = 0; f < case_frames[slot]; f++)
+      case_decoder_cycles[slot][f] = load_words[f];
+
     read_words({directory, "config.hex"});
     count = count_words(2 * CONFIG_SLOTS + 1);
     if (count % 2 != 0 || count > 2 * CONFIG_SLOTS)
@@ -599,6 +611,7 @@ module carnedd_rec_tb;
     logic [3:0] errors;
     logic [31:0] meta;
     longint interval;
+    longint expected_cycles;
 
     meta = case_meta[pair_case[key_pair]][pair_frame[key_pair]];
     errors = slice_parity_errors(key_pair);
@@ -611,6 +624,13 @@ module carnedd_rec_tb;
                        case_name[pair_case[key_pair]], pair_frame[key_pair], s));
 
     interval = key_last_cycle < 0 ? now - pair_first_quad_cycle[key_pair] : now - key_last_cycle;
+    if (exact_cycles) begin
+      expected_cycles = case_decoder_cycles[pair_case[key_pair]][pair_frame[key_pair]] + 4 * (2048 / lanes)
+                        + FRAME_OVERHEAD + (key_last_cycle < 0 ? FIRST_FRAME_EXTRA : 0);
+      if (interval != expected_cycles)
+        fail($sformatf("case %s frame %0d: %0d cycles since the last key frame, the layer schedule gives %0d",
+                       case_name[pair_case[key_pair]], pair_frame[key_pair], interval, expected_cycles));
+    end
     if (interval > frame_cycles_max)
       frame_cycles_max = interval;
     frame_cycles_last = interval;
@@ -1348,6 +1368,7 @@ module carnedd_rec_tb;
     logic [31:0] writeback;
 
     slot = load_case("workload");
+    exact_cycles = 1;
     if (case_ctrl[slot][1])
       fail("case workload must run with early stop off");
     frames = case_frames[slot];
@@ -1398,6 +1419,7 @@ module carnedd_rec_tb;
   task automatic test_r5();
     int flipped;
     int holds;
+    int irregular;
     flipped = load_case("r5");
     holds = load_case("r5_syndrome_holds");
     start_case(flipped);
@@ -1405,6 +1427,10 @@ module carnedd_rec_tb;
     set_enable(0, 1'b0);
     start_case(holds);
     run_case_frames(holds, "r5, syndrome holds");
+    set_enable(0, 1'b0);
+    irregular = load_case("demap_table");
+    start_case(irregular);
+    run_case_frames(irregular, "irregular thresholds and knots");
   endtask
 
   task automatic test_sparse();
@@ -1888,6 +1914,7 @@ module carnedd_rec_tb;
       frames = case_frames[slot] < 2 ? case_frames[slot] : 2;
       key_last_cycle = -1;
       frame_cycles_max = 0;
+      exact_cycles = 1;
       add_pairs(slot, 0, frames);
       set_enable(1, case_ctrl[slot][1]);
       wait_settled(frames * FRAME_TIMEOUT, names[n]);
@@ -2019,6 +2046,7 @@ module carnedd_rec_tb;
     key_last_done_pair = -1;
     frame_cycles_max = 0;
     frame_cycles_last = 0;
+    exact_cycles = 0;
     core_release_edge = 0;
     axil_release_edge = 0;
     pass_age = 0;
