@@ -269,13 +269,30 @@ take about three seconds of Verilator time on the RTL against the budget of
 Open items
 ==========
 
-Runs that fail on the current RTL stand in ``tb/pending`` with their
-figure. The bench does not check the following:
+Runs that fail on the current RTL stand in ``signoff/pending`` with their
+figure; none fails now. The bench does not check the following:
 
-* STATUS bit 1 outside a decode, because "frame in progress" is not defined
-  for a pair that is loading or dropped.
-* The read data of a refused CFG access, which the interface leaves open.
-* The scan chains, which are stitched in the layout and checked by the scan
-  shift simulation.
-* DSHIFT other than 0, a layer count outside 2 to 64 and an iteration limit
-  of 0, because no test case uses them.
+* STATUS bit 1 outside a decode.
+* The read data of a refused CFG access (0 by the interface description).
+* The scan chains, which are stitched in the layout and need the scan shift
+  simulation, which is not written yet.
+* A layer count outside 2 to 64 and an iteration limit of 0, because no
+  test case uses them.
+
+Mutants
+=======
+
+``signoff run --only mutants`` on commit 76ffa3c caught 26 of 30 mutants
+over all modules and passed the control draw. These survived, and each
+needs a better test:
+
+* three mutants of the sequencer's look-up of columns still pending from
+  the layer two back (``layer_sequencer.v`` lines 135 and 291). No test code
+  shares a column between layers two apart while it is still pending, so
+  the exact frame cycle check does not reach them; a code that does is
+  the next test to add;
+* ``window_allowed`` inverted in frame control, which only matters when a
+  window access arrives in the cycles in which the decoder drains after
+  enable is cleared; no run makes such an access;
+* in the control draw, the decoder abort when ``slice_done`` comes in the
+  same cycle, and one bit of the sequencer's position generator.
