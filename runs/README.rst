@@ -38,14 +38,23 @@ estimate. Area is standard cells plus macros.
      - 407 tiles (0.36%), congestion 1.16
      - not run
      - 18,939
+   * - ``ci-8ac479f``
+     - 8ac479f
+     - detailed placement
+     - +0.6
+     - 0.0
+     - not judged
+     - 345 tiles (0.30%), congestion 1.15
+     - not run
+     - 18,929
 
 Records
 =======
 
 * ``synthesis-cell-count.rst``: cell counts by unit at the first synthesis,
   and the choice of ``DEMAP_LANES``.
-* ``placement.rst``: the two placement runs, the counter paths that failed
-  the first, and the CI gates on the second.
+* ``placement.rst``: the placement runs, the counter paths that failed
+  the first, the CI gates, and the clean-clone CI run.
 * ``function.rst``: bench, coverage and mutants under ``signoff``.
 * ``pictures/placed.png``: the placed design of ``place-2-lanes``, supply
   straps above M4 hidden.

@@ -82,3 +82,24 @@ supply pin.
 
 Not done in these runs: clock tree, routing, hold, and the outline check of
 the scan shift mode's timing.
+
+ci-8ac479f
+==========
+
+``.ci/run`` on a clean clone of commit 8ac479f, with an empty home folder,
+ended with exit status 0 after about 30 minutes: model self-test, cases up
+to date, the four-state check and its bad start, ``--only
+lock,design,bench,mutants`` (design 14 of 14, bench 16 of 16, mutants 2 of
+2), the flow, the CI gates, the floorplan check and ``--early`` (placement,
+exceptions, constrained and sdc passed; lock is N/A in a clone without the
+locked folder beside it). The RTL differs from ``place-2-lanes`` only in how
+the per-slice iteration counts are written, and the flow gave::
+
+    utilization_with_scan 0.5292
+    wns_slow_ps 0.6
+    tns_slow_ps 0.0
+    cells 59736 slvt 3251 (5.4%)
+    Design area 18929 um^2 53% utilization.
+
+Synthesis gave 60,789 cells. Stage times: synthesis 120 s, global placement
+474 s, the rest 14 to 78 s each.

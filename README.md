@@ -11,14 +11,15 @@ is no hierarchy and so no flat-versus-hierarchical timing comparison.
 
 ![placed layout](runs/pictures/placed.png)
 
-The placed design (run `place-2-lanes`): message memories on the west edge,
+The placed design (run `place-2-lanes`, same floorplan as `ci-8ac479f`): message memories on the west edge,
 posterior banks on the east, quadrature and syndrome buffers on the north,
 decision and base-matrix memories on the south.
 
 ## Targets and results
 
-Figures come from the commit named in each run's record (RTL and scripts of
-1e008af; bench and early sign-off on the commit that adds this README).
+Figures come from the clean-clone CI run `ci-8ac479f` (`.ci/run` on commit
+8ac479f, which this README's commit changes only in documents and in
+adding coverage to CI), unless another run is named.
 Timing is at the slow corner with ideal clocks: the clock tree, routing and
 the whole sign-off have not been run yet.
 
@@ -28,13 +29,15 @@ the whole sign-off have not been run yet.
 | Frame cycles, adversarial and dual-diagonal orders | at most 35,096 | 29,780 and 29,596 | bench `r1` |
 | Write-back distance | at most 15 | 14 | bench `workload` |
 | `DEMAP_LANES` | 2 to 8, nearest 50,000 cells | 2 | `runs/synthesis-cell-count.rst` |
-| Standard cells | about 50,000 | 60,932 synthesized (4,378 buffers), 59,780 placed | `place-2-lanes` |
-| Setup slack at SS, placed | no worse than -50 ps | +0.5 ps, TNS 0 | `place-2-lanes` |
-| Utilization at floorplan | 53% | 52.96% | `place-2-lanes` |
-| Core outline | 4:3 | 217.458 x 163.080 um (die 221.778 x 167.400) | `place-2-lanes` |
-| SLVT share | at most 35% | 5.4% | `place-2-lanes` |
-| Line and branch coverage | 90% | 98.5% and 97.9% | `signoff --only coverage` |
-| Constraints, taps | signoff `--early` | PARTIAL, every judged check passed | `signoff --early` on `place-2-lanes` |
+| Standard cells | about 50,000 | 60,789 synthesized, 59,736 placed | `ci-8ac479f` |
+| Setup slack at SS, placed | no worse than -50 ps | +0.6 ps, TNS 0 | `ci-8ac479f` |
+| Utilization at floorplan | 53% | 52.92% | `ci-8ac479f` |
+| Core outline | 4:3 | 217.458 x 163.080 um (die 221.778 x 167.400) | `ci-8ac479f` |
+| SLVT share | at most 35% | 5.4% | `ci-8ac479f` |
+| Line and branch coverage | 90% | 98.6% and 97.9% | `signoff --only coverage`, commit 8ac479f |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, control draw passed | `signoff --only mutants`, commit 76ffa3c |
+| Four-state check after reset | no control output unknown | none in 400 cycles | `make xcheck` |
+| Constraints, taps | signoff `--early` | PARTIAL, every judged check passed | `ci-8ac479f` |
 | Setup and hold after routing, IR drop, DRC, LVS | signoff | not run | open |
 
 ## State
@@ -46,7 +49,8 @@ placement with scan flops, chains and the power grid, with timing met at
 placement.
 
 Open: clock tree, routing, GDS and the whole sign-off run; the scan shift
-simulation and the four-state simulation; the hand-off views. Each open
+simulation; the hand-off views. Four mutants survive and are listed in
+`doc/verification.rst` for better tests. Each open
 sign-off check is listed in `signoff/pending` with its reason. The design
 is not signed off.
 
@@ -59,8 +63,9 @@ Python 3.
 | Command | Work |
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
-| `make ci` | model self-test, generated cases up to date, `signoff run --only lock,design,bench,mutants`, the flow to detailed placement, CI gates, floorplan check, `signoff run --early` |
+| `make ci` | model self-test, generated cases up to date, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the flow to detailed placement, CI gates, floorplan check, `signoff run --early` |
 | `make sim` | the bench under Verilator, every run |
+| `make xcheck` | the four-state simulation in Icarus (`make xcheck-bad` shows it failing) |
 | `make place` | synthesis and the stages to detailed placement in `build/flow` |
 | `make cases` | regenerates `tests/cases` from the model |
 
