@@ -144,3 +144,6 @@ flow-ci-bad-inputs: $(FLOW_BUILD)/place.odb
 		echo "NOT REJECTED: check_floorplan macro_placement_and_orientation"; status=1; \
 	fi; \
 	exit $$status
+
+# clock tree and global routing
+-include flow/route.mk

@@ -47,6 +47,15 @@ estimate. Area is standard cells plus macros.
      - 345 tiles (0.30%), congestion 1.15
      - not run
      - 18,929
+   * - ``cts-trial``
+     - scripts of the commit that adds its record, on ``place-2-lanes``
+     - global route
+     - -12.3
+     - -55.0
+     - -40.9 (FF)
+     - none
+     - not run
+     - about 19,900
 
 Records
 =======
@@ -55,6 +64,8 @@ Records
   and the choice of ``DEMAP_LANES``.
 * ``placement.rst``: the placement runs, the counter paths that failed
   the first, the CI gates, and the clean-clone CI run.
+* ``clock-tree-trial.rst``: the first clock tree and global route, with
+  the SRAM lead and hold misses that remain.
 * ``function.rst``: bench, coverage and mutants under ``signoff``.
 * ``pictures/placed.png``: the placed design of ``place-2-lanes``, supply
   straps above M4 hidden.
