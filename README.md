@@ -48,8 +48,10 @@ constraints for `func` and `scan_shift`, and the flow through detailed
 placement with scan flops, chains and the power grid, with timing met at
 placement.
 
-Open: clock tree, routing, GDS and the whole sign-off run; the scan shift
-simulation; the hand-off views. Four mutants survive and are listed in
+Open: routing, GDS and the whole sign-off run; the scan shift simulation;
+the hand-off views. A first clock tree and global route (run `cts-trial`)
+route with no overflow but miss setup by 12.3 ps at SS and hold by 40.9 ps
+at FF, and the SRAM clock lead is not met yet. Four mutants survive and are listed in
 `doc/verification.rst` for better tests. Each open
 sign-off check is listed in `signoff/pending` with its reason. The design
 is not signed off.
