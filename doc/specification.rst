@@ -370,13 +370,15 @@ each code, and the codes and their constructions are described with it.
 The frame cycle count is exact. With the next frame's quadratures loaded
 while a frame decodes, the cycles between two key frames' last beats are
 the decoder cycles of the frame's four slices, plus 4 x 2,048 /
-``DEMAP_LANES``, plus 169 for the slice changes, the key output and the
-hand-overs. The first frame after a core reset or after enable is set,
-counted from its first quadrature beat, takes 519 cycles more for loading.
+``DEMAP_LANES``, plus 426 for the slice changes, the key output and the
+hand-overs. Of these, 257 are the key output's read of the decisions, since
+the next frame's demapping must wait for its last word. The first frame
+after a core reset or after enable is set, counted from its first
+quadrature beat, takes 262 cycles more for loading.
 The constants were measured on the RTL at two lanes, and the bench holds
 every frame of its sustained runs to this count, so that the layer schedule
 is checked cycle by cycle. On the densest code at 10 iterations this gives
-15,412 + 4,096 + 169 = 19,677 cycles.
+15,412 + 4,096 + 426 = 19,934 cycles.
 
 ``DEMAP_LANES`` may be 2, 4 or 8. Trial synthesis gave about 50,200 cells at
 two lanes, 57,300 at four and 71,700 at eight, so the block is built with two

@@ -232,12 +232,15 @@ write the new configuration first.
        cycle, and a bit-exact frame ends the run.
      - R2, C3
    * - ``r1``
-     - ``adversarial``, ``dualdiag``
+     - ``adversarial``, ``dualdiag``, ``staggered``
      - Two frames of each code are sent back to back at 10 iterations.
        frame_cycles must stay within the bound, every frame must take
        exactly the specification's count, and WRITEBACK_CYCLES must read
-       14.
-     - R1
+       14. In ``staggered`` many layers are planned with columns still
+       pending from the layer two back, so the sequencer's look-up of that
+       layer sets their order and start, and some block columns are in no
+       layer of a slice, so their decisions come from the demapper alone.
+     - R1, issue order
    * - ``enable``
      - ``short``, ``early_stop``
      - (a) Enable is cleared at key beat 100 with ``m_key_tready`` low. The
@@ -247,8 +250,18 @@ write the new configuration first.
        when enable is cleared and set again. Pair N is dropped and pair N+1
        must be bit-exact. (c) Enable is cleared in the middle of the
        quadrature frame, of the syndrome frame and of both, and the rest of
-       each frame is sent afterwards.
-     - R3, C1, C5
+       each frame is sent afterwards. (d) A reference pair of ``short``
+       gives the cycle at which ``m_key_tvalid`` rises, counted from its
+       first quadrature beat. The pair is then sent 24 times, and the write
+       that clears enable starts 0 to 23 cycles before that point, with the
+       frames started on alternate ``axil_clk`` phases so that the clear
+       reaches the core in every cycle around the end of slice 3. A window
+       read arrives together with the write, and a write and read-back of a
+       spare window word follow while the decoder drains. A pair whose key
+       frame starts within 16 cycles of the write response was handed over
+       and must be sent whole, and any other pair is dropped. Both outcomes
+       must occur, and the counters and a last pair must be right.
+     - R3, C1, C5, hand-over
 
 Figures and budget
 ==================
@@ -262,15 +275,40 @@ the first frame it counts from the edge at which the first quadrature beat
 transfers. Register FRAME_CYCLES must give the same number. The ``r1`` run
 prints its own frame cycles as notes.
 
-All twelve runs together simulate about 0.65 million core cycles, which
-take about three seconds of Verilator time on the RTL against the budget of
-40 seconds, so mutant and gate-level runs can repeat them.
+All twelve runs together simulate about 0.85 million core cycles, which
+take about 3.4 seconds of Verilator time on the RTL against the budget of
+40 seconds, so mutant and gate-level runs can repeat them. The ``r1`` run
+takes about 152,500 cycles and ``enable`` 218,000.
 
 Open items
 ==========
 
 Runs that fail on the current RTL stand in ``signoff/pending`` with their
-figure; none fails now. The bench does not check the following:
+figure; none fails now. On commit e6b3478 the ``r1`` run failed on the
+second frame of ``staggered``:
+
+.. code-block:: text
+
+   BENCH FAIL test=r1 cycle=151995 time=151995.5ns pair 5 (case staggered
+   frame 1) key beat 0: seen a217928e, expected a107919f
+
+The frame took exactly the cycle count of that commit, but its slice 0
+differed from the model in 81 bits, as many as the bits in which block
+columns 0, 1, 2, 3 and 5 differ between the case's two frames. Those
+columns are in no layer of slice 0, so only the demapper writes their
+decisions. Frame control started demapping the next pair in the cycle after
+it handed a pair to the key output, before the key output raised its
+reading flag, and the demapper's decision writes of the first columns were
+lost while the key output owned ``u_dec_mem``. Carnedd-REC interface, Frame
+pairs, lets the next pair's demapping start only once the key output has
+read the last word of the pair before. Every other code holds every column
+in every slice, where the decoder writes the decisions again, so no earlier
+run showed it. Frame control now also waits while the key output's start is
+in flight, and every run passes. Sustained frames take 257 cycles more, the
+key output's read, and the model's frame overhead is 426 cycles (262 more
+for the first frame), measured on the corrected RTL.
+
+The bench does not check the following:
 
 * STATUS bit 1 outside a decode.
 * The read data of a refused CFG access (0 by the interface description).
@@ -283,16 +321,78 @@ Mutants
 =======
 
 ``signoff run --only mutants`` on commit 76ffa3c caught 26 of 30 mutants
-over all modules and passed the control draw. These survived, and each
-needs a better test:
+over all modules and 18 of 20 in control logic. The survivors were three
+mutants of the sequencer's look-up of columns still pending from the layer
+two back (``layer_sequencer.v`` lines 135 and 291), ``window_allowed``
+inverted in frame control, and in the control draw the decoder abort when
+``slice_done`` comes in the same cycle and one bit of the sequencer's
+position generator. The ``staggered`` case of ``r1`` and part (d) of
+``enable`` were added for them.
 
-* three mutants of the sequencer's look-up of columns still pending from
-  the layer two back (``layer_sequencer.v`` lines 135 and 291). No test code
-  shares a column between layers two apart while it is still pending, so
-  the exact frame cycle check does not reach them; a code that does is
-  the next test to add;
-* ``window_allowed`` inverted in frame control, which only matters when a
-  window access arrives in the cycles in which the decoder drains after
-  enable is cleared; no run makes such an access;
-* in the control draw, the decoder abort when ``slice_done`` comes in the
-  same cycle, and one bit of the sequencer's position generator.
+On commit e6b3478 with those additions, ``signoff run
+signoff/carnedd_rec.toml --only lock,design,bench,coverage,mutants -j 3``
+fails in bench, because ``r1`` fails on the RTL (Open items), so coverage
+and mutants do not run:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 132 s
+   ERROR mutants      0 of 1 items passed, 135 s
+           error run: with no mutant on, run test=r1 of carnedd_rec_tb does
+           not pass on the RTL as Yosys reads it
+
+The same checks were then run with a copy of the bench whose ``r1`` sends
+only the first frame of ``staggered``, which ends before the failing frame
+and keeps every check that catches the look-up mutants. It passed bench and
+coverage, and mutants with 29 of 30 over all modules and 18 of 20 in control
+logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Mutant
+     - Verdict
+     - First failure
+   * - ``layer_sequencer.v:135``, bit 2 of ``hit_ready`` stuck at 1
+     - caught
+     - ``r1``, ``staggered`` frame 0, key beat 92
+   * - ``layer_sequencer.v:135``, ``base_rdata[12]`` stuck at 1 in the
+       look-up of the layer two back
+     - caught
+     - ``r1``, ``staggered`` frame 0, key beat 34
+   * - ``layer_sequencer.v:291``, bit 2 of the position plus 6 stuck at 0
+       in ``older_ready``
+     - caught
+     - ``r1``, ``staggered`` frame 0, key beat 5
+   * - ``frame_control.v:257``, ``window_allowed`` inverted
+     - survived
+     -
+   * - ``frame_control.v:298``, ``!slice_done`` stuck at 1 in
+       ``decoder_abort``
+     - survived
+     -
+   * - ``layer_sequencer.v:322``, ``generate_position[1]`` inverted while
+       it holds
+     - survived
+     -
+
+The look-up mutants fail on the first frame of ``staggered``, and the full
+``r1`` run is the same up to the end of that frame. The other three show no
+difference at the ports under the interface's rules:
+
+* A window access is accepted only while CTRL.enable is 0. A window read
+  that arrives together with the write that clears enable reaches the core
+  seven cycles after frame control has aborted the decoder, so the inverted
+  ``window_allowed`` only lets an idle request through one cycle earlier.
+  Its acknowledge then still reaches the AXI4-Lite side at the same
+  ``axil_clk`` edge.
+* The sweep of part (d) reaches the cycle in which the drop meets
+  ``slice_done`` of slice 3, as a simulation with the frame control's
+  signals printed showed. The slice's own end has cleared the sequencer
+  and the slot pipeline by then, so the extra abort flushes an idle
+  decoder.
+* The position generator is set to 0 at every launch, so the inverted hold
+  bit changes the position only while no layer is issued. It then changes
+  the column, shift and slot that travel with invalid slots, which nothing
+  writes or counts.

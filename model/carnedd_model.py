@@ -23,8 +23,8 @@ MAGNITUDE_MAX = 31
 # RTL at two lanes (bench runs workload and r1): a frame whose quadratures were
 # loaded while the previous frame decoded, and the extra of the first frame
 # after a core reset, which is counted from its first quadrature beat.
-FRAME_OVERHEAD = 169
-FIRST_FRAME_EXTRA = 519
+FRAME_OVERHEAD = 426
+FIRST_FRAME_EXTRA = 262
 
 
 def sat(value, limit):

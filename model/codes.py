@@ -313,11 +313,45 @@ def sparse():
     return assemble(list(range(24)), rows, shifts, SPARSE_ROWS), (fours, sixes)
 
 
+STAGGERED_SEED = 6474
+
+
+def staggered():
+    """Code of 64 layers of row degree 8 whose columns come back two layers on.
+
+    Layer i takes zero to two block columns of layer i - 1, three to five of
+    the columns of layer i - 2 that layer i - 1 does not hold, and the rest
+    from columns in neither, and its slots are shuffled. A layer is therefore
+    planned with columns still pending from the layer two back, next to
+    columns pending from the layer before. The slices take 16 layers each.
+    Shifts avoid every 4-cycle of the lifted graph, and 6-cycles are only
+    counted.
+    """
+    rng = random.Random(STAGGERED_SEED)
+    rows = []
+    for i in range(BASE_ROWS):
+        before = rows[i - 1] if i >= 1 else []
+        two_back = rows[i - 2] if i >= 2 else []
+        near = rng.choice((0, 1, 2))
+        far = rng.choice((3, 4, 5))
+        row = rng.sample(before, near) if before else []
+        returning = [c for c in two_back if c not in before]
+        if returning:
+            row += rng.sample(returning, min(far, len(returning)))
+        rest = [c for c in range(BLOCK_COLUMNS) if c not in before and c not in two_back]
+        row += rng.sample(rest, SLOTS - len(row))
+        rng.shuffle(row)
+        rows.append(row)
+    shifts, fours, sixes = choose_shifts(rows, seed=STAGGERED_SEED + 1, weigh_sixes=False)
+    return assemble(list(range(BASE_ROWS)), rows, shifts, list(range(BASE_ROWS))), (fours, sixes)
+
+
 BUILDERS = {
     "dense48": dense48,
     "adversarial48": adversarial48,
     "dualdiag": dualdiag,
     "sparse": sparse,
+    "staggered": staggered,
 }
 
 DEFAULT_SLICES = {
@@ -325,6 +359,7 @@ DEFAULT_SLICES = {
     "adversarial48": [(0, 48)] * 4,
     "dualdiag": [(0, 48)] * 4,
     "sparse": [(48, 24), (56, 16), (52, 12), (0, 8)],
+    "staggered": [(0, 16), (16, 16), (32, 16), (48, 16)],
 }
 
 _cache = {}

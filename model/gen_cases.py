@@ -221,6 +221,7 @@ CASES = [
          require=tuser_mixed, attempts=50),
     Case("adversarial", "adversarial48", 2, 30.0, (10, 10, 10, 10), False, 404),
     Case("dualdiag", "dualdiag", 2, 36.0, (10, 10, 10, 10), False, 505),
+    Case("staggered", "staggered", 2, 32.0, (10, 10, 10, 10), False, 1010),
     Case("sparse", "sparse", 2, 44.0, (10, 10, 10, 10), True, 606),
     Case("r5", "dense48", 1, 36.0, (10, 10, 10, 2), True, 707,
          layers=[(0, 48), (0, 48), (0, 48), (36, 12)],

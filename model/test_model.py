@@ -5,7 +5,7 @@ from model import codes
 from model.carnedd_model import (base_image, base_rows_from_image, check_row, decode_slice,
                                  decoder_cycles, demap, interval_distances, interval_label, key_words,
                                  min_finder, round_likelihood, sat8, schedule_slice,
-                                 slice_from_register)
+                                 slice_from_register, slice_layers)
 
 # thresholds 1000 LSB apart with T(8) = 0, and knots that make cost = 16 * distance
 THRESHOLDS = [1000 * (k - 8) for k in range(1, 16)]
@@ -200,6 +200,39 @@ class Codes(unittest.TestCase):
         used = [r for r in range(64) if self.columns(base_rows[r])]
         self.assertEqual(used, list(range(0, 8)) + list(range(48, 64)))
         self.assertTrue(all(len(self.columns(base_rows[r])) == 6 for r in used))
+
+    def test_staggered(self):
+        base_rows = codes.build("staggered")
+        for i in range(2, 64):
+            here = set(self.columns(base_rows[i]))
+            before = set(self.columns(base_rows[i - 1]))
+            two_back = set(self.columns(base_rows[i - 2]))
+            self.assertEqual(len(here), 8)
+            self.assertLessEqual(len(here & before), 2)
+            self.assertIn(len((here & two_back) - before), (3, 4, 5))
+
+    def test_staggered_pending_two_back(self):
+        # columns still pending from the layer two back, by that layer's position and this layer's slot
+        base_rows = codes.build("staggered")
+        for first, count in codes.DEFAULT_SLICES["staggered"]:
+            layers = slice_layers(base_rows, first, count)
+            issues = schedule_slice(layers, 2)
+            positions = set()
+            parities = set()
+            for n in range(2, len(issues)):
+                older, previous, current = issues[n - 2], issues[n - 1], issues[n]
+                earliest = previous.start + 8
+                before = set(self.columns(layers[previous.layer]))
+                for slot, entry in enumerate(layers[current.layer]):
+                    if entry is None or entry[0] in before:
+                        continue
+                    for position, older_slot in enumerate(older.positions):
+                        if older_slot is not None and layers[older.layer][older_slot][0] == entry[0] \
+                                and older.start + position + 14 > earliest:
+                            positions.add(position)
+                            parities.add(slot % 2)
+            self.assertEqual(positions, {3, 4, 5, 6, 7}, first)
+            self.assertEqual(parities, {0, 1}, first)
 
 
 class Formats(unittest.TestCase):

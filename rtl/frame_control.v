@@ -214,7 +214,9 @@ module frame_control (
     end else begin
       case (phase)
         WAIT_DEMAP: begin
-          if ((front_quad == READY) & !key_reading & !decoder_busy) begin
+          // key_start is still in flight in the cycle after a commit, before
+          // the key output raises reading, and the decisions are its until then
+          if ((front_quad == READY) & !key_start & !key_reading & !decoder_busy) begin
             demap_start_new = 1'b1;
             phase_new = DEMAP;
           end

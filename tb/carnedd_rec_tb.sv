@@ -9,8 +9,8 @@ module carnedd_rec_tb;
   localparam int PAIR_SLOTS = 128;
 
   // frame cycles beyond the decoder and demapping cycles (specification, Cycle budget)
-  localparam int FRAME_OVERHEAD = 169;
-  localparam int FIRST_FRAME_EXTRA = 519;
+  localparam int FRAME_OVERHEAD = 426;
+  localparam int FIRST_FRAME_EXTRA = 262;
 
   localparam logic [11:0] ID_ADDR = 12'h000;
   localparam logic [11:0] CTRL_ADDR = 12'h004;
@@ -194,6 +194,7 @@ module carnedd_rec_tb;
   bit pair_key_started [PAIR_SLOTS];
   bit pair_key_done [PAIR_SLOTS];
   longint pair_first_quad_cycle [PAIR_SLOTS];
+  longint pair_key_cycle [PAIR_SLOTS];
 
   // counts since the last core reset
   int count_frames;
@@ -429,6 +430,7 @@ module carnedd_rec_tb;
     pair_key_started[p] = 0;
     pair_key_done[p] = 0;
     pair_first_quad_cycle[p] = -1;
+    pair_key_cycle[p] = -1;
     pair_count++;
   endfunction
 
@@ -673,6 +675,7 @@ module carnedd_rec_tb;
         key_pair = key_next;
         key_next++;
         pair_key_started[key_pair] = 1;
+        pair_key_cycle[key_pair] = cycle;
         key_in_frame = 1;
         key_beat = 0;
         key_frame_user = m_key_tuser;
@@ -1900,11 +1903,11 @@ module carnedd_rec_tb;
   endtask
 
   task automatic test_r1();
-    string names [2];
+    string names [3];
     int slot;
     int frames;
     logic [31:0] value;
-    names = '{"adversarial", "dualdiag"};
+    names = '{"adversarial", "dualdiag", "staggered"};
     foreach (names[n]) begin
       slot = load_case(names[n]);
       if (n > 0)
@@ -1928,9 +1931,15 @@ module carnedd_rec_tb;
 
   task automatic test_enable();
     int slot;
+    int short_slot;
     int first;
+    int handover;
+    int word;
+    int sent;
     logic [31:0] value;
+    logic [31:0] data;
     slot = load_case("short");
+    short_slot = slot;
     start_case(slot);
 
     // (a) cleared at key beat 100 with tready low, on a frame sent with tuser 1
@@ -1997,6 +2006,53 @@ module carnedd_rec_tb;
       wait_settled(2 * FRAME_TIMEOUT, "enable (c)");
       check_counters("enable (c)");
     end
+
+    // (d) cleared in each cycle up to the key frame's start, with window accesses while the decoder drains
+    set_enable(0, 1'b0);
+    configure_registers(short_slot);
+    set_enable(1, case_ctrl[short_slot][1]);
+    first = pair_count;
+    add_pair(short_slot, 0, BEATS, -1);
+    wait_settled(FRAME_TIMEOUT, "enable (d): reference frame");
+    handover = int'(pair_key_cycle[first] - pair_first_quad_cycle[first]);
+    sent = 0;
+    for (int k = 0; k < 24; k++) begin
+      // frames start on alternate axil_clk phases, so that the clear reaches the core in every cycle
+      while (axil_clk != k[0])
+        @(negedge core_clk);
+      first = pair_count;
+      add_pair(short_slot, 0, BEATS, -1);
+      wait_until(UNTIL_QUAD_STARTED, first, 300, "enable (d): first quadrature beat");
+      while (cycle < pair_first_quad_cycle[first] + handover - k)
+        @(negedge core_clk);
+      word = 4 * (k % 48) + k % 4;
+      fork
+        write_expect(CTRL_ADDR, {30'd0, case_ctrl[short_slot][1], 1'b0}, OKAY);
+        read_expect(12'(WINDOW_ADDR + 4 * word), OKAY, value);
+      join
+
+      // A pair handed to the key output before the clear shows m_key_tvalid within a few cycles.
+      // Any other pair is dropped.
+      core_cycles(16);
+      if (pair_key_started[first])
+        sent++;
+      enable_cleared();
+
+      // words 192 and up hold base rows 48 to 63, which no slice of short uses
+      data = $urandom;
+      write_expect(12'(WINDOW_ADDR + 4 * (192 + k)), data, OKAY);
+      read_check(12'(WINDOW_ADDR + 4 * (192 + k)), data, "spare window word");
+      wait_settled(FRAME_TIMEOUT, "enable (d)");
+      set_enable(1, case_ctrl[short_slot][1]);
+    end
+    $display("NOTE enable (d): key frame offered %0d cycles after the first quadrature beat, %0d of 24 pairs sent",
+             handover, sent);
+    if (sent == 0 || sent == 24)
+      fail("enable (d): the clears do not reach both sides of the hand-over");
+    check_counters("enable (d)");
+    add_pairs(short_slot, 0, 1);
+    wait_settled(FRAME_TIMEOUT, "enable (d), last pair");
+    check_counters("enable (d), last pair");
   endtask
 
   // run
