@@ -103,100 +103,149 @@ foreach gate $gates {
     }
 }
 
-# SRAM feeds
-# An SRAM clock must not come from behind a clock gate, so its feed is a
-# buffer reached from core_clk without passing one. Only trunk buffers,
-# which drive no register, are taken, so that the added load moves no
-# register's arrival by much.
-set feeds {}
+# SRAM taps
+# An SRAM clock must not come from behind a clock gate, so it can join the
+# tree at the input of any buffer reached from core_clk without passing
+# one. The arrival at that input, rather than at its driver, is taken as
+# the tap's arrival, because a trunk net's far end arrives much later than
+# its driver.
+set taps {}
 set queue [list [[block] findNet core_clk]]
 while {[llength $queue]} {
     set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-        set output [$inst findITerm Y]
-        lappend queue [$output getNet]
-        set trunk 1
-        foreach load [[$output getNet] getITerms] {
-            if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
-                set trunk 0
-            }
-        }
-        if {$trunk} {
-            lappend feeds $output
-        }
+        lappend taps $iterm
+        lappend queue [[$inst findITerm Y] getNet]
     }
 }
 
-# Picks the feed whose arrival is nearest the one asked for, counting
-# 0.2 ps for every um from the die centre.
-set die [[block] getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
-proc nearest_feed {arrival} {
-    global feeds centre_x centre_y
-    set best ""
-    set best_cost 1e9
-    foreach feed $feeds {
-        lassign [$feed getAvgXY] found feed_x feed_y
-        set distance [microns [expr {abs($feed_x - $centre_x) + abs($feed_y - $centre_y)}]]
-        set cost [expr {abs([clock_arrival [pin_name $feed] slow] - $arrival) + 0.2 * $distance}]
-        if {$cost < $best_cost} {
-            set best $feed
-            set best_cost $cost
+proc tap_arrivals {} {
+    global taps
+    set arrivals [dict create]
+    foreach tap $taps {
+        dict set arrivals $tap [clock_arrival [pin_name $tap] slow]
+    }
+    return $arrivals
+}
+
+proc tap_distance {tap x y} {
+    lassign [[$tap getInst] getLocation] tap_x tap_y
+    return [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+}
+
+# Picks the tap that brings an SRAM pin nearest its target. The delay from
+# a tap to the pin is taken as a fixed part for each SRAM, the buffer, and
+# 0.3 ps for every um of new wire; taps within 80 um are preferred.
+set wire_delay_per_um 0.3
+proc nearest_tap {arrivals target fixed_delay x y} {
+    global wire_delay_per_um
+    foreach radius {80 400} {
+        set best ""
+        set best_cost 1e9
+        dict for {tap arrival} $arrivals {
+            set distance [tap_distance $tap $x $y]
+            if {$distance > $radius} continue
+            set cost [expr {abs($arrival + $fixed_delay + $wire_delay_per_um * $distance - $target) + 0.02 * $distance}]
+            if {$cost < $best_cost} {
+                set best $tap
+                set best_cost $cost
+            }
         }
+        if {$best ne "" && $best_cost < 10.0} break
     }
     return $best
 }
 
-# SRAM branch
-# The nine SRAM clock pins get a branch of their own, one buffer beside
-# each pin and one at the join, hung from a single trunk buffer so that the
-# pins lead the register mean by about 60 ps. The SRAMs' 50 ps input hold
-# is then met without delay chains on their inputs, and the single join
-# keeps the added load from moving the register arrivals apart. The
-# branch's delay is guessed first, and the join is then moved by the error
-# measured. A second clock_tree_synthesis on this net stops with CTS-0065.
+# SRAM clock pins
+# Each pin gets a branch of its own, a small buffer beside the tap and a
+# larger one beside the pin, joined to the register tree at the tap that
+# makes the pin lead the register mean by 60 ps at the slow corner. The
+# SRAMs' 50 ps input hold is then met without delay chains on their inputs.
+# The small buffer keeps the branch's long wire off the tree, so that the
+# joins do not move the tree's own arrivals. Each pass measures the fixed
+# part of every SRAM's delay again, and each SRAM ends on the best tap found.
 set sram_lead 60.0
 set sram_target [expr {[mean_clock_arrival core_clk slow] - $sram_lead}]
-set branch_net [odb::dbNet_create [block] sram_clock]
-$branch_net setSigType CLOCK
+set arrivals [tap_arrivals]
 foreach sram $srams {
     set clock_pin [$sram findITerm clk]
     lassign [$clock_pin getAvgXY] found x y
+    dict set fixed_delays $sram 20.0
+    set tap [nearest_tap $arrivals $sram_target 20.0 $x $y]
+    set name [string map {. _} [$sram getName]]
+    [odb::dbNet_create [block] ${name}_clock] setSigType CLOCK
+    [odb::dbNet_create [block] ${name}_clock_branch] setSigType CLOCK
+    make_instance ${name}_clock_buffer BUFx8_ASAP7_75t_L
+    make_instance ${name}_clock_tap BUFx4_ASAP7_75t_L
+    set buffer [[block] findInst ${name}_clock_buffer]
     set offset [dbu [expr {$macro_halo + 0.5}]]
-    set x [expr {[$sram getOrient] eq "MY" ? $x + $offset : $x - $offset}]
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "[$sram getName]_clock_buffer"]
-    $buffer setLocation $x $y
+    $buffer setLocation [expr {[$sram getOrient] eq "MY" ? $x + $offset : $x - $offset}] $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create [block] "[$sram getName]_clock"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $branch_net
-    [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
+    set tap_buffer [[block] findInst ${name}_clock_tap]
+    $tap_buffer setLocation {*}[[$tap getInst] getLocation]
+    $tap_buffer setPlacementStatus PLACED
+    connect_pin [[$tap getNet] getName] ${name}_clock_tap/A
+    connect_pin ${name}_clock_branch ${name}_clock_tap/Y
+    connect_pin ${name}_clock_branch ${name}_clock_buffer/A
+    connect_pin ${name}_clock ${name}_clock_buffer/Y
+    connect_pin ${name}_clock [pin_name $clock_pin]
+    dict set sram_taps $sram $tap
+    dict set best_taps $sram [list $tap 1e9]
 }
-set feed [nearest_feed [expr {$sram_target - 80.0}]]
-set branch_root [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] sram_clock_root]
-$branch_root setLocation $centre_x $centre_y
-$branch_root setPlacementStatus PLACED
-[$branch_root findITerm A] connect [$feed getNet]
-[$branch_root findITerm Y] connect $branch_net
 estimate_parasitics -placement
 
-foreach pass {1 2 3} {
-    set sram_pins {}
+proc move_join {sram tap} {
+    global sram_taps
+    set name [string map {. _} [$sram getName]]
+    set tap_buffer [[block] findInst ${name}_clock_tap]
+    set input ${name}_clock_tap/A
+    disconnect_pin [[[$tap_buffer findITerm A] getNet] getName] $input
+    connect_pin [[$tap getNet] getName] $input
+    $tap_buffer setLocation {*}[[$tap getInst] getLocation]
+    dict set sram_taps $sram $tap
+}
+
+foreach pass {1 2 3 4 5 6} {
+    set worst 0.0
+    set late {}
     foreach sram $srams {
-        lappend sram_pins [pin_name [$sram findITerm clk]]
+        set tap [dict get $sram_taps $sram]
+        lassign [[$sram findITerm clk] getAvgXY] found x y
+        set distance [tap_distance $tap $x $y]
+        set arrival [clock_arrival [pin_name [$sram findITerm clk]] slow]
+        set error [expr {$arrival - $sram_target}]
+        puts [format "%s clock pin %.1f ps from its target after %d moves, tap %.1f um away" \
+            [$sram getName] $error [expr {$pass - 1}] $distance]
+        set worst [expr {max($worst, abs($error))}]
+        if {abs($error) < [lindex [dict get $best_taps $sram] 1]} {
+            dict set best_taps $sram [list $tap [expr {abs($error)}]]
+        }
+        dict set fixed_delays $sram [expr {$arrival - [clock_arrival [pin_name $tap] slow] - $wire_delay_per_um * $distance}]
+        dict set errors $sram $error
     }
-    set error [expr {[mean_arrival $sram_pins slow] - $sram_target}]
-    puts [format "SRAM clock pins %.1f ps from their target after %d moves" $error [expr {$pass - 1}]]
-    if {abs($error) < 5.0} break
-    set feed [nearest_feed [expr {[clock_arrival [pin_name $feed] slow] - $error}]]
-    set input [$branch_root findITerm A]
-    $input disconnect
-    $input connect [$feed getNet]
+    if {$worst < 5.0 || $pass == 6} break
+    set arrivals [tap_arrivals]
+    foreach sram $srams {
+        if {abs([dict get $errors $sram]) < 5.0} continue
+        lassign [[$sram findITerm clk] getAvgXY] found x y
+        move_join $sram [nearest_tap $arrivals $sram_target [dict get $fixed_delays $sram] $x $y]
+    }
     estimate_parasitics -placement
+}
+
+# each SRAM back on its best tap
+foreach sram $srams {
+    set tap [lindex [dict get $best_taps $sram] 0]
+    if {$tap ne [dict get $sram_taps $sram]} {
+        move_join $sram $tap
+    }
+}
+estimate_parasitics -placement
+foreach sram $srams {
+    puts [format "%s clock pin %.1f ps from its target on its best tap" [$sram getName] \
+        [expr {[clock_arrival [pin_name [$sram findITerm clk]] slow] - $sram_target}]]
 }
 
 # axil_clk balanced to core_clk
@@ -221,7 +270,9 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SCRIPTS)/../constraints/carnedd_rec_func.sdc
 estimate_parasitics -placement
-tee -file $report_dir/cts_tree_clock.rpt -quiet [list source $::env(FLOW_SCRIPTS)/../scripts/clock_report.tcl]
+if {[catch {tee -file $report_dir/cts_tree_clock.rpt -quiet [list source $::env(FLOW_SCRIPTS)/../scripts/clock_report.tcl]} message]} {
+    puts "clock report failed: $message"
+}
 tee -file $report_dir/cts_tree_clock.rpt -append -quiet {report_checks -path_delay min_max -scenes {slow fast} -format end}
 
 # repair
@@ -255,4 +306,6 @@ foreach corner {slow fast} {
 set_case_analysis 0 [get_ports scan_en]
 close $out
 tee -file $report_dir/cts.rpt -append -quiet {report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -format end}
-tee -file $report_dir/cts_clock.rpt -quiet [list source $::env(FLOW_SCRIPTS)/../scripts/clock_report.tcl]
+if {[catch {tee -file $report_dir/cts_clock.rpt -quiet [list source $::env(FLOW_SCRIPTS)/../scripts/clock_report.tcl]} message]} {
+    puts "clock report failed: $message"
+}

@@ -10,11 +10,35 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
 # Congestion is allowed here so that the reports are written, and the stage
 # fails below on any overflow that remains.
+pin_access
 tee -file $report_dir/global_route_congestion.rpt -quiet [list global_route -verbose -allow_congestion \
     -congestion_report_file $report_dir/global_route_overflow.rpt]
 
 estimate_parasitics -global_routing
+write_report global_route_before_repair
 
+# repair with global-route parasitics
+# Slew and capacitance first, then setup at the slow corner and hold at
+# both, with scan_en free for the shift paths. The changed nets are routed
+# again after each round.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/global_route_repair_design_overflow.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/global_route_repair_timing_overflow.rpt
+estimate_parasitics -global_routing
+check_placement
+
+write_guides $build_dir/route.guide
 save_stage global_route
 write_report global_route
 
@@ -32,7 +56,9 @@ set_case_analysis 0 [get_ports scan_en]
 close $out
 tee -file $report_dir/global_route.rpt -append -quiet {report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -format end}
 tee -file $report_dir/global_route.rpt -append -quiet {report_checks -path_delay min -scenes fast -group_path_count 1 -fields {slew capacitance fanout}}
-tee -file $report_dir/global_route_clock.rpt -quiet [list source $::env(FLOW_SCRIPTS)/../scripts/clock_report.tcl]
+if {[catch {tee -file $report_dir/global_route_clock.rpt -quiet [list source $::env(FLOW_SCRIPTS)/../scripts/clock_report.tcl]} message]} {
+    puts "clock report failed: $message"
+}
 
 # overflow
 set overflow ""

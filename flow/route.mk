@@ -1,16 +1,46 @@
-# Clock tree and global routing, included at the end of flow.mk.
+# Clock tree, routing and the final views, included at the end of flow.mk.
 
-.PHONY: cts global-route clock-report
+.PHONY: cts global-route route final gds clock-report
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/detail_route.odb
 
-# both stages also run the clock report
-$(FLOW_BUILD)/stamps/cts.sum $(FLOW_BUILD)/stamps/global_route.sum: FORCE
+# these stages also run the clock report
+$(FLOW_BUILD)/stamps/cts.sum $(FLOW_BUILD)/stamps/global_route.sum $(FLOW_BUILD)/stamps/final.sum: FORCE
 	$(call flow_stamp,flow/$(basename $(notdir $@)).tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES))
 
 cts: $(FLOW_BUILD)/cts.odb
 global-route: $(FLOW_BUILD)/global_route.odb
+route: $(FLOW_BUILD)/detail_route.odb
+final: $(FLOW_BUILD)/final.odb
+
+# GDS
+# The platform's KLayout technology maps the LEF and DEF layers to GDS, and
+# its LEF paths count from the DEF's folder. The SRAMs have no layout and
+# stay empty cells.
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(FLOW_PLATFORM)/lef/fakeram_256x128.lef \
+	$(FLOW_PLATFORM)/lef/fakeram7_64x256.lef \
+	$(FLOW_PLATFORM)/lef/fakeram7_256x32.lef
+FLOW_CELL_GDS := $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+		--output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_BUILD)/final.def \
+		-rd in_files="$(FLOW_CELL_GDS)" -rd seal_file="" -rd out_file=$@.new \
+		-rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/gds.log 2>&1 || \
+		{ echo "GDS merge failed, see $(FLOW_LOGS)/gds.log"; exit 1; }
+	mv $@.new $@
+
+gds: $(FLOW_BUILD)/final.gds
 
 # skew, insertion delay, SRAM lead and port registers of the built tree
 clock-report: $(FLOW_BUILD)/cts.odb

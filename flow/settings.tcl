@@ -16,9 +16,10 @@ set port_buffer BUFx4_ASAP7_75t_L
 # floorplan
 set target_utilization 0.53
 set core_aspect [expr {3.0 / 4.0}]
-# The core is sized from the netlist until RTL freeze, when its width and
-# height in um are written here and the outline stays fixed.
-set frozen_core_size {}
+# The outline is fixed at RTL freeze. It is the one that the netlist of the
+# frozen RTL gave at the target utilization and aspect: 7,772 um2 of cells
+# with 756 um2 for scan and 10,238 um2 of macros over 35,463 um2 of core.
+set frozen_core_size {217.458 163.080}
 # die edge to core, a multiple of the row height, the M4 pitch and the site
 set core_margin 2.16
 # macro origins on this grid keep the SRAM pins on M4 tracks and the macro
@@ -48,3 +49,13 @@ set top_signal_layer M7
 
 # scan
 set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk axil_clk}
+
+# fill, placed before detailed routing so that the router sees the decap
+# cells' shapes
+set fill_cells {
+    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}
+
+# extraction
+set extraction_rules $platform_dir/rcx_patterns.rules
