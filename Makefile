@@ -8,11 +8,14 @@ KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 ICG_MODEL := $(BUILD)/sim/seq_lvt.v
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci model-test cases cases-check sim xcheck xcheck-bad bench function early check-floorplan clean
+.PHONY: all ci model-test cases cases-check sim xcheck xcheck-bad bench function early check-floorplan signoff clean
 
 all: place
 
 include flow/flow.mk
+include flow/scan_sim.mk
+include flow/targets.mk
+include flow/handoff.mk
 
 # model
 model-test:
@@ -68,6 +71,22 @@ function:
 
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out $(BUILD)/signoff-early
+
+# whole sign-off
+# The layout is rebuilt to GDS, then signoff and the project's own checks
+# run, each even when an earlier one failed. Only SIGNOFF PASS counts as
+# passed, since SIGNOFF OPEN still has misses on the pending list.
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+
+signoff: $(FLOW_BUILD)/final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	tail -1 $(BUILD)/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || status=1; \
+	for check in xcheck scan-sim check-floorplan check-targets; do \
+		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # the continuous-integration sequence
 ci: model-test cases-check xcheck xcheck-bad function place flow-ci-checks check-floorplan early

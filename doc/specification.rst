@@ -259,8 +259,10 @@ write proceed each cycle. A write in a cycle with no read goes to the bank
 that does not hold the column. The demapper writes column ``c`` into bank
 ``c mod 2``.
 
-Every SRAM enable is forced off while ``scan_en`` is high, so that scan shift
-leaves the contents alone. The macros have a typical timing view only, so
+The chip enable of every SRAM is forced off while ``scan_en`` is high, so
+that scan shift neither reads nor writes and leaves the contents alone. The
+write enable is not gated, since the macro ignores it while the chip enable
+is low. The macros have a typical timing view only, so
 their figures are estimates, and timing puts a 10% derate on them.
 
 Decoder pipeline

@@ -312,8 +312,11 @@ The bench does not check the following:
 
 * STATUS bit 1 outside a decode.
 * The read data of a refused CFG access (0 by the interface description).
-* The scan chains, which are stitched in the layout and need the scan shift
-  simulation, which is not written yet.
+* The scan chains, which are stitched in the layout. ``make scan-sim``
+  shifts a pattern through all eight chains of the final netlist in Icarus
+  and checks every bit at ``scan_out`` and every SRAM chip enable
+  (``make scan-sim-bad`` shows it rejecting a crossed chain and an enabled
+  SRAM). It runs in ``make signoff``, not in the bench.
 * A layer count outside 2 to 64 and an iteration limit of 0, because no
   test case uses them.
 
