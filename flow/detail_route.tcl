@@ -16,7 +16,7 @@ global_connect
 # repeats from one run to the next.
 set_thread_count 12
 detailed_route -output_drc $report_dir/detail_route_drc.rpt -output_maze $build_dir/detail_route_maze.log \
-    -bottom_routing_layer M2 -top_routing_layer $top_signal_layer -save_guide_updates \
+    -save_guide_updates \
     -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
     error "nets are left unrouted"

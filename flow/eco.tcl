@@ -61,7 +61,7 @@ check_placement
 global_connect
 set_thread_count 12
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -output_maze $build_dir/eco_route_maze.log \
-    -bottom_routing_layer M2 -top_routing_layer $top_signal_layer -save_guide_updates \
+    -save_guide_updates \
     -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
     error "nets are left unrouted"

@@ -34,11 +34,11 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
 		--output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_BUILD)/final.def \
-		-rd in_files="$(FLOW_CELL_GDS)" -rd seal_file="" -rd out_file=$@.new \
+		-rd in_files="$(FLOW_CELL_GDS)" -rd seal_file="" -rd out_file=$(FLOW_BUILD)/final_new.gds \
 		-rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/gds.log 2>&1 || \
 		{ echo "GDS merge failed, see $(FLOW_LOGS)/gds.log"; exit 1; }
-	mv $@.new $@
+	mv $(FLOW_BUILD)/final_new.gds $@
 
 gds: $(FLOW_BUILD)/final.gds
 

@@ -50,11 +50,15 @@ set top_signal_layer M7
 # scan
 set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk axil_clk}
 
-# fill, placed before detailed routing so that the router sees the decap
-# cells' shapes
-set fill_cells {
-    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# fill
+# Fill goes in before detailed routing, so that the router sees the decap
+# cells' shapes. Both flavours are listed, since a gap takes the fill of
+# its neighbours' implant.
+set fill_cells {}
+foreach vt $vt_flavours {
+    foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${fill}_ASAP7_75t_$vt
+    }
 }
 
 # extraction
