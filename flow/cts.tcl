@@ -266,6 +266,29 @@ while {$delay_count < 12} {
 }
 detailed_placement
 
+# port registers ahead of the clock mean
+# A port register that the tree clocks more than 22 ps ahead of its clock's
+# mean arrival at the slow corner gets a delay buffer on its clock pin, to
+# keep it within the 30 ps of the port budgets once routed.
+namespace eval clock_report {variable define_only 1}
+source $::env(FLOW_SCRIPTS)/../scripts/clock_report.tcl
+unset ::clock_report::define_only
+set figures [clock_report::measure]
+set delayed 0
+foreach clock {core_clk axil_clk} {
+    foreach item [dict get $figures "$clock slow" ports] {
+        lassign $item offset pin_name
+        if {$offset >= -22.0} break
+        set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_clock_delay_$delayed \
+            -location [list [microns $x] [microns $y]]
+        puts [format "%s %.1f ps ahead of the mean, delayed" $pin_name [expr {-$offset}]]
+        incr delayed
+    }
+}
+detailed_placement
+
 # port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SCRIPTS)/../constraints/carnedd_rec_func.sdc

@@ -8,7 +8,8 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/detail_route.odb
 
 # these stages also run the clock report
-$(FLOW_BUILD)/stamps/cts.sum $(FLOW_BUILD)/stamps/global_route.sum $(FLOW_BUILD)/stamps/final.sum: FORCE
+$(FLOW_BUILD)/stamps/cts.sum $(FLOW_BUILD)/stamps/global_route.sum \
+		$(FLOW_BUILD)/stamps/final.sum: FORCE
 	$(call flow_stamp,flow/$(basename $(notdir $@)).tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES))
 
 cts: $(FLOW_BUILD)/cts.odb

@@ -1,6 +1,6 @@
 """Render a PNG of a placed or routed layout from its DEF and the kit's LEFs.
 
-usage: python layout_picture.py DEF OUTPUT.png [WIDTH]
+usage: python layout_picture.py DEF OUTPUT.png [WIDTH] [routed]
 """
 import glob
 import os
@@ -13,6 +13,7 @@ import klayout.lay as lay
 def main():
     def_path, png_path = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+    routed = len(sys.argv) > 4 and sys.argv[4] == "routed"
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
     # technology LEF first, then cells and macros
@@ -33,10 +34,17 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.load_layout(def_path, options, True)
-    view.max_hier()
 
     # supply straps above M4 hide the cells, so they are left out
     hidden = ("M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8")
+    if routed:
+        # fill covers every row, so cells are drawn as outlines only and the
+        # signal wiring of M2 to M7 is shown, without the supply mesh
+        view.min_hier_levels = 0
+        view.max_hier_levels = 1
+        hidden = ("M1", "M8", "M9", "V0", "V7", "V8", "Pad")
+    else:
+        view.max_hier()
     layers = view.begin_layers()
     while not layers.at_end():
         node = layers.current()

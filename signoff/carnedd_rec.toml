@@ -75,3 +75,14 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# AXI4-Lite details that the interface description fixes
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is one 32-bit word, so the two byte-offset bits of an address select nothing"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "responses are only OKAY (00) and SLVERR (10), whose low bits are both 0"
