@@ -403,13 +403,22 @@ its domain's reset, and the valid bits of every pipeline are on ungated
 clocks, so a synchronous reset reaches every flop that needs one. The
 pass-through flops have no reset and no enable.
 
+The SRAM clock pins are taken off the tree while it is built. Each then
+gets a branch of its own, a small buffer at a tap on the ungated tree and a
+larger one beside the pin, with the tap chosen so that the pin leads the
+register mean by about 60 ps at SS. The SRAMs' 50 ps input hold is then met
+without delay chains, and the read paths gain the same time. Registers on
+port paths are held within 30 ps of their clock's mean arrival, and
+``axil_clk`` is delayed at its root to the ``core_clk`` mean for the
+crossings.
+
 Scan
 ----
 
 Every flop is a scan flop (SDFH, no asynchronous reset). The chains are
 stitched by placement within one clock domain each: chains 0 to 6 on
 ``core_clk`` and chain 7 on ``axil_clk``. ``scan_en`` drives the test enable
-of every clock gate and forces the SRAM enables off.
+of every clock gate and forces the SRAM chip enables off.
 
 Floorplan
 =========
@@ -419,8 +428,13 @@ with scan, and macros. The floorplan stage derives it from the synthesized
 netlist: 7,788 um2 of standard cells, 756 um2 more for the scan twins of
 10,368 flops and 10,238 um2 of macros give 18,782 um2, and at 53% a core of
 35,440 um2, or 217.5 x 163.1 um after rounding to rows and sites (run
-``place-2-lanes``). A 2.16 um margin makes the die 221.8 x 167.4 um. The
-outline is fixed at RTL freeze.
+``place-2-lanes``). A 2.16 um margin makes the die 221.8 x 167.4 um.
+
+The RTL was frozen at commit d7df7ed, and the outline with it. The frozen
+netlist gives 7,772 um2 of standard cells, 756 um2 for scan and 10,238 um2
+of macros, so the core is 217.458 x 163.080 um (35,463 um2) at 52.92% and
+the die 221.778 x 167.400 um (37,126 um2). The flow settings hold these
+sizes, and any later change is made as an ECO.
 
 .. list-table::
    :header-rows: 1
@@ -452,4 +466,7 @@ control, registers and key output in the south. The stream inputs are on the
 north edge, and the key output, AXI4-Lite, clocks, resets and scan on the
 south. The pass-through pins are spread over the full height of the west and
 east edges on M6, in the same order on both edges. Signals use M1 to M7, and
-M8 and M9 carry power only, with the supply pins on M9.
+M8 and M9 carry power only, with the supply pins on M9. The grid has rails
+on M1 and M2, straps on M5 and M6 every 10.8 um and on M7 every 21.6 um,
+and an M8 and M9 mesh at 21.6 um, each layer joined to the next. Over each
+SRAM, M5 straps every 2.16 um pick up its M4 supply stripes.

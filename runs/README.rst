@@ -6,7 +6,9 @@ Every run that decided something, with the commit of the RTL and scripts it
 ran on. Timing is at the slow corner (SS) with the functional constraints,
 5% derates and the clock uncertainty; before the clock tree the clocks are
 ideal, so hold is not judged. Overflow is the global placer's routing
-estimate. Area is standard cells plus macros.
+estimate before the clock tree and the global router's after it. Routed
+runs give setup from the flow's extraction and hold from ``signoff``'s
+worst corner. Area is standard cells plus macros.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +59,25 @@ estimate. Area is standard cells plus macros.
      - not run
      - about 19,900
 
+   * - ``route-59787f9``
+     - d7df7ed RTL, 59787f9 scripts
+     - GDS and sign-off
+     - +1.3
+     - 0.0
+     - -0.5 (FF)
+     - none
+     - 89 markers in 79 of 391 windows
+     - 19,377
+   * - ``route-7200915``
+     - d7df7ed RTL, 7200915 scripts
+     - GDS and sign-off
+     - -9.8
+     - -15.4
+     - +3.6 (FF)
+     - none
+     - none in 79 of 391 windows
+     - 19,532
+
 Records
 =======
 
@@ -66,6 +87,12 @@ Records
   the first, the CI gates, and the clean-clone CI run.
 * ``clock-tree-trial.rst``: the first clock tree and global route, with
   the SRAM lead and hold misses that remain.
+* ``first-routed.rst``: the first run to GDS and its whole sign-off, with
+  the slew, hold, IR drop and DRC misses and the fixes that followed.
+* ``second-routed.rst``: the run that the README's figures come from, with
+  the setup and VSS drop misses that remain.
+* ``pictures/routed.png``: the routed design of ``route-7200915``, signal
+  wiring on M2 to M7, supply mesh hidden.
 * ``function.rst``: bench, coverage and mutants under ``signoff``.
 * ``pictures/placed.png``: the placed design of ``place-2-lanes``, supply
   straps above M4 hidden.

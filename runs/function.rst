@@ -62,3 +62,20 @@ caught now. The three hazard look-up mutants concern columns pending from
 the layer two back, which no test code produces, so the exact cycle check
 does not reach them. They, ``window_allowed`` and two control survivors are
 listed in the verification plan as the next tests to write.
+
+Staggered code and the frame control fix
+========================================
+
+The ``staggered`` code, added for the sequencer's look-up survivors, made
+``r1`` fail on commit e6b3478 (the second frame's slice 0 differed in 81
+bits; see the verification plan, Open items). After frame control was made
+to wait for the key output's start (commit d7df7ed), ``--only
+lock,design,bench,coverage,mutants -j 3`` passed every check::
+
+    PASS  bench        16 of 16 items passed, 128 s
+    PASS  coverage     3 of 3 items passed, 130 s
+    PASS  mutants      2 of 2 items passed, 362 s
+
+with 98.6% of lines and 98.1% of branches, and mutants at 29 of 30 over all
+modules and 18 of 20 in control logic. The frame cycle figure stays at
+20,196, since it is the first frame's count, which the change leaves alone.

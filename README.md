@@ -9,76 +9,101 @@ corrected slice bits on an AXI4-Stream, with AXI4-Lite configuration and a
 1.0 GHz with nine SRAM macros. The block is flat, so it has one level: there
 is no hierarchy and so no flat-versus-hierarchical timing comparison.
 
-![placed layout](runs/pictures/placed.png)
+![routed layout](runs/pictures/routed.png)
 
-The placed design (run `place-2-lanes`, same floorplan as `ci-8ac479f`): message memories on the west edge,
-posterior banks on the east, quadrature and syndrome buffers on the north,
-decision and base-matrix memories on the south.
+The routed design (run `route-7200915`), signal wiring on M2 to M7 with the supply
+mesh hidden: message memories on the west edge, posterior banks on the
+east, quadrature and syndrome buffers on the north, decision and
+base-matrix memories on the south.
+
+The RTL is frozen at commit d7df7ed, with the outline: core 217.458 x
+163.080 um (35,463 um2), die 221.778 x 167.400 um (37,126 um2).
 
 ## Targets and results
 
-Figures come from the clean-clone CI run `ci-8ac479f` (`.ci/run` on commit
-8ac479f, which this README's commit changes only in documents and in
-adding coverage to CI), unless another run is named.
-Timing is at the slow corner with ideal clocks: the clock tree, routing and
-the whole sign-off have not been run yet.
+Figures come from run `route-7200915` (the scripts of commit 7200915 from an empty
+build folder to GDS, then `signoff run` in both modes), unless another run
+is named. The design is not signed off: with the pending list in `signoff/pending`
+the verdict is SIGNOFF OPEN, with setup at SS and the VSS drop missed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Frame cycles, densest code, 10 iterations | at most 31,000 + 8,192 / lanes = 35,096 | 20,196 | bench `workload` |
-| Frame cycles, adversarial and dual-diagonal orders | at most 35,096 | 29,780 and 29,596 | bench `r1` |
+| Frame cycles, densest code, 10 iterations | at most 31,000 + 8,192 / lanes = 35,096 | 20,196 | bench `workload`, commit d7df7ed |
+| Frame cycles, adversarial and dual-diagonal orders | at most 35,096 | 29,780 and 29,596 (first frames; sustained frames 29,518 and 29,334) | bench `r1` and the model, commit d7df7ed |
 | Write-back distance | at most 15 | 14 | bench `workload` |
 | `DEMAP_LANES` | 2 to 8, nearest 50,000 cells | 2 | `runs/synthesis-cell-count.rst` |
-| Standard cells | about 50,000 | 60,789 synthesized, 59,736 placed | `ci-8ac479f` |
-| Setup slack at SS, placed | no worse than -50 ps | +0.6 ps, TNS 0 | `ci-8ac479f` |
-| Utilization at floorplan | 53% | 52.92% | `ci-8ac479f` |
-| Core outline | 4:3 | 217.458 x 163.080 um (die 221.778 x 167.400) | `ci-8ac479f` |
-| SLVT share | at most 35% | 5.4% | `ci-8ac479f` |
-| Line and branch coverage | 90% | 98.6% and 97.9% | `signoff --only coverage`, commit 8ac479f |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, control draw passed | `signoff --only mutants`, commit 76ffa3c |
+| Standard cells | about 50,000 | 60,926 synthesized, 67,332 routed without fill | |
+| Clock | 1.0 GHz (`core_clk`), 500 MHz (`axil_clk`) | setup -9.8 ps at SS on 3 endpoints (TNS -15.4 ps), met in `scan_shift` | signoff `slack` |
+| Hold, every corner and mode | met | +3.6 ps at FF | signoff `slack` |
+| Slew, capacitance, clock checks, port budgets | signoff | passed | signoff `electrical`, `clocks` |
+| Port registers from the clock mean | within 30 ps | 25.4 ps at SS, 13.2 ps at FF | `make check-targets` |
+| SRAM clock lead | about 60 ps at SS | 51.6 to 83.0 ps at SS, 32.4 to 50.1 ps at FF | `make check-targets` |
+| Clock insertion and skew, `core_clk` | measured | 300.4 ps mean and 77.4 ps skew at SS | `make check-targets` |
+| Utilization at floorplan | 53% | 52.92% | `make check-floorplan` |
+| Core outline | 4:3, fixed at RTL freeze | 217.458 x 163.080 um (die 221.778 x 167.400) | `flow/settings.tcl` |
+| SLVT share | at most 35% | 5.1% | `make check-targets` |
+| Static IR drop | at most 3% | VDD 2.3%, VSS 9.47% in two rows beside macro halos | signoff `ir` |
+| Power | reported | 77.4 mW | signoff `power` |
+| DRC, LVS, routing, antennas | signoff | passed (DRC on 79 of 391 windows) | signoff `drc`, `lvs`, `routing` |
+| Equivalence, gate-level bench, crossings | signoff | passed | signoff `equiv`, `gatesim`, `crossings` |
+| Scan shift through all eight chains | passes | passes, no SRAM enabled | `make scan-sim` |
+| Line and branch coverage | 90% | 98.6% and 98.1% | signoff `coverage` |
+| Mutants | signoff's draw | 29 of 30, control 18 of 20 | signoff `mutants` |
 | Four-state check after reset | no control output unknown | none in 400 cycles | `make xcheck` |
-| Constraints, taps | signoff `--early` | PARTIAL, every judged check passed | `ci-8ac479f` |
-| Setup and hold after routing, IR drop, DRC, LVS | signoff | not run | open |
 
 ## State
 
 Closed: the specification and interface, the reference model and cases,
-the full RTL at two lanes, the testbench (12 runs pass bit-exact), coverage,
-constraints for `func` and `scan_shift`, and the flow through detailed
-placement with scan flops, chains and the power grid, with timing met at
-placement.
+the full RTL at two lanes (frozen at d7df7ed), the testbench (12 runs pass
+bit-exact), coverage, constraints for `func` and `scan_shift`, and the flow
+from synthesis to GDS: scan flops and chains, the power grid, a clock tree
+with one isolated branch for each SRAM, repair at global route, detailed
+routing with fill, the final views and the hand-off targets.
 
-Open: routing, GDS and the whole sign-off run; the scan shift simulation;
-the hand-off views. A first clock tree and global route (run `cts-trial`)
-route with no overflow but miss setup by 12.3 ps at SS and hold by 40.9 ps
-at FF, and the SRAM clock lead is not met yet. Four mutants survive and are listed in
-`doc/verification.rst` for better tests. Each open
-sign-off check is listed in `signoff/pending` with its reason. The design
-is not signed off.
+Open, each in `signoff/pending` with its figure:
+
+- setup misses by 9.8 ps at SS in the demapper lane's first stage, after
+  detailed routing took about 12 ps from what global route read;
+- the VSS drop reaches 9.47% in the two rows whose upper rail lies on the
+  edge of a macro halo, while the rest of the die stays under 3%;
+- the locked `cells` limit is twice the specification's planned size.
+
+The DRC deck ran on a sample of 79 of the die's 391 windows, as signoff
+draws it. The SRAM timing and power rest on the kit's typical-only views,
+so paths through the macros and the IR drop are estimates. An ECO stage on
+the routed database was tried and dropped, because its detailed route
+took every net again; the fixes went into the stages before routing
+(run `route-59787f9`).
 
 ## Use
 
 The project needs the `signoff` command (the project's sign-off), ORFS in
-`$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys, Verilator and
-Python 3.
+`$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus,
+KLayout and Python 3.
 
 | Command | Work |
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
 | `make ci` | model self-test, generated cases up to date, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the flow to detailed placement, CI gates, floorplan check, `signoff run --early` |
+| `make signoff` | the flow from synthesis to GDS, then `signoff run` and the project's own checks (four-state simulation, scan shift simulation, floorplan check, target checks); it fails unless all pass and the verdict is SIGNOFF PASS |
+| `make handoff` | GDS, LEF abstract, Liberty at SS and FF (one corner a session, from an SDC without a driving cell), netlist, SPEF and the SDC of each mode, in `build/handoff` |
 | `make sim` | the bench under Verilator, every run |
 | `make xcheck` | the four-state simulation in Icarus (`make xcheck-bad` shows it failing) |
-| `make place` | synthesis and the stages to detailed placement in `build/flow` |
+| `make scan-sim` | the scan shift simulation of the final netlist (`make scan-sim-bad` shows it failing) |
+| `make check-targets` | SLVT share, clock insertion and skew, port-register skew and SRAM clock lead on the final database (`make check-targets-bad` shows it failing) |
+| `make place`, `make gds` | the flow to detailed placement, or to the final database and GDS, in `build/flow` |
 | `make cases` | regenerates `tests/cases` from the model |
 
 `build/` is expected to be a link to a scratch folder; every result is
-rebuilt from the committed files.
+rebuilt from the committed files. A run from an empty folder to GDS takes
+about an hour and a quarter, half of it in detailed routing, and about
+30 GB of memory.
 
 ## Documents
 
 - `doc/specification.rst`: function, micro-architecture, pipeline, memories,
-  cycle budget and floorplan.
+  cycle budget, clocks, floorplan and the RTL freeze.
 - `doc/interface.rst`: ports, registers, streams, resets.
 - `doc/design_review.rst`: the review table.
-- `doc/verification.rst`: the testbench and its runs.
+- `doc/verification.rst`: the testbench, its runs and the mutants.
 - `runs/`: the table of runs and a record of each.
