@@ -21,15 +21,15 @@ write_report global_route_before_repair
 # Slew and capacitance first, then setup at the slow corner and hold at
 # both, with scan_en free for the shift paths. The changed nets are routed
 # again after each round. The margins cover what detailed routing added in
-# the first routed run: slews 5% over the limit on high-fanout nets, and
-# hold 9 ps worse at FF.
+# the first two routed runs: slews 5% over the limit on high-fanout nets,
+# hold 9 ps worse at FF and setup 12 ps worse at SS.
 repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_repair_design_overflow.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 15
 repair_timing -hold -hold_margin 15
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15

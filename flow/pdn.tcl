@@ -34,9 +34,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM grid
 # The SRAM supplies are M4 stripes across the whole macro. Dense M5 straps
 # over each macro pick them up, and M6 and M7 straps of the macro's own
-# join them to the core mesh on M8.
+# join them to the core mesh on M8. The grid's halo stops one row short of
+# the placement halo, since a halo of the same size also removes the rail
+# on the edge of the last row, and that row's cells then reach the grid
+# only through their own M1.
+set grid_halo [expr {$macro_halo - 0.27}]
 define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
