@@ -77,6 +77,15 @@ worst corner. Area is standard cells plus macros.
      - none
      - none in 79 of 391 windows
      - 19,532
+   * - ``route-30cfe7b``
+     - d7df7ed RTL, 30cfe7b scripts
+     - GDS and sign-off
+     - +10.4
+     - 0.0
+     - +2.4 (FF)
+     - none
+     - none in 79 of 391 windows
+     - 19,535
 
 Records
 =======
@@ -89,9 +98,11 @@ Records
   the SRAM lead and hold misses that remain.
 * ``first-routed.rst``: the first run to GDS and its whole sign-off, with
   the slew, hold, IR drop and DRC misses and the fixes that followed.
-* ``second-routed.rst``: the run that the README's figures come from, with
-  the setup and VSS drop misses that remain.
-* ``pictures/routed.png``: the routed design of ``route-7200915``, signal
+* ``second-routed.rst``: the second run to GDS, with its setup and VSS
+  drop misses.
+* ``third-routed.rst``: the run that the README's figures come from, on
+  which every sign-off check passed.
+* ``pictures/routed.png``: the routed design of ``route-30cfe7b``, signal
   wiring on M2 to M7, supply mesh hidden.
 * ``function.rst``: bench, coverage and mutants under ``signoff``.
 * ``pictures/placed.png``: the placed design of ``place-2-lanes``, supply

@@ -11,7 +11,7 @@ is no hierarchy and so no flat-versus-hierarchical timing comparison.
 
 ![routed layout](runs/pictures/routed.png)
 
-The routed design (run `route-7200915`), signal wiring on M2 to M7 with the supply
+The routed design (run `route-30cfe7b`), signal wiring on M2 to M7 with the supply
 mesh hidden: message memories on the west edge, posterior banks on the
 east, quadrature and syndrome buffers on the north, decision and
 base-matrix memories on the south.
@@ -21,10 +21,10 @@ The RTL is frozen at commit d7df7ed, with the outline: core 217.458 x
 
 ## Targets and results
 
-Figures come from run `route-7200915` (the scripts of commit 7200915 from an empty
+Figures come from run `route-30cfe7b` (the scripts of commit 30cfe7b from an empty
 build folder to GDS, then `signoff run` in both modes), unless another run
-is named. The design is not signed off: with the pending list in `signoff/pending`
-the verdict is SIGNOFF OPEN, with setup at SS and the VSS drop missed.
+is named. Every sign-off check passed on it; the verdict of the run
+with the final pending list is given under State.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,17 +32,17 @@ the verdict is SIGNOFF OPEN, with setup at SS and the VSS drop missed.
 | Frame cycles, adversarial and dual-diagonal orders | at most 35,096 | 29,780 and 29,596 (first frames; sustained frames 29,518 and 29,334) | bench `r1` and the model, commit d7df7ed |
 | Write-back distance | at most 15 | 14 | bench `workload` |
 | `DEMAP_LANES` | 2 to 8, nearest 50,000 cells | 2 | `runs/synthesis-cell-count.rst` |
-| Standard cells | about 50,000 | 60,926 synthesized, 67,332 routed without fill | |
-| Clock | 1.0 GHz (`core_clk`), 500 MHz (`axil_clk`) | setup -9.8 ps at SS on 3 endpoints (TNS -15.4 ps), met in `scan_shift` | signoff `slack` |
-| Hold, every corner and mode | met | +3.6 ps at FF | signoff `slack` |
+| Standard cells | about 50,000 | 60,926 synthesized, 67,367 routed without fill | |
+| Clock | 1.0 GHz (`core_clk`), 500 MHz (`axil_clk`) | setup +10.4 ps at SS in `func`, +5.8 ns in `scan_shift` | signoff `slack` |
+| Hold, every corner and mode | met | +2.4 ps at FF | signoff `slack` |
 | Slew, capacitance, clock checks, port budgets | signoff | passed | signoff `electrical`, `clocks` |
-| Port registers from the clock mean | within 30 ps | 25.4 ps at SS, 13.2 ps at FF | `make check-targets` |
-| SRAM clock lead | about 60 ps at SS | 51.6 to 83.0 ps at SS, 32.4 to 50.1 ps at FF | `make check-targets` |
-| Clock insertion and skew, `core_clk` | measured | 300.4 ps mean and 77.4 ps skew at SS | `make check-targets` |
+| Port registers from the clock mean | within 30 ps | 25.6 ps at SS | `make check-targets` |
+| SRAM clock lead | about 60 ps at SS | 52.1 to 84.7 ps at SS, 32.8 to 50.6 ps at FF | `make check-targets` |
+| Clock insertion and skew, `core_clk` | measured | 300.0 ps mean and 75.4 ps skew at SS | `make check-targets` |
 | Utilization at floorplan | 53% | 52.92% | `make check-floorplan` |
 | Core outline | 4:3, fixed at RTL freeze | 217.458 x 163.080 um (die 221.778 x 167.400) | `flow/settings.tcl` |
 | SLVT share | at most 35% | 5.1% | `make check-targets` |
-| Static IR drop | at most 3% | VDD 2.3%, VSS 9.47% in two rows beside macro halos | signoff `ir` |
+| Static IR drop | at most 3% | VDD 2.26%, VSS 2.20% | signoff `ir` |
 | Power | reported | 77.4 mW | signoff `power` |
 | DRC, LVS, routing, antennas | signoff | passed (DRC on 79 of 391 windows) | signoff `drc`, `lvs`, `routing` |
 | Equivalence, gate-level bench, crossings | signoff | passed | signoff `equiv`, `gatesim`, `crossings` |
@@ -60,20 +60,20 @@ from synthesis to GDS: scan flops and chains, the power grid, a clock tree
 with one isolated branch for each SRAM, repair at global route, detailed
 routing with fill, the final views and the hand-off targets.
 
-Open, each in `signoff/pending` with its figure:
+Signed off: `signoff run signoff/carnedd_rec.toml` on the layout of run
+`route-30cfe7b`, with the final pending list, ended with `SIGNOFF PASS
+carnedd_rec: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`. The project's own checks passed on the same layout: the scan
+shift simulation, the target checks, the floorplan check and the
+four-state simulation.
 
-- setup misses by 9.8 ps at SS in the demapper lane's first stage, after
-  detailed routing took about 12 ps from what global route read;
-- the VSS drop reaches 9.47% in the two rows whose upper rail lies on the
-  edge of a macro halo, while the rest of the die stays under 3%;
-- the locked `cells` limit is twice the specification's planned size.
-
-The DRC deck ran on a sample of 79 of the die's 391 windows, as signoff
-draws it. The SRAM timing and power rest on the kit's typical-only views,
-so paths through the macros and the IR drop are estimates. An ECO stage on
-the routed database was tried and dropped, because its detailed route
-took every net again; the fixes went into the stages before routing
-(run `route-59787f9`).
+`signoff/pending` holds one own row: the locked `cells` limit is twice the
+specification's planned size. The DRC deck ran on a sample of 79 of the
+die's 391 windows, as signoff draws it. The SRAM timing and power rest on
+the kit's typical-only views, so paths through the macros, the power and
+the IR drop are estimates. An ECO stage on the routed database was tried
+and dropped, because its detailed route took every net again; the fixes
+went into the stages before routing (run `route-59787f9`).
 
 ## Use
 
