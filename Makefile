@@ -8,7 +8,7 @@ KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 ICG_MODEL := $(BUILD)/sim/seq_lvt.v
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci model-test cases cases-check sim xcheck xcheck-bad bench function early check-floorplan signoff clean
+.PHONY: all ci model-test cases cases-check sim xcheck xcheck-bad bench function formal early check-floorplan signoff clean
 
 all: place
 
@@ -69,16 +69,37 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff-function
 
+# mutant proofs in SBY, each a miter of the original and the mutated logic
+# FORMAL_TASK=bad runs each proof with a deliberately wrong property, and must fail.
+FORMAL_PROOFS := window_allowed decoder_abort decoder_idle_abort generate_position check_unit_slots decoder_slots
+FORMAL_TASK ?= proof
+FORMAL_BUILD ?= $(BUILD)/formal
+
+formal:
+	mkdir -p $(FORMAL_BUILD)
+	@status=0; \
+	for proof in $(FORMAL_PROOFS); do \
+		if (cd formal && sby -f $$proof.sby $(FORMAL_TASK) -d $(abspath $(FORMAL_BUILD))/$$proof-$(FORMAL_TASK)) > $(FORMAL_BUILD)/$$proof-$(FORMAL_TASK).log 2>&1; then \
+			echo "FORMAL PASS $$proof"; \
+		else \
+			echo "FORMAL FAIL $$proof: $$(grep -o 'DONE (.*' $(FORMAL_BUILD)/$$proof-$(FORMAL_TASK).log | tail -1)"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
+
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out $(BUILD)/signoff-early
 
 # whole sign-off
-# The layout is rebuilt to GDS, then signoff and the project's own checks
-# run, each even when an earlier one failed. Only SIGNOFF PASS counts as
-# passed, since SIGNOFF OPEN still has misses on the pending list.
+# The layout is rebuilt to GDS with its hand-off views, then signoff and
+# the project's own checks run, each even when an earlier one failed. Only
+# SIGNOFF PASS counts as passed, since SIGNOFF OPEN still has misses on the
+# pending list. signoff compares the views in views/ with the ones just
+# built.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
-signoff: $(FLOW_BUILD)/final.gds
+signoff: $(FLOW_BUILD)/final.gds $(HANDOFF_VIEWS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/signoff.log; \

@@ -386,6 +386,79 @@ is checked cycle by cycle. On the densest code at 10 iterations this gives
 two lanes, 57,300 at four and 71,700 at eight, so the block is built with two
 lanes, nearest to the specification's 50,000 cells.
 
+Planned size
+------------
+
+The specification estimates about 50,000 standard cells. That estimate
+counts registers and logic, and the frozen RTL at two lanes, the lowest
+allowed lane count, meets it there: 10,368 registers and 38,130 logic cells
+after placement, 48,498 in all, against 49,200 for the units that the
+specification lists. The netlists that the flow builds carry more cells than
+that, so the planned size of the block is corrected to about 61,000 cells
+after flat synthesis and about 68,000 routed, without fill, tap and decap
+cells. The lane count stays at two, and no function is removed or added to
+meet a count.
+
+The table gives the cells by estimate line, from the flat synthesis, the
+placed database and the routed database of run ``route-30cfe7b``, counted
+by ``make unit-cells``. Cells without an RTL name are counted with the unit
+of the registers, memories or ports that their outputs reach first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate line
+     - Estimate
+     - Synthesized
+     - Placed
+     - Routed
+   * - check units with their message delay
+     - 22,000
+     - 25,062
+     - 24,404
+     - 27,677
+   * - rotators
+     - 4,000
+     - 7,398
+     - 6,876
+     - 7,202
+   * - demapper
+     - 12,000
+     - 13,729
+     - 13,098
+     - 14,357
+   * - control, registers and AXI4-Lite
+     - 10,000
+     - 13,709
+     - 13,751
+     - 15,793
+   * - pass-through
+     - 1,200
+     - 1,028
+     - 1,789
+     - 2,436
+   * - total
+     - 49,200
+     - 60,926
+     - 59,918
+     - 67,465
+
+The difference comes from cells that the estimate leaves out:
+
+* Inverters after the registers. The kit's flops and their scan twins have
+  only an inverted output, so most registers drive an inverter (8,198 in
+  the routed database).
+* Hold buffers, 5,973 at route-30cfe7b, three quarters of them on shift
+  paths into scan inputs. They are counted by cause in the run records.
+* The clock tree, 1,569 buffers with the SRAM branches and the delays of
+  early port registers.
+* Port, fanout and slew buffers of placement repair, 3,221 in all, and 98
+  tie cells, most of them on the message memories' unused data bits.
+* The rotators. The kit's LVT and SLVT libraries hold no multiplexer, so
+  each bit of a 2:1 multiplexer takes two cells (for example AND2 and AO21
+  with a shared inverted select), and the two rotators take 7,202 cells
+  against the 4,000 estimated.
+
 Clocks and resets
 -----------------
 

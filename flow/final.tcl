@@ -1,7 +1,7 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 
 set ::clock_tree_built 1
-open_stage detail_route
+open_stage eco
 global_connect
 
 # views

@@ -20,9 +20,12 @@ write_report global_route_before_repair
 # repair with global-route parasitics
 # Slew and capacitance first, then setup at the slow corner and hold at
 # both, with scan_en free for the shift paths. The changed nets are routed
-# again after each round. The margins cover what detailed routing added in
-# the first two routed runs: slews 5% over the limit on high-fanout nets,
-# hold 9 ps worse at FF and setup 12 ps worse at SS.
+# again after each round. The slew and setup margins cover what detailed
+# routing added in the first two routed runs: slews 5% over the limit on
+# high-fanout nets and setup 12 ps worse at SS. Hold keeps a margin of
+# 5 ps only, because the ECO stage repairs it on the extracted routing; a
+# 15 ps margin here had added 2,764 buffers, most of them on shift paths
+# that routing would not have broken.
 repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
@@ -30,9 +33,9 @@ global_route -end_incremental -congestion_report_file $report_dir/global_route_r
 estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100 -setup_margin 15
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 5
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

@@ -10,7 +10,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef \
 HANDOFF_RUN = VIEWS_DB=$(FLOW_BUILD)/final.odb VIEWS_SPEF=$(FLOW_BUILD)/final.spef VIEWS_OUT=$@ \
 	VIEWS_WORK=$(HANDOFF_LOGS) $(FLOW_OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/write_views.tcl
 
-.PHONY: handoff
+.PHONY: handoff views checksums
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/README.txt
 
@@ -62,3 +62,24 @@ $(HANDOFF_DIR)/README.txt: $(HANDOFF_VIEWS)
 	echo "The kit has one set of extraction rules, so both SPEF files hold the"; \
 	echo "same extraction. The SRAM timing is the kit's typical view at both"; \
 	echo "corners, and the timing models rest on it."; } > $@
+
+# committed text views
+# Chip integration reads the abstract, the timing models and the constraints
+# from the repository. The netlist, GDS and SPEF are never committed, so
+# they are named in a checksum file instead.
+VIEWS_DIR ?= views
+VIEWS_TEXT := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_scan_shift.sdc
+
+views: $(addprefix $(HANDOFF_DIR)/,$(VIEWS_TEXT))
+	@mkdir -p $(VIEWS_DIR)
+	cp $^ $(VIEWS_DIR)/
+
+# checksums
+HANDOFF_SUMS ?= $(HANDOFF_DIR)/SHA256SUMS
+HANDOFF_SUMMED := $(TOP).gds $(TOP)_slow.spef $(TOP)_fast.spef $(TOP).v
+
+checksums: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SUMMED))
+	@mkdir -p $(dir $(abspath $(HANDOFF_SUMS)))
+	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_SUMMED) > $(abspath $(HANDOFF_SUMS)).new || \
+		{ rm -f $(abspath $(HANDOFF_SUMS)).new; exit 1; }
+	mv $(abspath $(HANDOFF_SUMS)).new $(abspath $(HANDOFF_SUMS))

@@ -1,11 +1,12 @@
 # Clock tree, routing and the final views, included at the end of flow.mk.
 
-.PHONY: cts global-route route final gds clock-report
+.PHONY: cts global-route route eco final gds clock-report
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/detail_route.odb
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/detail_route.odb
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb
 
 # these stages also run the clock report
 $(FLOW_BUILD)/stamps/cts.sum $(FLOW_BUILD)/stamps/global_route.sum \
@@ -15,6 +16,7 @@ $(FLOW_BUILD)/stamps/cts.sum $(FLOW_BUILD)/stamps/global_route.sum \
 cts: $(FLOW_BUILD)/cts.odb
 global-route: $(FLOW_BUILD)/global_route.odb
 route: $(FLOW_BUILD)/detail_route.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb
 
 # GDS

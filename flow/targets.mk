@@ -42,3 +42,77 @@ check-targets-bad: $(FLOW_BUILD)/final.odb
 		fi; \
 	done; \
 	exit $$status
+
+# check-unit loop at the slow corner
+LOOP_BUILD ?= $(abspath $(BUILD))/loop
+LOOP_RUN = $(FLOW_TIMEOUT) $(FLOW_CHECK) scripts/check_unit_loop.tcl
+
+.PHONY: check-unit-loop check-unit-loop-bad
+
+check-unit-loop: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(LOOP_BUILD)
+	@status=0; \
+	LOOP_OUT=$(LOOP_BUILD) $(LOOP_RUN) > $(LOOP_BUILD)/check_unit_loop.log 2>&1 || status=1; \
+	sed -n '/^\(constraint\|loaded\|PASS\|FAIL\) /,$$p' $(LOOP_BUILD)/check_unit_loop.log; \
+	grep -q '^check_unit_loop: 0 failed' $(LOOP_BUILD)/check_unit_loop.log || status=1; \
+	exit $$status
+
+# Each broken input must fail its own item, which passes on the final
+# database itself.
+LOOP_BAD := $(LOOP_BUILD)/bad-inputs
+
+check-unit-loop-bad: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(LOOP_BAD)
+	@LOOP_OUT=$(LOOP_BAD) $(LOOP_RUN) > $(LOOP_BAD)/unbroken.log 2>&1 || true
+	@grep -q '^check_unit_loop: ' $(LOOP_BAD)/unbroken.log || \
+		{ echo "the check did not finish on the final database, see $(LOOP_BAD)/unbroken.log"; exit 1; }
+	@sdc=constraints/carnedd_rec_func.sdc; \
+	{ cat $$sdc; echo 'set_false_path -from [get_cells {u_decoder.g_row[9].u_check.*}]'; } > $(LOOP_BAD)/false_path.sdc; \
+	{ cat $$sdc; echo 'set_multicycle_path 2 -setup -from [get_cells {u_decoder.g_row[5].u_check.*}]'; } > $(LOOP_BAD)/multicycle.sdc; \
+	{ cat $$sdc; echo 'set_disable_timing [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins {u_decoder.g_row[3].u_check.min1[0]$$_DFF_P_/D}]] -filter "direction == output"]]'; } > $(LOOP_BAD)/disabled.sdc; \
+	{ cat $$sdc; echo 'set_clock_uncertainty -setup 700 [get_clocks core_clk]'; } > $(LOOP_BAD)/uncertainty.sdc
+	@LOOP_BREAK=unit LOOP_BREAK_TO=$(LOOP_BAD)/unit.odb LOOP_DB=$(FLOW_BUILD)/final.odb \
+		$(LOOP_RUN) > $(LOOP_BAD)/break_unit.log 2>&1 || { echo "the broken copy was not written"; exit 1; }
+	@status=0; \
+	for case in "false_path.sdc final.odb loop_paths" "multicycle.sdc final.odb no_exception" \
+		"disabled.sdc final.odb no_disabled_arc" "uncertainty.sdc final.odb loop_slack" "- unit.odb check_units"; do \
+		set -- $$case; \
+		sdc=$(abspath constraints/carnedd_rec_func.sdc); [ $$1 = - ] || sdc=$(LOOP_BAD)/$$1; \
+		database=$(FLOW_BUILD)/$$2; [ $$2 = final.odb ] || database=$(LOOP_BAD)/$$2; \
+		LOOP_SDC=$$sdc LOOP_DB=$$database LOOP_OUT=$(LOOP_BAD) $(LOOP_RUN) > $(LOOP_BAD)/$$3.log 2>&1; \
+		if [ $$? -ne 1 ] || ! grep -q "^FAIL $$3 " $(LOOP_BAD)/$$3.log; then \
+			echo "NOT REJECTED: $$3"; status=1; \
+		elif grep -q "^FAIL $$3 " $(LOOP_BAD)/unbroken.log; then \
+			echo "NOT SHOWN: $$3 fails on the final database too"; status=1; \
+		else \
+			echo "rejected as expected: $$3"; grep "^FAIL $$3 " $(LOOP_BAD)/$$3.log | cut -c1-240; \
+		fi; \
+	done; \
+	exit $$status
+
+# hold buffers by the endpoint that they serve, at the fast corner
+# The run searches one path for each of about 6,000 buffers, which takes
+# 10 to 25 minutes on four threads, so it gets an hour.
+HOLD_BUILD ?= $(abspath $(BUILD))/hold-buffers
+HOLD_CORNER ?= fast
+
+.PHONY: hold-buffers
+
+hold-buffers: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/cts.odb
+	@mkdir -p $(HOLD_BUILD)
+	@status=0; \
+	HOLD_CORNER=$(HOLD_CORNER) timeout 3600 $(FLOW_CHECK) scripts/hold_buffers.tcl \
+		> $(HOLD_BUILD)/hold_buffers_$(HOLD_CORNER).log 2>&1 || status=1; \
+	sed -n '/^hold[ _]buffers/,$$p' $(HOLD_BUILD)/hold_buffers_$(HOLD_CORNER).log | grep -v '^\['; \
+	grep -q '^hold_buffers: [0-9]* buffers classified' $(HOLD_BUILD)/hold_buffers_$(HOLD_CORNER).log || status=1; \
+	exit $$status
+
+# standard cells by unit, synthesized and routed
+UNITS_BUILD ?= $(abspath $(BUILD))/units
+
+.PHONY: unit-cells
+
+unit-cells: $(FLOW_BUILD)/synth.odb $(FLOW_BUILD)/final.odb
+	@mkdir -p $(UNITS_BUILD)
+	$(PYTHON) scripts/unit_cells.py $(FLOW_BUILD)/synth.v
+	$(PYTHON) scripts/unit_cells.py --map $(UNITS_BUILD)/final_units.csv $(FLOW_BUILD)/final.v

@@ -80,3 +80,9 @@ min = 0
 [[goal]]
 figure = "bench_writeback_cycles"
 max = 15
+
+# Outline fixed at RTL freeze: a 4:3 core at the starting utilization of 53%,
+# core 217.458 x 163.080 um inside a 2.16 um margin, die 221.778 x 167.400 um.
+[[goal]]
+figure = "die_area_um2"
+max = 37126

@@ -86,3 +86,41 @@ reason = "every register is one 32-bit word, so the two byte-offset bits of an a
 what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "responses are only OKAY (00) and SLVERR (10), whose low bits are both 0"
+
+# own checks
+# The copies lack the earlier stage databases, and make would start the
+# flow again from synthesis, so the database checks mark theirs as made
+# with -o.
+[[fault]]
+name = "scan_sram_enabled_in_shift"
+build = "python3 tests/faults/check_scan_sram_enable.py"
+command = "make scan-sim"
+says = "FAIL sram enables"
+needs = ["build/flow/final.v", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/check_scan_chain_cut.py"
+command = "make scan-sim"
+says = "FAIL chain 2 "
+needs = ["build/flow/final.v", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "targets_slvt_share"
+build = "openroad -no_init -exit -threads 1 tests/faults/check_targets_slvt.tcl"
+command = "make -o \"$(pwd -P)/build/flow/final.odb\" check-targets NUM_CORES=1"
+says = "FAIL slvt_share"
+needs = ["build/flow/final.odb", "build/flow/final.spef"]
+
+[[fault]]
+name = "floorplan_pin_side"
+build = "openroad -no_init -exit -threads 1 tests/faults/check_floorplan_pin_side.tcl"
+command = "make -o \"$(pwd -P)/build/flow/place.odb\" check-floorplan NUM_CORES=1"
+says = "FAIL pin_sides"
+needs = ["build/flow/place.odb", "build/flow/scan_replace.odb"]
+
+[[fault]]
+name = "xcheck_lost_reset"
+build = "sh tests/faults/check_xcheck_lost_reset.sh"
+command = "make xcheck"
+says = "XCHECK FAIL cycle"

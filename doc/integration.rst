@@ -1,0 +1,776 @@
+=====================================
+Carnedd-REC integration notes
+=====================================
+
+Carnedd-REC is hardened flat on ASAP7 as the block ``carnedd_rec``: a die of
+221.778 x 167.400 um with nine SRAM macros, two synchronous clocks and a
+257-bit pass-through of the frame bus from west to east. The chip places it
+as a hard macro from the hand-off views below. The function and the port
+behaviour are given in the specification and in the interface description.
+
+The figures come from run ``route-30cfe7b`` (the RTL frozen at commit
+d7df7ed, taken to GDS by the scripts of commit 30cfe7b and then signed off
+in both modes) unless a table names another source. Each table names the
+check or the file that its figures come from, so that a later run can
+replace them table by table.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views from the final database into
+``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``carnedd_rec.gds``
+     - layout, with the SRAM macros as empty cells
+   * - ``carnedd_rec.lef``
+     - abstract, with every occupied layer blocked over the whole block
+   * - ``carnedd_rec.v``
+     - netlist without fill, decap and tap cells
+   * - ``carnedd_rec_slow.lib``
+     - timing model at SS, 0.63 V, 100 C
+   * - ``carnedd_rec_fast.lib``
+     - timing model at FF, 0.77 V, 0 C
+   * - ``carnedd_rec_slow.spef``, ``carnedd_rec_fast.spef``
+     - parasitics, both from the same extraction
+   * - ``carnedd_rec_func.sdc``, ``carnedd_rec_scan_shift.sdc``
+     - constraints of the functional and scan shift modes, with the clocks
+       propagated
+
+The kit has one set of extraction rules, so both SPEF files hold the same
+extraction. Each timing model is written in a session of its own with one
+corner loaded, from a copy of the functional constraints without
+``set_driving_cell``, because the model would otherwise count the clock
+port's driver into every arc.
+
+Outline and layers
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Die
+     - 221.778 x 167.400 um (37,126 um2), origin at the lower left corner
+     - flow settings, fixed at RTL freeze
+   * - Core
+     - 217.458 x 163.080 um, 2.16 um inside the die on every side
+     - flow settings
+   * - Standard cells
+     - 67,465 without fill, decap and taps, 9,296 um2
+     - signoff ``placement``, ``route-30cfe7b``
+   * - Macros
+     - nine SRAMs, 10,238 um2
+     - signoff ``placement``, ``route-30cfe7b``
+
+Signals are routed on M2 to M7, and M1 carries only the cells' own pins. The
+clock tree is routed on M4 to M7. M8 and M9 carry the power grid only, and
+the supply pins are the block's M9 straps. Sign-off found no signal net
+above M7 and no supply net above M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Signal wiring (um), ``route-30cfe7b``
+   * - M1
+     - cell pins, supply rails
+     - 0
+   * - M2
+     - signals, supply rails
+     - 104,154
+   * - M3
+     - signals
+     - 151,648
+   * - M4
+     - signals, clock
+     - 118,352
+   * - M5
+     - signals, clock, supply straps, north and south pins
+     - 35,006
+   * - M6
+     - signals, clock, supply straps, pass-through pins
+     - 62,150
+   * - M7
+     - signals, clock, supply straps
+     - 2,969
+   * - M8
+     - supply mesh
+     - 0
+   * - M9
+     - supply mesh and supply pins
+     - 0
+
+.. figure:: ../runs/pictures/placement.png
+
+   Placement of ``route-30cfe7b`` by unit, drawn from the final database by
+   ``scripts/layout_picture.py``. Registers carry their unit in their names,
+   and every other cell takes the unit of its nearest registers in the
+   netlist.
+
+Keep-outs
+---------
+
+The abstract blocks M1 to M9 over the whole die, because the block's own
+grid reaches M9 and its straps and mesh cover the area. The chip can
+therefore route no wire across the block on M1 to M9, and it meets the
+block only at the pins below. No cell is placed in the 2.16 um margin
+between the die edge and the core, and inside the core every SRAM keeps a
+placement halo of 2.16 um.
+
+Pin map
+=======
+
+Every signal pin is a rectangle at the die edge, 0.48 um deep: 0.024 um wide
+on M5 on the north and south edges, 0.032 um wide on M6 on the west and east
+edges. The tables below are the output of ``python3 scripts/pin_map.py
+build/flow/final.def`` on the final database of ``route-30cfe7b``, and are
+replaced by its output after a later run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Inputs
+     - Outputs
+     - Pins
+   * - north
+     - M5
+     - 164
+     - 2
+     - 166
+   * - south
+     - M5
+     - 79
+     - 84
+     - 163
+   * - west
+     - M6
+     - 257
+     - 0
+     - 257
+   * - east
+     - M6
+     - 0
+     - 257
+     - 257
+
+Places are the pin centres along the edge, x from the west edge for the
+north and south pins and y from the south edge for the west and east pins.
+Every bus runs from its lowest bit to its highest in the direction of
+rising x or y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Edge
+     - Layer
+     - Place (um), lowest bit first
+   * - ``s_quad_tdata[0:127]``
+     - input
+     - north
+     - M5
+     - x 55.69 to 120.20
+   * - ``s_quad_tvalid``
+     - input
+     - north
+     - M5
+     - x 120.73
+   * - ``s_quad_tlast``
+     - input
+     - north
+     - M5
+     - x 121.21
+   * - ``s_quad_tready``
+     - output
+     - north
+     - M5
+     - x 121.74
+   * - ``s_synd_tdata[0:31]``
+     - input
+     - north
+     - M5
+     - x 138.01 to 169.45
+   * - ``s_synd_tvalid``
+     - input
+     - north
+     - M5
+     - x 170.46
+   * - ``s_synd_tlast``
+     - input
+     - north
+     - M5
+     - x 171.47
+   * - ``s_synd_tready``
+     - output
+     - north
+     - M5
+     - x 172.48
+   * - ``m_key_tdata[0:31]``
+     - output
+     - south
+     - M5
+     - x 31.64 to 69.85
+   * - ``m_key_tvalid``
+     - output
+     - south
+     - M5
+     - x 71.10
+   * - ``m_key_tready``
+     - input
+     - south
+     - M5
+     - x 72.35
+   * - ``m_key_tlast``
+     - output
+     - south
+     - M5
+     - x 73.55
+   * - ``m_key_tuser``
+     - output
+     - south
+     - M5
+     - x 74.80
+   * - ``scan_en``
+     - input
+     - south
+     - M5
+     - x 95.96
+   * - ``scan_in[0:7]``
+     - input
+     - south
+     - M5
+     - x 97.21 to 105.85
+   * - ``core_rst_n``
+     - input
+     - south
+     - M5
+     - x 109.21
+   * - ``core_clk``
+     - input
+     - south
+     - M5
+     - x 110.32
+   * - ``axil_clk``
+     - input
+     - south
+     - M5
+     - x 111.42
+   * - ``axil_rst_n``
+     - input
+     - south
+     - M5
+     - x 112.57
+   * - ``scan_out[0:7]``
+     - output
+     - south
+     - M5
+     - x 116.03 to 125.72
+   * - ``s_axil_awaddr[0:11]``
+     - input
+     - south
+     - M5
+     - x 155.48 to 161.24
+   * - ``s_axil_awvalid``
+     - input
+     - south
+     - M5
+     - x 161.77
+   * - ``s_axil_awready``
+     - output
+     - south
+     - M5
+     - x 162.30
+   * - ``s_axil_wdata[0:31]``
+     - input
+     - south
+     - M5
+     - x 162.83 to 179.05
+   * - ``s_axil_wstrb[0:3]``
+     - input
+     - south
+     - M5
+     - x 179.58 to 181.12
+   * - ``s_axil_wvalid``
+     - input
+     - south
+     - M5
+     - x 181.64
+   * - ``s_axil_wready``
+     - output
+     - south
+     - M5
+     - x 182.17
+   * - ``s_axil_bresp[0:1]``
+     - output
+     - south
+     - M5
+     - x 182.70 to 183.23
+   * - ``s_axil_bvalid``
+     - output
+     - south
+     - M5
+     - x 183.76
+   * - ``s_axil_bready``
+     - input
+     - south
+     - M5
+     - x 184.28
+   * - ``s_axil_araddr[0:11]``
+     - input
+     - south
+     - M5
+     - x 184.81 to 190.57
+   * - ``s_axil_arvalid``
+     - input
+     - south
+     - M5
+     - x 191.05
+   * - ``s_axil_arready``
+     - output
+     - south
+     - M5
+     - x 191.58
+   * - ``s_axil_rdata[0:31]``
+     - output
+     - south
+     - M5
+     - x 192.11 to 208.33
+   * - ``s_axil_rresp[0:1]``
+     - output
+     - south
+     - M5
+     - x 208.86 to 209.39
+   * - ``s_axil_rvalid``
+     - output
+     - south
+     - M5
+     - x 209.92
+   * - ``s_axil_rready``
+     - input
+     - south
+     - M5
+     - x 210.44
+   * - ``pass_in_data[0:255]``
+     - input
+     - west
+     - M6
+     - y 2.45 to 164.30
+   * - ``pass_in_valid``
+     - input
+     - west
+     - M6
+     - y 164.94
+   * - ``pass_out_data[0:255]``
+     - output
+     - east
+     - M6
+     - y 2.45 to 164.30
+   * - ``pass_out_valid``
+     - output
+     - east
+     - M6
+     - y 164.94
+
+The pass-through pins are spread over the core height at a pitch of about
+0.63 um, and bit ``i`` of ``pass_out_data`` sits at exactly the height of bit
+``i`` of ``pass_in_data``. Engines placed side by side can therefore be
+joined by straight M6 wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Centres (um)
+     - Length (um)
+   * - ``VDD``
+     - M9
+     - 10
+     - 1.6
+     - 21.6
+     - x 11.16 to 205.56
+     - y 2.15 to 165.25
+   * - ``VSS``
+     - M9
+     - 10
+     - 1.6
+     - 21.6
+     - x 7.56 to 201.96
+     - y 2.15 to 165.25
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional mode
+     - Scan shift mode
+     - Source at chip level
+   * - ``core_clk``
+     - 1.0 GHz
+     - 100 MHz
+     - the coherent DSP's sample clock
+   * - ``axil_clk``
+     - 500 MHz
+     - 100 MHz
+     - ``core_clk`` divided by two
+
+The chip divides ``axil_clk`` from the core clock, and its rising edges must
+coincide with every second rising edge of ``core_clk`` at the block's pins.
+The constraints describe it so (``core_clk`` with the waveform 0 and 500 ps,
+``axil_clk`` with 0 and 1,000 ps). In a chip's constraints ``axil_clk`` is
+therefore a generated clock of the core clock, divided by two, with no phase
+shift. The two clocks are synchronous, and the block crosses between them
+with no synchronizer, timing every crossing over 1 ns.
+
+The skew between the two clock pins must stay within 20 ps at every corner.
+The block's constraints add these 20 ps to the uncertainty of every crossing
+(80 ps for setup and 28 ps for hold from ``core_clk`` to ``axil_clk``, 50 ps
+and 28 ps the other way), and chip timing against the block's Liberty views
+does not see the crossing paths again. The chip must therefore check the
+skew between the two pins itself, at each corner, as a requirement of its
+own clock tree.
+
+Inside the block each clock has its own tree, and ``axil_clk`` is delayed at
+its root to the mean arrival of ``core_clk``. The chip's tree must allow for
+these insertion delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` mean arrival (ps)
+     - ``axil_clk`` mean arrival (ps)
+   * - SS
+     - 300.0
+     - 300.8
+   * - TT
+     - 223.9
+     - 218.6
+   * - FF
+     - 180.4
+     - 172.1
+
+These are the mean arrivals at the registers from the clock pins, as
+``signoff`` measured them on ``route-30cfe7b`` (``clocks``), which also read
+a clock-pin slew of at most 43.2 ps at TT against 60 ps. On the same layout
+``make check-targets`` found every port register of ``core_clk`` within
+25.6 ps of the clock's mean at SS, against the specification's 30 ps.
+
+Resets
+======
+
+Both resets are synchronous and active low, and each is timed against its
+own clock (``core_rst_n`` with 500 ps of input delay on ``core_clk``,
+``axil_rst_n`` with 900 ps on ``axil_clk``). The chip must drive each from a
+register on that clock, since both edges of a reset are timed. The
+interface description, section Resets, gives the full behaviour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect when asserted alone
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles
+     - Every core pipeline is emptied, the pair in progress and every partly
+       taken frame are dropped, ``s_quad_tready``, ``s_synd_tready`` and
+       ``m_key_tvalid`` are held low (also in the middle of a key frame),
+       the core counters and the frame pairing are cleared, and the
+       configuration is kept. A base-matrix window access in progress ends
+       with SLVERR. The AXI4-Lite slave keeps running.
+   * - ``axil_rst_n``
+     - 16 ``axil_clk`` cycles
+     - Every register returns to its reset value. This clears
+       CTRL.enable, so every pair that has started and has not reached the
+       key output is dropped. The slave returns to idle with no response
+       pending. The core keeps running, and the counters in the core domain
+       are kept.
+   * - both
+     - 32 ``core_clk`` cycles
+     - Both of the above.
+
+After every core reset the chip has these duties:
+
+* Both input streams must restart at the first beat of one frame pair, since
+  the block drops the frames that it had taken in part.
+* The key receiver must drop any key frame that it has received in part,
+  because ``m_key_tvalid`` falls in the middle of the frame and the rest of
+  it is never sent.
+* A master must take a transfer that completes at the first edge at which
+  the reset is sampled low as lost, with the rest of its frame.
+
+Software can write CTRL while the core is in reset, and STATUS.core_ready
+shows when the core has left it. The pass-through has no reset, so
+``pass_out_data`` and ``pass_out_valid`` are undefined for two cycles after
+power-up.
+
+Pass-through
+============
+
+The frame bus (``pass_in_data`` and ``pass_in_valid``, 257 bits) passes
+through two flop stages on ``core_clk`` with no logic, no reset and no
+enable. While ``scan_en`` is low, ``pass_out_data`` and ``pass_out_valid``
+follow the inputs exactly two ``core_clk`` cycles later, whatever the state
+of the engine and its resets. A chain of engines thus adds two cycles for
+each engine that the bus crosses. The budget is 500 ps outside the block on
+each side. The two stages are scan flops like every other, so during shift
+the outputs carry scan data.
+
+Scan
+====
+
+Every flop is a scan flop, and the eight chains are stitched by placement
+within one clock domain each. Shift runs with ``scan_en`` at 1 and both
+clock pins carrying the 100 MHz tester clock with their rising edges
+aligned, so the chip must bypass its divider in test. ``scan_en`` drives the
+test enable of every clock gate and holds the chip enable of every SRAM off,
+so shift neither reads nor writes the SRAMs and leaves their contents alone.
+Neither mode times ``scan_en``, which each holds constant, so it must be
+settled before the first shift edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Input
+     - Output
+     - Length
+     - Output inverted
+   * - 0
+     - ``core_clk``
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 1,392
+     - no
+   * - 1
+     - ``core_clk``
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 1,392
+     - no
+   * - 2
+     - ``core_clk``
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 1,393
+     - yes
+   * - 3
+     - ``core_clk``
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 1,392
+     - no
+   * - 4
+     - ``core_clk``
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 1,393
+     - yes
+   * - 5
+     - ``core_clk``
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 1,392
+     - no
+   * - 6
+     - ``core_clk``
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 1,393
+     - yes
+   * - 7
+     - ``axil_clk``
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 621
+     - yes
+
+The chains hold 10,368 flops. The scan flop (SDFH) has only an inverted
+output, so the value in flop ``k`` of a chain is the bit shifted into it
+inverted ``k`` times, and a chain of odd length inverts from its input to
+its output. The order of the flops in each chain is written by the scan
+stitch stage to ``build/flow/scan_chains.txt``. Loading the longest chain
+takes 1,393 shift cycles, 13.93 us at 100 MHz.
+
+In the functional mode the scan ports have budgets of 200 ps on
+``core_clk`` (chains 0 to 6) and 400 ps on ``axil_clk`` (chain 7). In the
+scan shift mode every port has 2,000 ps on its chain's clock. ``make
+scan-sim`` shifted through all eight chains of the final netlist of
+``route-30cfe7b`` and passed, with no SRAM enabled.
+
+Power
+=====
+
+The supply pins are the ten VDD and ten VSS straps on M9 in the pin map
+above, which run over the full core height and alternate 3.6 um apart. The
+chip's grid must reach every one of them. Inside, the block's mesh on M8
+and M9 (21.6 um pitch) is joined through straps on M7, M6 and M5 to the M1
+and M2 rails, and dense M5 straps over each SRAM pick up its M4 supply
+stripes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Total power, workload run, TT
+     - 77.4 mW
+     - signoff ``power``, ``route-30cfe7b``
+   * - SRAMs, of the total
+     - 48.2 mW (25.7 mW from the views, 22.5 mW added)
+     - signoff ``power``, ``route-30cfe7b``
+   * - Clock network
+     - 7.8 mW
+     - signoff ``power``, ``route-30cfe7b``
+   * - Leakage
+     - 1.3 mW
+     - signoff ``power``, ``route-30cfe7b``
+   * - Static IR drop, VDD
+     - 2.26% (15.8 mV), at ``u_dec_mem``
+     - signoff ``ir``, ``route-30cfe7b``
+   * - Static IR drop, VSS
+     - 2.20% (15.4 mV), at ``u_dec_mem``
+     - signoff ``ir``, ``route-30cfe7b``
+
+The power comes from the bench's sustained workload at 1.0 GHz on the
+final netlist, with extracted parasitics at the typical corner (0.7 V),
+and glitch power is not counted. ``signoff`` adds 2.5 mW for each SRAM
+macro on top of its view's own, as the specification asks. At 0.7 V the
+block draws about 110 mA.
+
+The IR drop is the block's own static drop from its M9 pins, which are taken
+as ideal supplies. The rail budget is 3% per rail, and the drops of the chip
+grid and the block add. If the chip holds the same 3% at the cells, its own
+drop to the block's M9 straps must stay within 0.74% on VDD and 0.80% on VSS
+(5.2 mV and 5.6 mV).
+
+Timing views
+============
+
+``signoff`` times the flat layout at three corners with parasitics
+extracted afresh, 5% derates early and late on cells and nets, and 10% on
+the SRAMs, which have typical views only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Conditions
+     - Used for
+   * - SS
+     - slow cells, 0.63 V, 100 C
+     - setup and hold, the slow Liberty view
+   * - TT
+     - typical cells, 0.7 V
+     - setup and hold, power, IR drop and clock-pin slew
+   * - FF
+     - fast cells, 0.77 V, 0 C
+     - setup and hold, the fast Liberty view
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, functional (ps)
+     - Setup, scan shift (ps)
+     - Hold, both modes (ps)
+   * - SS
+     - +10.4
+     - +5,829
+     - +18.5
+   * - TT
+     - +57.5
+     - +5,857
+     - +8.3
+   * - FF
+     - +72.3
+     - +5,872
+     - +2.4
+
+These are the worst slacks that ``signoff`` read on ``route-30cfe7b``
+(``slack``), port paths included. The worst hold path at TT and FF runs
+from ``u_pass_through.west_data[28]`` to the scan input of a demapper flop.
+
+Hold margin for flat timing
+---------------------------
+
+Flat timing at chip level on this kit has read hold inside a block 4 to
+6 ps worse than timing of the block alone, as the sign-off command's notes
+on closing give. The block must therefore keep at least 6 ps of hold at
+every corner, so that a flat chip run still meets hold. ``route-30cfe7b``
+keeps that margin at SS and TT but not at FF, where its worst hold slack is
++2.4 ps, and a flat chip run can find that path short by up to 3.6 ps.
+
+Estimates
+=========
+
+The SRAM macros have a typical timing view only, which the flow reads at
+both corners. Every path through an SRAM, the SRAM clock lead and the
+macros' arcs in both Liberty views therefore rest on typical figures and are
+estimates, and the 10% derate on the macros is their only allowance. The
+SRAM power, and with it the total power and the IR drop, rest on the same
+views and the 2.5 mW added to each, and are estimates too.
+
+What was not judged
+===================
+
+``signoff`` passed on ``route-30cfe7b``, but several of its checks judge
+only part of the layout on this kit, and some questions it does not ask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What was and was not checked
+   * - DRC
+     - The kit's deck ran on 79 of the die's 391 windows of 10 um, as
+       ``signoff`` draws them, and found no marker in a rule that stock
+       blocks keep. The other 312 windows were not checked, and the
+       26,837 markers in the 15 rules that stock blocks also break were not
+       judged. The SRAMs are black boxes, seen only as their LEF pins.
+   * - LVS
+     - The kit has no LVS deck. The GDS's metal and vias were traced to
+       every cell pin, with no short, open or missing label, and no device
+       was extracted. The SRAMs are black boxes.
+   * - Antennas
+     - The kit has no antenna rules, so no check ran.
+   * - IR drop
+     - Static drop only, with ideal supplies at the M9 pins. Dynamic drop
+       and current density were not judged.
+   * - Power
+     - Activity from a simulation without cell delays, so glitch power is
+       left out.
+   * - Flat timing
+     - Not judged: ``signoff`` times the block alone, and does not compare
+       its Liberty views with its layout. No flat chip run has been made.
+   * - Fanout
+     - Neither the Liberty files nor the constraints limit it.
+   * - Crossings
+     - The two clocks are declared related and left to timing. The scan
+       shift mode was not searched.
+   * - Scan
+     - Shift only, through all eight chains of the final netlist. No
+       capture cycle, test pattern or SRAM test was run.
+   * - Hand-off views
+     - Written by ``make handoff`` from the final database. No check
+       compares them with the layout or the sign-off timing.
