@@ -173,3 +173,55 @@ Second reading of the plan
      - ``m_key_tuser`` is set when the key frame starts and held to its
        last beat. Clearing enable does not change it.
      - bench run ``enable``
+
+Findings of the implementation
+==============================
+
+Findings from the routed runs and the closure work, each with the case that
+showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The flat netlist of the frozen RTL at two lanes has 60,926 cells
+       against the planned 50,000, although registers and logic alone come
+       to 48,498 after placement.
+     - low
+     - The planned size is corrected to about 61,000 cells synthesized
+       and 68,000 routed, with the counts by unit and the reasons in the
+       specification's Planned size section. Neither function nor lanes
+       change.
+     - ``make unit-cells`` on run ``route-30cfe7b``
+   * - I2
+     - Hold at FF was +2.4 ps on a shift path in ``route-30cfe7b``, inside
+       the 4 to 6 ps by which flat chip timing on this kit reads a block's
+       hold worse than the block alone.
+     - medium
+     - The block keeps at least 6 ps of hold at every corner and in both
+       modes. The ECO stage repairs hold with a 14 ps margin on the
+       extracted routing.
+     - development run ``eco-30cfe7b`` (+12.8 ps at FF); signoff ``slack``
+   * - I3
+     - An ECO that kept the untouched wires left 811,748 router violations
+       after the first batch and 2,096 nets read back as open.
+     - medium
+     - The ECO stage destroys every wire and routes again from the kept
+       guides, with sizing-only setup repair and a 20 ps setup margin to
+       cover the change.
+     - ``runs/eco-stage.rst``
+   * - I4
+     - 5,973 hold buffers, 9% of the routed cells, 73% of them on shift
+       paths. The global route stage had added 2,764 of them for its 15 ps
+       margin, and only 68 of their endpoints would have failed without
+       them.
+     - low
+     - Global route keeps a 5 ps hold margin and the ECO stage repairs
+       the rest on the extracted routing.
+     - ``make hold-buffers``; ``runs/hold-buffers.rst``

@@ -480,7 +480,9 @@ The SRAM clock pins are taken off the tree while it is built. Each then
 gets a branch of its own, a small buffer at a tap on the ungated tree and a
 larger one beside the pin, with the tap chosen so that the pin leads the
 register mean by about 60 ps at SS. The SRAMs' 50 ps input hold is then met
-without delay chains, and the read paths gain the same time. Registers on
+at SS without delay buffers, and the read paths gain the same time. The
+lead shrinks to 33 to 51 ps at FF, so write-data paths there still take
+hold buffers (208 in run ``route-30cfe7b``). Registers on
 port paths are held within 30 ps of their clock's mean arrival, and
 ``axil_clk`` is delayed at its root to the ``core_clk`` mean for the
 crossings.

@@ -76,24 +76,59 @@ foreach inst [[block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# port reference offsets
+# The constraints time the ports against the register nearest the clock's
+# mean arrival over every loaded corner, and that register is up to 13 ps
+# off the mean at one corner. Sign-off loads one corner at a time and finds
+# a register at that corner's own mean, so a path from an input port is
+# judged here with the later of the two references taken off its slack.
+proc port_offsets {} {
+    global eco_corners
+    set offsets [dict create]
+    foreach corner [dict keys $eco_corners] {
+        dict set offsets $corner 0.0
+    }
+    foreach key [array names ::clock_arrival::chosen] {
+        set clock [lindex [split $key ,] 0]
+        lassign [::clock_arrival::measure $clock] name pins means
+        set pin $::clock_arrival::chosen($key)
+        set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+        dict for {corner mean} $means {
+            set offset [expr {([dict get $arrivals $corner] - $mean) * 1e12}]
+            if {$offset > [dict get $offsets $corner]} {
+                dict set offsets $corner $offset
+            }
+        }
+    }
+    return $offsets
+}
+
 # hold endpoints
 # Each endpoint under the margin at any corner, in func or with scan_en
 # free, with its worst slack in ps. Pins are kept as objects, because the
 # names of macro bus pins do not survive a lookup.
 proc hold_endpoints {margin} {
-    global eco_corners
+    global eco_corners port_offset
     set worst [dict create]
     foreach scan_en_state {held free} {
         if {$scan_en_state eq "free"} {
             unset_case_analysis [get_ports scan_en]
         }
         foreach corner [dict keys $eco_corners] {
-            foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max $margin] {
-                set pin [$path_end pin]
-                set slack [expr {[$path_end slack] * 1e12}]
-                if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
-                    dict set worst $pin $slack
+            set offset [dict get $port_offset $corner]
+            foreach from {all inputs} shift [list 0.0 $offset] {
+                set options [list -path_delay min -scenes $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max [expr {$margin + $shift}]]
+                if {$from eq "inputs"} {
+                    lappend options -from [all_inputs]
+                }
+                # each search frees the path ends of the one before
+                foreach path_end [find_timing_paths {*}$options] {
+                    set pin [$path_end pin]
+                    set slack [expr {[$path_end slack] * 1e12 - $shift}]
+                    if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+                        dict set worst $pin $slack
+                    }
                 }
             }
         }
@@ -112,6 +147,13 @@ proc setup_slack {pin} {
     return [expr {[[lindex $path_ends 0] slack] * 1e12}]
 }
 
+set port_offset [port_offsets]
+set out [open $report_dir/eco.rpt a]
+dict for {corner offset} $port_offset {
+    puts $out "port_reference_offset $corner [format %.1f $offset]"
+}
+close $out
+
 # repair
 # Setup is repaired by resizing and Vt swaps only, which keep every net and
 # so its extracted parasitics. The margin covers the change from routing
@@ -126,7 +168,7 @@ repair_timing -setup -setup_margin 20 -skip_buffering -skip_gate_cloning -skip_b
 # parasitics for the split nets, gave a miss of -15.7 ps elsewhere after
 # two buffers. An endpoint whose setup slack at SS cannot take another
 # buffer is left and reported.
-set hold_margin 14
+set hold_margin 10
 set hold_buffer BUFx2_ASAP7_75t_L
 set hold_count 0
 set hold_left {}

@@ -1,0 +1,216 @@
+=====================
+Hold buffers by cause
+=====================
+
+The routed database of run ``route-30cfe7b`` holds 5,973 hold buffers, all
+BUFx2 and named ``holdN`` by ``repair_timing``. Two repairs in the scripts
+of commit 30cfe7b put them in. The clock tree stage (``flow/cts.tcl``,
+10 ps margin, placement parasitics) inserted 3,209 and the global route
+stage (``flow/global_route.tcl``, 15 ps margin, global-route parasitics)
+inserted 2,764, as the two stage logs report. Every buffer of the first
+round is still in the final database.
+
+Method
+======
+
+``make hold-buffers`` runs ``scripts/hold_buffers.tcl`` on ``final.odb``
+with ``final.spef`` at one corner, fast by default, in mode ``func``. A
+buffer that is already in ``cts.odb`` belongs to the first round. For each
+buffer the worst hold path through its output names the endpoint that its
+chain serves, the startpoint and the two clocks. The endpoint sets the
+class, taken in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoint
+   * - ``sram_input``
+     - an SRAM input pin
+   * - ``shift``
+     - a scan input (SI)
+   * - ``crossing``
+     - launched on one clock and captured on the other
+   * - ``port``
+     - launched at an input port, or a register on a port path
+   * - ``other``
+     - any other register input
+
+The timer's report of each endpoint's worst path gives the rest: the
+capture minus launch clock arrival less the credit for their shared clock
+path (skew), the uncertainty, the library hold time, the data delay from
+the launch clock pin without the hold buffers, and the delay of each
+round's buffers. Each scan input is also traced back through buffers to its
+neighbour in the chain, and every tenth pair without a hold buffer (714
+pairs) is reported the same way. With ``HOLD_DB`` pointed at ``place.odb``
+the script stops with ``hold_buffers: FAIL no hold buffer``.
+
+Results
+=======
+
+From ``make hold-buffers`` at the fast corner (worst hold slack +2.4 ps),
+times in ps:
+
+.. code-block:: text
+
+   class        round_1  round_2  buffers  chains  endpoints
+   sram_input       136       72      208     200        198
+   shift           2088     2273     4361    3179       3180
+   crossing         134      194      328     310        205
+   port             780       72      852     486        282
+   other             71      153      224     191        185
+   total           3209     2764     5973    4366       4050
+
+   medians over each class's endpoints, ps
+   class       endpoints      skew  crpr_credit uncertainty  hold_time data_unbuffered  buffer_delay    slack    logic
+   sram_input        198     -10.4          0.0        8.0       50.0            54.2          12.9     20.9        1
+   shift            3180       7.6         18.6        8.0        4.8            28.6          12.6     23.0        0
+   crossing          205      37.2          0.0       28.0        4.6            69.6          18.2     20.2        2
+   port              282      33.2          0.0        8.0        4.7            56.6          13.2     18.7        0
+   other             185      11.5         18.4        8.0        4.8            33.8          11.4     21.9        1
+
+   shift pairs   count  distance_um  same_leaf   buffers_each  reported         skew crpr_credit     data
+   buffered       3213          2.2         0%           1.37      3172          7.6      18.6     28.6
+   unbuffered     7147          1.7        52%           0.00       714          0.3      22.4     33.5
+
+   core_clk at fast: mean 180.4 ps, skew 51.1 ps over 9747 registers
+   SRAM clock lead at fast: 32.8 to 50.6 ps over 9 SRAMs
+     port registers with a hold buffer 223, clock offset from the mean median 0.1 ps; without 541, median -7.0 ps
+   axil_clk at fast: mean 172.1 ps, skew 15.0 ps over 621 registers
+
+The same script at the slow corner (``HOLD_CORNER=slow``, worst hold slack
++19.3 ps) gives nearly the same split (shift 4,385, port 851, crossing 326,
+other 214, SRAM inputs 197) and measures 75.4 ps of ``core_clk`` skew and
+an SRAM lead of 52.1 to 84.7 ps.
+
+Slack without each round
+------------------------
+
+Each round's buffer delay on an endpoint's worst path is taken off its
+final slack at the fast corner. The endpoint then falls below zero (it
+needed the round for hold itself), below the round's margin only, or stays
+above both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Round 1 endpoints
+     - below 0
+     - below 10 ps only
+     - Round 2 endpoints
+     - below 0
+     - below 15 ps only
+   * - ``shift``
+     - 1,378
+     - 461
+     - 662
+     - 2,269
+     - 32
+     - 2,149
+   * - ``port``
+     - 248
+     - 207
+     - 39
+     - 72
+     - 6
+     - 65
+   * - ``crossing``
+     - 85
+     - 51
+     - 24
+     - 133
+     - 22
+     - 107
+   * - ``sram_input``
+     - 132
+     - 26
+     - 85
+     - 74
+     - 7
+     - 64
+   * - ``other``
+     - 58
+     - 9
+     - 35
+     - 153
+     - 1
+     - 150
+   * - total
+     - 1,901
+     - 754
+     - 845
+     - 2,701
+     - 68
+     - 2,535
+
+Causes
+======
+
+Shift paths take 73% of the buffers. A shift path is a flop's QN wired
+straight to its neighbour's SI, 28.6 ps at the fast corner, and it must
+cover the skew, 8 ps of uncertainty, 4.8 ps of hold time and the repair's
+margin. The chains are stitched from placement before the tree is built,
+so the tree's leaf clusters do not follow the chain order. None of the
+3,213 neighbour pairs with a hold buffer share a leaf clock net, against
+52% of the 7,147 pairs without one. Their distance is hardly different
+(median 2.2 against 1.7 um). On separate leaves the capture clock is later by a
+median 7.6 ps after a credit of 18.6 ps, against 0.3 ps after 22.4 ps in
+the sample of unbuffered pairs, so the pairs lose about 7 ps to the leaf
+boundary. That is enough to put them under the margin but seldom under
+zero: in the second round 2,149 of 2,269 shift endpoints would have met
+hold without their buffers and missed only the 15 ps margin.
+
+Port paths take 852 buffers, 826 of them on paths from an input port
+(``s_quad_tdata`` 539, ``s_synd_tdata`` 110, ``s_axil_wdata`` 75,
+``pass_in_data`` 68). The minimum input delay is 0 ps from the register
+nearest the clock mean, and the timer gives no shared-path credit between
+that reference and the capturing register. The path through ``hold6064``
+(``s_quad_tdata[1]`` to ``u_quad_ingest.beat_data[1]``) shows the reference
+clock pin at 168.2 ps and the capture at 200.0 ps at the fast corner, 12 ps
+before and 20 ps after the 180.4 ps mean. Across the class the median skew
+is 33.2 ps. The port registers that needed a buffer sit later on the tree
+than those that did not (median offset from the mean +0.1 against -7.0 ps
+on ``core_clk``). These are true hold fixes: 207 of the 248 endpoints of
+the first round would fail hold at the fast corner without them.
+
+Crossings take 328 buffers, 304 of them from ``axil_clk`` into
+``core_clk``. A crossing carries 28 ps of hold uncertainty, the 8 ps of its
+clock plus the 20 ps allowed between the two clock ports, and the two trees
+share no clock path, so none of their derate is credited. The median skew
+on the crossing paths is 37.2 ps, although the ``axil_clk`` mean is only
+8.3 ps ahead of ``core_clk`` at the fast corner.
+
+SRAM inputs take 208 buffers, 204 of them on write data (``wd_in``). The
+SRAM model asks for 50 ps of hold at both corners. The clock lead that is
+set for 60 ps at the slow corner is 32.8 to 50.6 ps at the fast one, and on
+the served paths, after derates and without credit, the SRAM clock leads
+the launching register by a median of only 10.4 ps. The write data then
+needs about 48 ps plus the margin against a median 54.2 ps. At the slow
+corner none of these endpoints would fail hold or the margin without their
+buffers, so the lead meets the SRAM hold there but not at the fast corner.
+
+The other class (224 buffers) serves registers with a median of one logic
+cell between them, such as the decoder's ``stage_column`` and
+``stage_slot`` stages and the check units' ``q_delay`` lines, where an
+inverter joins QN to D. Their median skew is 11.5 ps. Its second round, like the shift class's, was for the
+margin (150 of 153 endpoints).
+
+The second round as a whole was for the 15 ps margin at global route: 68 of
+its 2,701 endpoints would fail hold at the fast corner without it, and
+2,535 would pass short of the margin. The first round, at the clock tree
+with 10 ps, fixed real misses at 754 of 1,901 endpoints. The 75.4 ps
+``core_clk`` skew at the slow corner (51.1 ps at the fast one) spans the
+whole tree, and the served paths see far less of it. Their buffers come
+from the margins, the leaf boundaries between chain neighbours, and the
+derates that no shared clock path credits.
+
+Not checked
+===========
+
+The slack without a round is an estimate. It keeps the final extraction,
+while the repairs worked on placement and global-route parasitics, and it
+ignores the load that a buffer puts on its driver. The SRAM figures rest
+on the kit's typical-only SRAM model and are estimates. Only the mode
+``func`` was analysed, in which the timer still checks hold at the scan
+inputs. Pairs without a hold buffer were reported on a one-in-ten sample.
