@@ -104,7 +104,7 @@ signoff: $(FLOW_BUILD)/final.gds $(HANDOFF_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || status=1; \
-	for check in xcheck scan-sim check-floorplan check-targets; do \
+	for check in xcheck scan-sim check-floorplan check-targets check-unit-loop formal; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status

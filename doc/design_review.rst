@@ -205,9 +205,19 @@ showed it.
        hold worse than the block alone.
      - medium
      - The block keeps at least 6 ps of hold at every corner and in both
-       modes. The ECO stage repairs hold with a 14 ps margin on the
+       modes. The ECO stage repairs hold with a 15 ps margin on the
        extracted routing.
      - development run ``eco-30cfe7b`` (+12.8 ps at FF); signoff ``slack``
+   * - I5
+     - Sign-off read +7.5 ps of hold at FF on a port path where the ECO
+       stage had read +15.4 ps. In the stage's three-corner session the
+       port reference register was 8.5 ps off the FF mean, while sign-off
+       takes a register at each corner's own mean.
+     - medium
+     - The ECO stage measures the offset of each chosen reference register
+       at each corner and takes it off the slack of paths from input
+       ports.
+     - ``runs/eco-stage.rst``; signoff ``slack``
    * - I3
      - An ECO that kept the untouched wires left 811,748 router violations
        after the first batch and 2,096 nets read back as open.

@@ -338,9 +338,18 @@ items), so mutants could not run on it. After the frame control change,
 lock,design,bench,coverage,mutants -j 3`` on commit d7df7ed passed every
 check: bench 16 of 16, coverage 98.6% of lines and 98.1% of branches, and
 mutants 29 of 30 over all modules and 18 of 20 in control logic (one of the
-control draw proved equivalent). The table gives the verdict on each
-earlier survivor; the first failures were read in a run whose ``r1`` sent
-only the first frame of ``staggered``, before the change.
+control draw proved equivalent). The same command with ``-j 4``, run
+again on the frozen RTL after the proofs below were added, passed in the
+same way: bench 16 of 16, coverage 98.6% of lines and 98.1% of branches,
+and mutants 29 of 30 and 18 of 20, with the same three survivors.
+
+The look-up mutants fail on the first frame of ``staggered``, and the full
+``r1`` run is the same up to the end of that frame. The first failures in
+the table were read in a run whose ``r1`` sent only the first frame of
+``staggered``. The other three mutants change no port under the rules of
+the interface description, so no bench run can catch them. Each is answered
+by a proof instead, and the sign-off command still counts them as
+survivors, within its bars.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +357,7 @@ only the first frame of ``staggered``, before the change.
 
    * - Mutant
      - Verdict
-     - First failure
+     - Killing run or proof
    * - ``layer_sequencer.v:135``, bit 2 of ``hit_ready`` stuck at 1
      - caught
      - ``r1``, ``staggered`` frame 0, key beat 92
@@ -360,34 +369,128 @@ only the first frame of ``staggered``, before the change.
        in ``older_ready``
      - caught
      - ``r1``, ``staggered`` frame 0, key beat 5
-   * - ``frame_control.v:257``, ``window_allowed`` inverted
-     - survived
-     -
-   * - ``frame_control.v:298``, ``!slice_done`` stuck at 1 in
+   * - ``frame_control.v:259``, ``window_allowed`` inverted
+     - proved
+     - ``window_allowed``
+   * - ``frame_control.v:300``, ``!slice_done`` stuck at 1 in
        ``decoder_abort``
-     - survived
-     -
+     - proved
+     - ``decoder_abort``, then ``decoder_idle_abort``
    * - ``layer_sequencer.v:322``, ``generate_position[1]`` inverted while
        it holds
-     - survived
-     -
+     - proved
+     - ``generate_position``, ``check_unit_slots``, then ``decoder_slots``
 
-The look-up mutants fail on the first frame of ``staggered``, and the full
-``r1`` run is the same up to the end of that frame. The other three show no
-difference at the ports under the interface's rules:
+Proofs
+------
 
-* A window access is accepted only while CTRL.enable is 0. A window read
-  that arrives together with the write that clears enable reaches the core
-  seven cycles after frame control has aborted the decoder, so the inverted
-  ``window_allowed`` only lets an idle request through one cycle earlier.
-  Its acknowledge then still reaches the AXI4-Lite side at the same
-  ``axil_clk`` edge.
-* The sweep of part (d) reaches the cycle in which the drop meets
-  ``slice_done`` of slice 3, as a simulation with the frame control's
-  signals printed showed. The slice's own end has cleared the sequencer
-  and the slot pipeline by then, so the extra abort flushes an idle
-  decoder.
-* The position generator is set to 0 at every launch, so the inverted hold
-  bit changes the position only while no layer is issued. It then changes
-  the column, shift and slot that travel with invalid slots, which nothing
-  writes or counts.
+Each proof is an SBY task on smtbmc with z3, proved by k-induction. It is a
+miter of the original logic and the mutated logic, which share every input
+and start from zeros with reset asserted in the first cycle. The mutated
+``frame_control`` and ``layer_sequencer`` are the patches
+``formal/decoder_abort.patch`` and ``formal/generate_position.patch``,
+applied to a copy of the RTL when the task runs. The ``window_allowed``
+mutant needs no patch, since only the register slave reads that register,
+and the miter inverts it on the way there. Logic that a proof does not need
+is cut out and replaced by free values, shared by both copies where the
+proof asserts that its inputs are equal. Where one proof assumes a property
+of a block, another proof asserts it on the RTL of that block. Registers of
+the RTL that an assertion needs are joined to the miter after flattening,
+by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Proof
+     - Miter and assumptions
+     - Shown
+   * - ``window_allowed``
+     - Register slave and frame control twice, one shared sequencer, and
+       one free watched word of ``u_base_mem`` in each copy. ``axil_clk``
+       runs at half the rate of ``core_clk`` with aligned rising edges.
+       Every reset lasts at least its minimum length, and none is asserted
+       while a window access is in progress, since the interface leaves the
+       outcome of a window write cut short by a reset open.
+     - Every register slave output, with the read data of register reads
+       and of the watched word, every frame control output except
+       ``window_allowed``, and the decoder's reads of ``u_base_mem``. The
+       mutant serves the request one ``core_clk`` cycle early, and its
+       acknowledge reaches the slave at the same ``axil_clk`` edge.
+   * - ``decoder_abort``
+     - Frame control twice and one shared sequencer, with every other input
+       free.
+     - Every frame control output except ``decoder_abort``. Where the
+       abort differs, the mutant's extra abort reaches an idle decoder in a
+       cycle in which no slice starts.
+   * - ``decoder_idle_abort``
+     - ``ldpc_decoder`` twice, the second with extra aborts in such cycles.
+       The check units, the rotators and the sequencer's look-up, position
+       and start delay logic are cut and shared.
+     - Every decoder output and register. The extra flush only restarts
+       ``since_launch`` before the first launch of a slice and clears
+       ``iteration_clean_held`` of an idle decoder for one cycle.
+   * - ``generate_position``
+     - ``layer_sequencer`` and its mutant, with every input free except
+       that a slice starts only on an idle decoder.
+     - Every output, with ``issue_column``, ``issue_shift`` and
+       ``issue_slot`` wherever ``issue_valid`` is 1. Also, for
+       ``decoder_slots``, that slots are issued only while ``busy`` is 1
+       and that ``busy`` falls only at a flush or reset.
+   * - ``check_unit_slots``
+     - ``check_unit`` twice, with read slot, posterior, find slot and
+       update slot free wherever the slot at that stage is not valid.
+     - Message, parity failure and row state always, and the new
+       posterior and sign change of every valid slot.
+   * - ``decoder_slots``
+     - ``ldpc_decoder`` twice with the sequencer, check units and
+       rotators cut. The second copy gets free column, shift and slot on
+       every slot that is not valid, and check unit and rotator outputs as
+       the two proofs above give them.
+     - Every decoder output, with memory addresses wherever the memory is
+       enabled and write data wherever it is written, which covers
+       ``u_dec_mem``, the posterior banks and the message memories.
+
+``make formal`` runs the six tasks in ``build/formal`` and prints ``FORMAL
+PASS`` or ``FORMAL FAIL`` with the task's end line for each. It fails unless
+every task ends PASS, so an undecided induction or an error of the tool
+fails it as well. The six tasks took 4 minutes 42 seconds together, 3
+minutes 31 seconds of it in ``window_allowed``. ``make formal
+FORMAL_TASK=bad`` runs each task with one deliberately wrong assertion,
+such as the window state of both copies being equal, and every task then
+fails with a counterexample from the base case, at steps 18, 9, 3, 12, 5
+and 3 in the order of the table. These also show that the assumptions leave
+the mutated logic reachable.
+
+Design faults
+=============
+
+Four patches in ``tests/faults`` plant faults at hazards of the
+specification, and the bench must fail on each. Each was applied to a copy
+of the repository, where ``signoff run signoff/carnedd_rec.toml --only
+lock,design,bench`` failed the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Patch
+     - Fault
+     - First failures
+   * - ``offset_left_out``
+     - check unit 17 subtracts no offset
+     - ``r5`` (``demap_table`` key beat 0), ``axil_reset`` and ``enable``
+       (``short`` key beat 8)
+   * - ``demap_tie_toward_zero``
+     - the demapper rounds a tie toward zero
+     - ``r5`` (``demap_table`` key beat 135), ``axil_reset`` and
+       ``enable`` (``short`` key beat 8)
+   * - ``older_layer_ignored``
+     - the sequencer ignores columns pending from the layer two back
+     - ``r1``, ``dualdiag`` frame 0 takes 29,632 cycles against the
+       schedule's 29,596
+   * - ``demap_before_key_read``
+     - the next pair is demapped before the key output has read the
+       decisions
+     - ``workload`` frame 1 and ``r1`` ``adversarial`` frame 1 take 257
+       cycles less than the schedule

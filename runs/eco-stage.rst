@@ -56,10 +56,11 @@ The stage
   sign-off judges hold there too.
 * Setup repair at SS with a 20 ps margin by resizing and Vt swaps only, so
   that every net keeps its extracted parasitics.
-* Hold repair in rounds. Each endpoint under 14 ps at any corner, with
-  ``scan_en`` held or free, gets a BUFx2 beside its pin, so that the net
-  from the driver keeps its route. An endpoint whose setup slack at SS is
-  under 40 ps is left and reported.
+* Hold repair in rounds. Each endpoint under the margin at any corner,
+  with ``scan_en`` held or free, gets a BUFx2 beside its pin, so that the
+  net from the driver keeps its route. An endpoint whose setup slack at SS
+  is under 40 ps is left and reported. The margin was 14 ps in the
+  development run and is 15 ps in the flow.
 * Legalization with every unchanged cell locked, fill, global routing of
   the changed nets, detailed routing of every net from the guides on 12
   threads, and extraction again.
@@ -94,5 +95,65 @@ On the routed database of ``route-30cfe7b`` (development run
 The setup repair resized 9 cells. The hold repair found 375 endpoints under
 14 ps, placed 375 buffers in its first round and one in its second, and
 left none. 775 nets changed, and the stage took 1,956 s with a peak of
-30.8 GB. ``signoff run`` on the result, without the function and project
-groups, passed every check that it ran.
+30.8 GB.
+
+Port paths against sign-off's reference
+=======================================
+
+``signoff run`` on the result, without the function and project groups,
+passed every check that it ran, but read less hold at FF than the stage::
+
+    hold/func/FF 0.007502 ns (at least 0), pass_in_data[172] to u_pass_through.west_data[172]$_DFF_P_/D
+
+The stage had read +15.4 ps on that path. The constraints time every port
+against the register nearest the clock's mean arrival (``at_mean_arrival``
+of the sign-off command's SDC helpers). With SS, TT and FF loaded in one
+session that register is the one whose worst offset over the three
+corners is least, ``u_decoder.stage_column[1][4]``, and it is 13.2, 10.2
+and 8.5 ps later than the ``core_clk`` mean at SS, TT and FF. Sign-off
+loads one corner at a time and takes a register at that corner's own mean,
+so its input paths launch up to 8.5 ps earlier at FF. The stage now
+measures these offsets from the chosen reference registers and takes them
+off the slack of every path from an input port before comparing it with
+the margin.
+
+Margin and the global route trial
+=================================
+
+Trial ``grt5-304ca81`` took the same clock tree through global route with
+a hold margin of 5 ps instead of 15 ps, then detailed routing and this
+stage with its 14 ps margin but without the port correction. Global route
+added 9 hold buffers instead of 2,764 and left setup at +15.0 ps at SS
+after detailed routing instead of +10.4 ps. The stage then found 2,375
+endpoints under 14 ps and added 2,422 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup before (ps)
+     - Setup after (ps)
+     - Hold before (ps)
+     - Hold after (ps)
+   * - SS
+     - +15.0
+     - +18.3
+     - +11.0
+     - +28.6
+   * - TT
+     - +57.6
+     - +59.0
+     - +2.3
+     - +17.0
+   * - FF
+     - +72.4
+     - +73.6
+     - -2.5
+     - +9.3
+
+In a session with FF alone, as sign-off times it, the worst hold after
+the stage was +6.4 ps on the port path to
+``u_pass_through.west_data[143]`` and +9.3 ps on a shift path to
+``u_decoder.g_row[23].u_check.message[0]``. Routing every net again had
+taken up to 4.7 ps from the stage's estimate, so the flow repairs hold to
+15 ps, with the port correction. The stage took 2,072 s and 31.5 GB.

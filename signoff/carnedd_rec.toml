@@ -124,3 +124,26 @@ name = "xcheck_lost_reset"
 build = "sh tests/faults/check_xcheck_lost_reset.sh"
 command = "make xcheck"
 says = "XCHECK FAIL cycle"
+
+# design faults that the bench must catch
+[[fault]]
+patch = "tests/faults/offset_left_out.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/demap_tie_toward_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/older_layer_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/demap_before_key_read.patch"
+fails = "bench"
+
+[[fault]]
+name = "formal_wrong_property"
+build = "sh tests/faults/check_formal_wrong_property.sh"
+command = "make formal FORMAL_PROOFS=decoder_abort"
+says = "FORMAL FAIL decoder_abort"
