@@ -8,17 +8,29 @@ Carnedd-REC is hardened flat on ASAP7 as the block ``carnedd_rec``: a die of
 as a hard macro from the hand-off views below. The function and the port
 behaviour are given in the specification and in the interface description.
 
-The figures come from run ``route-30cfe7b`` (the RTL frozen at commit
-d7df7ed, taken to GDS by the scripts of commit 30cfe7b and then signed off
-in both modes) unless a table names another source. Each table names the
-check or the file that its figures come from, so that a later run can
-replace them table by table.
+The figures come from run ``route-126d9fc`` unless a table names another
+source. That run took the RTL frozen at commit d7df7ed and the scripts of
+commit 126d9fc from an empty build folder to GDS and through sign-off in
+both modes by one ``make signoff``, which ended with::
+
+    SIGNOFF PASS carnedd_rec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The ``lock`` check had nothing to compare because the clean checkout had no
+locked copy of the limits beside it. Each table names the check or the file
+that its figures come from, so that a later run can replace them table by
+table.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views from the final database into
-``build/handoff``.
+``build/handoff``. The text views (the LEF abstract, both Liberty views and
+both SDC files) are also committed in ``views/``, and chip integration takes
+them from there. The committed files are those of ``route-126d9fc``, equal
+to the ones that its ``make signoff`` built. The GDS, the netlist and the
+SPEF files are not committed. ``make handoff`` builds them from a checkout,
+and their SHA-256 sums are recorded with the runs in ``runs/``, so that a
+rebuilt file can be compared with the one handed over.
 
 .. list-table::
    :header-rows: 1
@@ -63,11 +75,11 @@ Outline and layers
      - 217.458 x 163.080 um, 2.16 um inside the die on every side
      - flow settings
    * - Standard cells
-     - 67,465 without fill, decap and taps, 9,296 um2
-     - signoff ``placement``, ``route-30cfe7b``
+     - 67,987 without fill, decap and taps, 9,334 um2
+     - signoff ``placement``, ``route-126d9fc``
    * - Macros
      - nine SRAMs, 10,238 um2
-     - signoff ``placement``, ``route-30cfe7b``
+     - signoff ``placement``, ``route-126d9fc``
 
 Signals are routed on M2 to M7, and M1 carries only the cells' own pins. The
 clock tree is routed on M4 to M7. M8 and M9 carry the power grid only, and
@@ -79,28 +91,28 @@ above M7 and no supply net above M9.
 
    * - Layer
      - Use
-     - Signal wiring (um), ``route-30cfe7b``
+     - Signal wiring (um), ``route-126d9fc``
    * - M1
      - cell pins, supply rails
      - 0
    * - M2
      - signals, supply rails
-     - 104,154
+     - 104,183
    * - M3
      - signals
-     - 151,648
+     - 152,442
    * - M4
      - signals, clock
-     - 118,352
+     - 117,746
    * - M5
      - signals, clock, supply straps, north and south pins
-     - 35,006
+     - 34,970
    * - M6
      - signals, clock, supply straps, pass-through pins
-     - 62,150
+     - 62,435
    * - M7
      - signals, clock, supply straps
-     - 2,969
+     - 2,967
    * - M8
      - supply mesh
      - 0
@@ -110,10 +122,10 @@ above M7 and no supply net above M9.
 
 .. figure:: ../runs/pictures/placement.png
 
-   Placement of ``route-30cfe7b`` by unit, drawn from the final database by
-   ``scripts/layout_picture.py``. Registers carry their unit in their names,
-   and every other cell takes the unit of its nearest registers in the
-   netlist.
+   Placement of ``route-126d9fc`` by unit, drawn from the final database by
+   ``scripts/layout_picture.py``, with the hold buffers of the ECO stage.
+   Registers carry their unit in their names, and every other cell takes
+   the unit of its nearest registers in the netlist.
 
 Keep-outs
 ---------
@@ -131,7 +143,7 @@ Pin map
 Every signal pin is a rectangle at the die edge, 0.48 um deep: 0.024 um wide
 on M5 on the north and south edges, 0.032 um wide on M6 on the west and east
 edges. The tables below are the output of ``python3 scripts/pin_map.py
-build/flow/final.def`` on the final database of ``route-30cfe7b``, and are
+build/flow/final.def`` on the final database of ``route-126d9fc``, and are
 replaced by its output after a later run.
 
 .. list-table::
@@ -458,20 +470,58 @@ these insertion delays.
      - ``core_clk`` mean arrival (ps)
      - ``axil_clk`` mean arrival (ps)
    * - SS
-     - 300.0
-     - 300.8
+     - 300.1
+     - 300.5
    * - TT
-     - 223.9
-     - 218.6
+     - 224.0
+     - 218.5
    * - FF
-     - 180.4
-     - 172.1
+     - 180.5
+     - 172.0
 
 These are the mean arrivals at the registers from the clock pins, as
-``signoff`` measured them on ``route-30cfe7b`` (``clocks``), which also read
-a clock-pin slew of at most 43.2 ps at TT against 60 ps. On the same layout
-``make check-targets`` found every port register of ``core_clk`` within
-25.6 ps of the clock's mean at SS, against the specification's 30 ps.
+``signoff`` measured them on ``route-126d9fc`` (``clocks``), which also read
+a clock-pin slew of at most 40.9 ps at TT against 60 ps. On the same layout
+``make check-targets`` measured the spread of each tree at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Earliest to latest arrival (ps)
+     - Skew (ps)
+     - Port registers from the mean (ps)
+   * - ``core_clk``
+     - SS
+     - 9,747
+     - 261.6 to 335.0
+     - 73.4
+     - -25.3 to +19.7
+   * - ``core_clk``
+     - FF
+     - 9,747
+     - 160.4 to 210.1
+     - 49.7
+     - -13.9 to +15.5
+   * - ``axil_clk``
+     - SS
+     - 621
+     - 286.5 to 309.8
+     - 23.3
+     - -12.9 to +9.3
+   * - ``axil_clk``
+     - FF
+     - 621
+     - 163.7 to 178.7
+     - 15.0
+     - -7.7 to +6.7
+
+Every port register of ``core_clk`` is thus within 25.3 ps of the clock's
+mean at SS, against the specification's 30 ps. The clock of each SRAM is
+taken from its own branch that arrives ahead of the ``core_clk`` mean, by
+52.3 to 85.4 ps at SS and 33.0 to 51.1 ps at FF over the nine macros.
 
 Resets
 ======
@@ -615,7 +665,7 @@ In the functional mode the scan ports have budgets of 200 ps on
 ``core_clk`` (chains 0 to 6) and 400 ps on ``axil_clk`` (chain 7). In the
 scan shift mode every port has 2,000 ps on its chain's clock. ``make
 scan-sim`` shifted through all eight chains of the final netlist of
-``route-30cfe7b`` and passed, with no SRAM enabled.
+``route-126d9fc`` and passed, with no SRAM enabled.
 
 Power
 =====
@@ -634,23 +684,23 @@ stripes.
      - Value
      - Source
    * - Total power, workload run, TT
-     - 77.4 mW
-     - signoff ``power``, ``route-30cfe7b``
+     - 77.5 mW
+     - signoff ``power``, ``route-126d9fc``
    * - SRAMs, of the total
      - 48.2 mW (25.7 mW from the views, 22.5 mW added)
-     - signoff ``power``, ``route-30cfe7b``
+     - signoff ``power``, ``route-126d9fc``
    * - Clock network
      - 7.8 mW
-     - signoff ``power``, ``route-30cfe7b``
+     - signoff ``power``, ``route-126d9fc``
    * - Leakage
      - 1.3 mW
-     - signoff ``power``, ``route-30cfe7b``
+     - signoff ``power``, ``route-126d9fc``
    * - Static IR drop, VDD
      - 2.26% (15.8 mV), at ``u_dec_mem``
-     - signoff ``ir``, ``route-30cfe7b``
+     - signoff ``ir``, ``route-126d9fc``
    * - Static IR drop, VSS
      - 2.20% (15.4 mV), at ``u_dec_mem``
-     - signoff ``ir``, ``route-30cfe7b``
+     - signoff ``ir``, ``route-126d9fc``
 
 The power comes from the bench's sustained workload at 1.0 GHz on the
 final netlist, with extracted parasitics at the typical corner (0.7 V),
@@ -695,31 +745,42 @@ the SRAMs, which have typical views only.
      - Setup, scan shift (ps)
      - Hold, both modes (ps)
    * - SS
-     - +10.4
-     - +5,829
-     - +18.5
+     - +17.5
+     - +5,831
+     - +31.3
    * - TT
-     - +57.5
-     - +5,857
-     - +8.3
+     - +59.2
+     - +5,859
+     - +16.8
    * - FF
-     - +72.3
-     - +5,872
-     - +2.4
+     - +73.9
+     - +5,874
+     - +9.1
 
-These are the worst slacks that ``signoff`` read on ``route-30cfe7b``
-(``slack``), port paths included. The worst hold path at TT and FF runs
-from ``u_pass_through.west_data[28]`` to the scan input of a demapper flop.
+These are the worst slacks that ``signoff`` read on ``route-126d9fc``
+(``slack``), port paths included. The worst setup path at SS runs inside
+the demapper, from ``u_demapper.lane_step[1]`` to
+``u_demapper.lanes[1].u_lane.stage1_upper[7]``. At TT and FF the worst
+setup slack in the functional mode is the output path from ``axil_rst_n``
+to ``s_axil_rvalid``. The worst hold path is the same at every corner and
+in both modes, a shift path from ``u_pass_through.west_data[163]`` to the
+scan input of ``u_decoder.g_row[23].u_check.message[0]``.
 
 Hold margin for flat timing
 ---------------------------
 
 Flat timing at chip level on this kit has read hold inside a block 4 to
 6 ps worse than timing of the block alone, as the sign-off command's notes
-on closing give. The block must therefore keep at least 6 ps of hold at
-every corner, so that a flat chip run still meets hold. ``route-30cfe7b``
-keeps that margin at SS and TT but not at FF, where its worst hold slack is
-+2.4 ps, and a flat chip run can find that path short by up to 3.6 ps.
+on closing give. The block therefore keeps at least 6 ps of hold at every
+corner and in both modes, so that a flat chip run still meets hold.
+
+The ECO stage on the routed database puts a delay buffer beside each
+endpoint that it reads under 15 ps of hold at any corner, and then routes
+every net again, which takes back part of that margin. On
+``route-126d9fc`` it placed 3,277 buffers, and ``signoff`` then read a
+worst hold slack of +9.1 ps at FF, +16.8 ps at TT and +31.3 ps at SS. A flat
+chip run that reads the worst path 6 ps shorter still leaves it 3.1 ps of
+hold at FF.
 
 Estimates
 =========
@@ -734,7 +795,7 @@ views and the 2.5 mW added to each, and are estimates too.
 What was not judged
 ===================
 
-``signoff`` passed on ``route-30cfe7b``, but several of its checks judge
+``signoff`` passed on ``route-126d9fc``, but several of its checks judge
 only part of the layout on this kit, and some questions it does not ask.
 
 .. list-table::
@@ -746,7 +807,7 @@ only part of the layout on this kit, and some questions it does not ask.
      - The kit's deck ran on 79 of the die's 391 windows of 10 um, as
        ``signoff`` draws them, and found no marker in a rule that stock
        blocks keep. The other 312 windows were not checked, and the
-       26,837 markers in the 15 rules that stock blocks also break were not
+       27,033 markers in the 15 rules that stock blocks also break were not
        judged. The SRAMs are black boxes, seen only as their LEF pins.
    * - LVS
      - The kit has no LVS deck. The GDS's metal and vias were traced to
@@ -772,5 +833,8 @@ only part of the layout on this kit, and some questions it does not ask.
      - Shift only, through all eight chains of the final netlist. No
        capture cycle, test pattern or SRAM test was run.
    * - Hand-off views
-     - Written by ``make handoff`` from the final database. No check
-       compares them with the layout or the sign-off timing.
+     - Written by ``make handoff`` from the final database. The ``rebuilt``
+       check of ``signoff`` compares the committed text views in ``views/``
+       with the ones just built. That check was configured after
+       ``route-126d9fc`` and did not run on it. No check compares the views
+       with the layout or the sign-off timing.

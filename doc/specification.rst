@@ -400,7 +400,7 @@ cells. The lane count stays at two, and no function is removed or added to
 meet a count.
 
 The table gives the cells by estimate line, from the flat synthesis, the
-placed database and the routed database of run ``route-30cfe7b``, counted
+placed database and the routed database of run ``route-126d9fc``, counted
 by ``make unit-cells``. Cells without an RTL name are counted with the unit
 of the registers, memories or ports that their outputs reach first.
 
@@ -416,47 +416,47 @@ of the registers, memories or ports that their outputs reach first.
      - 22,000
      - 25,062
      - 24,404
-     - 27,677
+     - 27,938
    * - rotators
      - 4,000
      - 7,398
      - 6,876
-     - 7,202
+     - 7,225
    * - demapper
      - 12,000
      - 13,729
      - 13,098
-     - 14,357
+     - 14,529
    * - control, registers and AXI4-Lite
      - 10,000
      - 13,709
      - 13,751
-     - 15,793
+     - 15,844
    * - pass-through
      - 1,200
      - 1,028
      - 1,789
-     - 2,436
+     - 2,451
    * - total
      - 49,200
      - 60,926
      - 59,918
-     - 67,465
+     - 67,987
 
 The difference comes from cells that the estimate leaves out:
 
 * Inverters after the registers. The kit's flops and their scan twins have
-  only an inverted output, so most registers drive an inverter (8,198 in
-  the routed database).
-* Hold buffers, 5,973 at route-30cfe7b, three quarters of them on shift
-  paths into scan inputs. They are counted by cause in the run records.
+  only an inverted output, so most registers drive an inverter (about
+  8,200 in the routed database).
+* Hold buffers, 6,495 in the routed database, most of them on shift paths
+  into scan inputs. They are counted by cause in the run records.
 * The clock tree, 1,569 buffers with the SRAM branches and the delays of
-  early port registers.
-* Port, fanout and slew buffers of placement repair, 3,221 in all, and 98
-  tie cells, most of them on the message memories' unused data bits.
+  early port registers, and 6 clock gates.
+* Port, fanout and slew buffers of placement repair, and 98 tie cells,
+  most of them on the message memories' unused data bits.
 * The rotators. The kit's LVT and SLVT libraries hold no multiplexer, so
   each bit of a 2:1 multiplexer takes two cells (for example AND2 and AO21
-  with a shared inverted select), and the two rotators take 7,202 cells
+  with a shared inverted select), and the two rotators take 7,225 cells
   against the 4,000 estimated.
 
 Clocks and resets
@@ -482,7 +482,7 @@ larger one beside the pin, with the tap chosen so that the pin leads the
 register mean by about 60 ps at SS. The SRAMs' 50 ps input hold is then met
 at SS without delay buffers, and the read paths gain the same time. The
 lead shrinks to 33 to 51 ps at FF, so write-data paths there still take
-hold buffers (208 in run ``route-30cfe7b``). Registers on
+hold buffers. Registers on
 port paths are held within 30 ps of their clock's mean arrival, and
 ``axil_clk`` is delayed at its root to the ``core_clk`` mean for the
 crossings.

@@ -87,6 +87,26 @@ worst corner. Area is standard cells plus macros.
      - none in 79 of 391 windows
      - 19,535
 
+   * - ``eco-30cfe7b``
+     - ECO stage of 304ca81's first form on the database of ``route-30cfe7b``
+     - ECO stage, then sign-off without the function and project groups
+     - +19.6
+     - 0.0
+     - +7.5 (FF, a port path)
+     - none
+     - none in 79 of 391 windows
+     - 19,562
+   * - ``grt5-304ca81``
+     - 304ca81 scripts with the ECO stage's first form, from the clock tree
+       of the final scripts
+     - ECO stage
+     - +18.3
+     - 0.0
+     - +6.4 (FF, one-corner session)
+     - none
+     - not run
+     - not measured
+
 Records
 =======
 
@@ -100,8 +120,15 @@ Records
   the slew, hold, IR drop and DRC misses and the fixes that followed.
 * ``second-routed.rst``: the second run to GDS, with its setup and VSS
   drop misses.
-* ``third-routed.rst``: the run that the README's figures come from, on
-  which every sign-off check passed.
+* ``third-routed.rst``: the third run to GDS, on which every sign-off
+  check passed, with thin hold and setup margins.
+* ``eco-stage.rst``: the ECO stage on the routed database, why it routes
+  every net again, the port-reference offset and the global route trial.
+* ``hold-buffers.rst``: the hold buffers of ``route-30cfe7b`` counted by
+  the endpoint that they serve, and their causes.
+* ``check-unit-loop.txt``: the check-unit loop at SS, from
+  ``make check-unit-loop``.
+* ``pictures/placement.png``: the placement by unit.
 * ``pictures/routed.png``: the routed design of ``route-30cfe7b``, signal
   wiring on M2 to M7, supply mesh hidden.
 * ``function.rst``: bench, coverage and mutants under ``signoff``.

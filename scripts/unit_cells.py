@@ -78,7 +78,7 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|FILL|DECAP)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|INV|HB)")
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^(hold\d+|eco_hold_\d+)$")
 CLOCK_NAME = re.compile(r"^(clkbuf|cts)")
 
 OUTPUT_PINS = {"Y", "Q", "QN", "L", "H", "CON", "SN", "GCLK", "rd_out"}

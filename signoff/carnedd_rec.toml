@@ -147,3 +147,15 @@ name = "formal_wrong_property"
 build = "sh tests/faults/check_formal_wrong_property.sh"
 command = "make formal FORMAL_PROOFS=decoder_abort"
 says = "FORMAL FAIL decoder_abort"
+# hand-off views that chip integration reads
+[[rebuilt]]
+committed = "views/carnedd_rec.lef"
+built = "build/handoff/carnedd_rec.lef"
+
+[[rebuilt]]
+committed = "views/carnedd_rec_*.lib"
+built = "build/handoff/carnedd_rec_*.lib"
+
+[[rebuilt]]
+committed = "views/carnedd_rec_*.sdc"
+built = "build/handoff/carnedd_rec_*.sdc"
