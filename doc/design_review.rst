@@ -207,7 +207,8 @@ showed it.
      - The block keeps at least 6 ps of hold at every corner and in both
        modes. The ECO stage repairs hold with a 15 ps margin on the
        extracted routing.
-     - development run ``eco-30cfe7b`` (+12.8 ps at FF); signoff ``slack``
+     - run ``route-126d9fc``: +9.1 ps at FF, +16.8 ps at TT, +31.3 ps at
+       SS, signoff ``slack``
    * - I5
      - Sign-off read +7.5 ps of hold at FF on a port path where the ECO
        stage had read +15.4 ps. In the stage's three-corner session the
@@ -232,6 +233,10 @@ showed it.
        margin, and only 68 of their endpoints would have failed without
        them.
      - low
-     - Global route keeps a 5 ps hold margin and the ECO stage repairs
-       the rest on the extracted routing.
-     - ``make hold-buffers``; ``runs/hold-buffers.rst``
+     - Global route keeps a 5 ps hold margin (9 buffers instead of
+       2,764) and the ECO stage repairs hold on the extracted routing to
+       15 ps. The total rose to 6,495 with hold at +9.1 ps instead of
+       +2.4 ps. Chain order against the clock leaves, the cause of most
+       shift buffers, is left open.
+     - ``make hold-buffers`` on ``route-30cfe7b`` and ``route-126d9fc``;
+       ``runs/hold-buffers.rst``

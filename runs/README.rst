@@ -87,6 +87,16 @@ worst corner. Area is standard cells plus macros.
      - none in 79 of 391 windows
      - 19,535
 
+   * - ``route-126d9fc``
+     - d7df7ed RTL, 126d9fc scripts, one ``make signoff`` from a clean
+       clone
+     - GDS, ECO stage and sign-off
+     - +17.5
+     - 0.0
+     - +9.1 (FF)
+     - none
+     - none in 79 of 391 windows
+     - 19,572
    * - ``eco-30cfe7b``
      - ECO stage of 304ca81's first form on the database of ``route-30cfe7b``
      - ECO stage, then sign-off without the function and project groups
@@ -122,14 +132,18 @@ Records
   drop misses.
 * ``third-routed.rst``: the third run to GDS, on which every sign-off
   check passed, with thin hold and setup margins.
+* ``fourth-routed.rst``: the run that the README's figures come from, one
+  ``make signoff`` from a clean clone with the ECO stage.
+* ``release-1.0.rst``: the release run on the committed views, with the
+  checksums of the hand-off views.
 * ``eco-stage.rst``: the ECO stage on the routed database, why it routes
   every net again, the port-reference offset and the global route trial.
 * ``hold-buffers.rst``: the hold buffers of ``route-30cfe7b`` counted by
   the endpoint that they serve, and their causes.
 * ``check-unit-loop.txt``: the check-unit loop at SS, from
   ``make check-unit-loop``.
-* ``pictures/placement.png``: the placement by unit.
-* ``pictures/routed.png``: the routed design of ``route-30cfe7b``, signal
+* ``pictures/placement.png``: the placement of ``route-126d9fc`` by unit.
+* ``pictures/routed.png``: the routed design of ``route-126d9fc``, signal
   wiring on M2 to M7, supply mesh hidden.
 * ``function.rst``: bench, coverage and mutants under ``signoff``.
 * ``pictures/placed.png``: the placed design of ``place-2-lanes``, supply

@@ -205,6 +205,65 @@ whole tree, and the served paths see far less of it. Their buffers come
 from the margins, the leaf boundaries between chain neighbours, and the
 derates that no shared clock path credits.
 
+After the change: run route-126d9fc
+===================================
+
+The cause that the scripts could remove at once was the 15 ps margin at
+global route, whose round was almost all margin. Global route now keeps
+5 ps, and judged there, on the same clock tree, its round fell from 2,764
+buffers to 9. The hold margin that the block must keep moved to the ECO
+stage, which repairs on the extracted routing with 15 ps, because routing
+every net again takes up to 4.7 ps from its estimate and the block keeps
+6 ps for flat chip timing. ``make hold-buffers`` on the final database of
+``route-126d9fc`` (``HOLD_MARGINS`` 10, 5 and 15 ps for the clock tree,
+global route and ECO rounds; worst hold slack +9.1 ps at the fast corner):
+
+.. code-block:: text
+
+   class        round_1  round_2  round_3  buffers  chains  endpoints
+   sram_input       135        0       98      233     221        193
+   shift           2064        9     2631     4704    3476       3489
+   crossing         134        0      183      317     300        233
+   port             781        0      147      928     577        299
+   other             95        0      218      313     293        268
+   total           3209        9     3277     6495    4867       4482
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``route-30cfe7b``
+     - ``route-126d9fc``
+   * - SRAM inputs
+     - 208
+     - 233
+   * - shift paths into SI
+     - 4,361
+     - 4,704
+   * - crossings between the clocks
+     - 328
+     - 317
+   * - port registers
+     - 852
+     - 928
+   * - other
+     - 224
+     - 313
+   * - total
+     - 5,973
+     - 6,495
+
+The count rose by 522, and the hold kept rose with it: from +2.4 ps at FF,
+under the 6 ps that flat chip timing needs, to +9.1 ps. Of the 3,195
+endpoints that the ECO round served, 41 would fail hold at the fast corner
+without their buffers and the rest are margin. The shift class keeps its
+cause: none of the 3,482 buffered chain neighbours share a leaf clock net,
+against 54% of the 6,878 unbuffered ones. Ordering each chain by the
+clock tree's leaves would remove most of that class. It was not done for
+this release: the chains are stitched from placement before the tree is
+built, so it needs a second stitching after the tree, with a new chain
+file for the scan shift simulation and the floorplan check.
+
 Not checked
 ===========
 

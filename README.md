@@ -26,8 +26,12 @@ Release 1.0 is tagged `v1.0`. Its layout is run `route-126d9fc`: one
 RTL to GDS with the ECO stage, the hand-off views, `signoff run` in both
 modes and the project's own checks. It ended with `SIGNOFF PASS
 carnedd_rec: 28 passed` in 2 h 1 min (`runs/fourth-routed.rst`). The
-release run, `signoff run signoff/carnedd_rec.toml --release` with the
-committed views, and its record are in `runs/release-1.0.rst`.
+release run, `make signoff SIGNOFF_ARGS=--release` on commit c7c4c54 with
+the committed views, ended with `SIGNOFF PASS carnedd_rec: 31 passed; not
+applicable: frozen, antenna, levels`, and every own check passed
+(`runs/release-1.0.rst`). The tagged commit adds only the release records
+to c7c4c54. `.ci/run` passed on a clean clone of c7c4c54 with an empty
+home folder.
 
 ## Targets and results
 
