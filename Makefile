@@ -16,6 +16,7 @@ include flow/flow.mk
 include flow/scan_sim.mk
 include flow/targets.mk
 include flow/handoff.mk
+include flow/margins.mk
 
 # model
 model-test:
@@ -99,12 +100,12 @@ early: $(FLOW_BUILD)/place.odb
 # built.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
-signoff: $(FLOW_BUILD)/final.gds $(HANDOFF_VIEWS)
+signoff: $(FLOW_BUILD)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_SUMS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || status=1; \
-	for check in xcheck scan-sim check-floorplan check-targets check-unit-loop formal; do \
+	for check in xcheck scan-sim check-floorplan check-targets check-unit-loop hold-buffers formal; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status

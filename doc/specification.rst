@@ -490,10 +490,86 @@ crossings.
 Scan
 ----
 
-Every flop is a scan flop (SDFH, no asynchronous reset). The chains are
-stitched by placement within one clock domain each: chains 0 to 6 on
-``core_clk`` and chain 7 on ``axil_clk``. ``scan_en`` drives the test enable
-of every clock gate and forces the SRAM chip enables off.
+Every flop is a scan flop (SDFH, no asynchronous reset). There are eight
+chains, each within one clock domain: chains 0 to 6 on ``core_clk`` and
+chain 7 on ``axil_clk``. The chains of a domain are balanced to within one
+flop, and their ports are on the south edge. ``scan_en`` drives the test
+enable of every clock gate and forces the SRAM chip enables off.
+
+The chains are cut from placement, before the clock tree exists. Each
+domain's flops are split by position into vertical stripes, one chain to a
+stripe, which fixes each chain's flops, its balance and its ports. Once the
+tree is built, each chain is ordered again within its own flops, so that
+shift neighbours share a clock leaf wherever they can.
+
+A shift path runs from one flop's QN straight to the next flop's SI. It
+meets hold when the data delay from the launch clock pin covers the capture
+clock's lateness, the uncertainty (8 ps) and the SI hold time (about 5 ps).
+The timing derate of 5% applies only to the part of the two clock paths
+that is not shared. On one leaf net the paths share everything but that
+net's own wire. In release 1.0, whose chains ignored the tree, the shift
+paths at FF had a median data delay of 33.5 ps, and the pairs on one leaf
+a median skew of 0.3 ps. None of those needed a hold buffer, while 3,213 of
+the 6,640 or so pairs that spanned two leaves did, mostly for the margin.
+
+So each chain walks the clock tree depth first, from its scan input, and
+takes every leaf's flops in one run, nearest first. Where a net of the tree
+feeds several branches that hold flops of the chain, the walk takes next
+the branch whose nearest flop is closest to the last flop placed. A branch
+whose mean arrival at FF is later than the last leaf's costs 3 um of wire
+for every ps, so that a branch clocked 5 ps later loses to one up to 15 um
+farther. Consecutive leaves therefore
+part low in the tree, with little unshared clock path and a capture clock
+that rarely comes after the launch clock. Shift runs at 100 MHz, so the
+setup time that a later launch takes from a shift path is of no concern.
+The tree has about 1,340 leaves of eight flops on average, and about 1,550
+of the 10,360 shift paths cross from one leaf to another.
+
+The listing of the final order (``scan_chains_cts.txt`` in the flow's build
+folder) drives the scan shift simulation.
+
+Hold margins
+------------
+
+Three stages repair hold. The clock tree stage works on placement
+estimates, the global route stage on global-route parasitics, and the ECO
+stage on its own extraction of the routed database, after which it routes
+again. Each margin comes from the hold slack that an endpoint loses between
+the stage's parasitics and the routed extraction. The loss was measured at
+FF, TT and SS on the register-launched paths of release 1.0 whose estimated
+slack was under 50 ps, comparing only endpoints whose worst path kept its
+cells (``make hold-margins``, run ``route-126d9fc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Loss, 1st percentile
+     - Worst loss
+     - Margin
+   * - Clock tree
+     - placement estimate
+     - 9.5 ps at SS
+     - 25.5 ps at SS
+     - 10 ps
+   * - Global route
+     - global-route estimate
+     - 11.2 ps at SS
+     - 26.8 ps at SS
+     - 12 ps
+   * - ECO
+     - extraction before routing again
+     - 1.7 ps at TT
+     - 8.5 ps at TT (under 30 ps)
+     - 15 ps
+
+The clock tree and global route stages are followed by further repair, so
+each covers the 1st-percentile loss at its worst corner and leaves the rest
+to the ECO stage. The ECO stage repairs last, so its margin is the 6 ps that
+flat chip timing needs plus the worst loss that routing again took from an
+endpoint under 30 ps. No endpoint lost more than 13.0 ps, so one that
+starts above 30 ps keeps more than 6 ps.
 
 Floorplan
 =========

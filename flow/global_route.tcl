@@ -22,10 +22,9 @@ write_report global_route_before_repair
 # both, with scan_en free for the shift paths. The changed nets are routed
 # again after each round. The slew and setup margins cover what detailed
 # routing added in the first two routed runs: slews 5% over the limit on
-# high-fanout nets and setup 12 ps worse at SS. Hold keeps a margin of
-# 5 ps only, because the ECO stage repairs it on the extracted routing; a
-# 15 ps margin here had added 2,764 buffers, most of them on shift paths
-# that routing would not have broken.
+# high-fanout nets and setup 12 ps worse at SS. The hold margin covers
+# the loss from global-route parasitics to the routed extraction for all
+# but 1% of endpoints.
 repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
@@ -33,9 +32,9 @@ global_route -end_incremental -congestion_report_file $report_dir/global_route_r
 estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100 -setup_margin 15
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

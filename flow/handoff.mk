@@ -7,12 +7,13 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef \
 	$(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib \
 	$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef \
 	$(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_scan_shift.sdc
+HANDOFF_SUMS := $(HANDOFF_DIR)/SHA256SUMS
 HANDOFF_RUN = VIEWS_DB=$(FLOW_BUILD)/final.odb VIEWS_SPEF=$(FLOW_BUILD)/final.spef VIEWS_OUT=$@ \
 	VIEWS_WORK=$(HANDOFF_LOGS) $(FLOW_OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/write_views.tcl
 
 .PHONY: handoff views checksums
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/README.txt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_SUMS) $(HANDOFF_DIR)/README.txt
 
 # copies
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_BUILD)/final.gds
@@ -24,10 +25,12 @@ $(HANDOFF_DIR)/$(TOP).v: $(FLOW_BUILD)/final.odb
 	cp $(FLOW_BUILD)/final.v $@
 
 # The kit has one set of extraction rules, so the slow and fast SPEF are
-# the same extraction under two names.
+# the same extraction under two names. Their *DATE line is emptied, since
+# the write time would give every extraction a checksum of its own.
 $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(@D)
-	cp $(FLOW_BUILD)/final.spef $@
+	sed '1,20s/^\*DATE .*/*DATE ""/' $(FLOW_BUILD)/final.spef > $@.new || { rm -f $@.new; exit 1; }
+	mv $@.new $@
 
 # views written by openroad
 $(HANDOFF_DIR)/$(TOP).lef: $(FLOW_BUILD)/final.odb scripts/write_views.tcl
@@ -58,28 +61,29 @@ $(HANDOFF_DIR)/README.txt: $(HANDOFF_VIEWS)
 	echo "$(TOP)_fast.spef    parasitics, the same extraction as the slow file"; \
 	echo "$(TOP)_func.sdc     functional mode, clocks propagated"; \
 	echo "$(TOP)_scan_shift.sdc  scan shift mode, clocks propagated"; \
+	echo "SHA256SUMS          SHA-256 of the GDS, netlist and SPEF files"; \
 	echo ""; \
 	echo "The kit has one set of extraction rules, so both SPEF files hold the"; \
 	echo "same extraction. The SRAM timing is the kit's typical view at both"; \
 	echo "corners, and the timing models rest on it."; } > $@
 
-# committed text views
-# Chip integration reads the abstract, the timing models and the constraints
-# from the repository. The netlist, GDS and SPEF are never committed, so
-# they are named in a checksum file instead.
-VIEWS_DIR ?= views
-VIEWS_TEXT := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_scan_shift.sdc
-
-views: $(addprefix $(HANDOFF_DIR)/,$(VIEWS_TEXT))
-	@mkdir -p $(VIEWS_DIR)
-	cp $^ $(VIEWS_DIR)/
-
 # checksums
-HANDOFF_SUMS ?= $(HANDOFF_DIR)/SHA256SUMS
+# The netlist, GDS and SPEF are never committed, so their checksums are
+# committed instead.
 HANDOFF_SUMMED := $(TOP).gds $(TOP)_slow.spef $(TOP)_fast.spef $(TOP).v
 
-checksums: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SUMMED))
-	@mkdir -p $(dir $(abspath $(HANDOFF_SUMS)))
-	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_SUMMED) > $(abspath $(HANDOFF_SUMS)).new || \
-		{ rm -f $(abspath $(HANDOFF_SUMS)).new; exit 1; }
-	mv $(abspath $(HANDOFF_SUMS)).new $(abspath $(HANDOFF_SUMS))
+$(HANDOFF_SUMS): $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SUMMED))
+	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_SUMMED) > $@.new || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+checksums: $(HANDOFF_SUMS)
+
+# committed views
+# Chip integration reads the abstract, the timing models, the constraints
+# and the checksums from the repository.
+VIEWS_DIR ?= views
+VIEWS_COMMITTED := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_scan_shift.sdc SHA256SUMS
+
+views: $(addprefix $(HANDOFF_DIR)/,$(VIEWS_COMMITTED))
+	@mkdir -p $(VIEWS_DIR)
+	cp $^ $(VIEWS_DIR)/

@@ -8,9 +8,16 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/detail_route.odb
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb
 
+# SCAN_ORDER=clock orders each chain by clock leaf once the tree is built;
+# SCAN_ORDER=place keeps the order of the scan stitch stage.
+SCAN_ORDER ?= place
+export SCAN_ORDER
+
+$(FLOW_BUILD)/stamps/cts.sum: FORCE
+	$(call flow_stamp,flow/cts.tcl flow/scan_order.tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES) $(SCAN_ORDER))
+
 # these stages also run the clock report
-$(FLOW_BUILD)/stamps/cts.sum $(FLOW_BUILD)/stamps/global_route.sum \
-		$(FLOW_BUILD)/stamps/final.sum: FORCE
+$(FLOW_BUILD)/stamps/global_route.sum $(FLOW_BUILD)/stamps/final.sum: FORCE
 	$(call flow_stamp,flow/$(basename $(notdir $@)).tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES))
 
 cts: $(FLOW_BUILD)/cts.odb
@@ -33,14 +40,18 @@ FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 FLOW_CELL_GDS := $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb scripts/gds_strip_timestamps.py
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
 		--output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_BUILD)/final.def \
-		-rd in_files="$(FLOW_CELL_GDS)" -rd seal_file="" -rd out_file=$(FLOW_BUILD)/final_new.gds \
+		-rd in_files="$(FLOW_CELL_GDS)" -rd seal_file="" -rd out_file=$(FLOW_BUILD)/final_merged.gds \
 		-rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/gds.log 2>&1 || \
 		{ echo "GDS merge failed, see $(FLOW_LOGS)/gds.log"; exit 1; }
+	klayout -zz -rd in_file=$(FLOW_BUILD)/final_merged.gds -rd out_file=$(FLOW_BUILD)/final_new.gds \
+		-r scripts/gds_strip_timestamps.py >> $(FLOW_LOGS)/gds.log 2>&1 || \
+		{ echo "GDS rewrite without time stamps failed, see $(FLOW_LOGS)/gds.log"; exit 1; }
+	rm $(FLOW_BUILD)/final_merged.gds
 	mv $(FLOW_BUILD)/final_new.gds $@
 
 gds: $(FLOW_BUILD)/final.gds

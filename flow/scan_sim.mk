@@ -1,7 +1,7 @@
 # scan shift simulation of the gate-level netlist
 
 SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
-SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains_cts.txt
 SCAN_DB ?= $(FLOW_BUILD)/place.odb
 SCAN_BUILD := $(abspath $(BUILD))/scan-sim
 SCAN_SHIFT := $(PYTHON) scripts/scan_shift.py

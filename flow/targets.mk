@@ -92,7 +92,9 @@ check-unit-loop-bad: $(FLOW_BUILD)/final.odb
 
 # hold buffers by the endpoint that they serve, at the fast corner
 # The run searches one path for each of about 6,000 buffers, which takes
-# 10 to 25 minutes on four threads, so it gets an hour.
+# 10 to 25 minutes on four threads, so it gets an hour. It fails when the
+# scan input buffers, all hold buffers or the standard cells exceed their
+# release 1.1 targets, which the script holds.
 HOLD_BUILD ?= $(abspath $(BUILD))/hold-buffers
 HOLD_CORNER ?= fast
 
@@ -105,6 +107,7 @@ hold-buffers: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/cts.odb
 		> $(HOLD_BUILD)/hold_buffers_$(HOLD_CORNER).log 2>&1 || status=1; \
 	sed -n '/^hold[ _]buffers/,$$p' $(HOLD_BUILD)/hold_buffers_$(HOLD_CORNER).log | grep -v '^\['; \
 	grep -q '^hold_buffers: [0-9]* buffers classified' $(HOLD_BUILD)/hold_buffers_$(HOLD_CORNER).log || status=1; \
+	grep -q '^hold_buffers: 0 failed' $(HOLD_BUILD)/hold_buffers_$(HOLD_CORNER).log || status=1; \
 	exit $$status
 
 # standard cells by unit, synthesized and routed
@@ -116,3 +119,12 @@ unit-cells: $(FLOW_BUILD)/synth.odb $(FLOW_BUILD)/final.odb
 	@mkdir -p $(UNITS_BUILD)
 	$(PYTHON) scripts/unit_cells.py $(FLOW_BUILD)/synth.v
 	$(PYTHON) scripts/unit_cells.py --map $(UNITS_BUILD)/final_units.csv $(FLOW_BUILD)/final.v
+
+# shift hops of the final database: distance and routed wire
+shift-wire: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_LOGS)
+	@status=0; \
+	SHIFT_DB=$(FLOW_BUILD)/final.odb $(FLOW_TIMEOUT) $(FLOW_OPENROAD) -python -no_init -exit \
+		scripts/shift_wire.py > $(FLOW_LOGS)/shift_wire.log 2>&1 || status=1; \
+	grep -v '^\(OpenROAD\|Features\|This program\|Components\)' $(FLOW_LOGS)/shift_wire.log; \
+	exit $$status

@@ -30,8 +30,8 @@ command exited 0 after 34 min 53 s::
 The floorplan check passed every item as well. ``frozen`` has nothing to
 judge because the configuration freezes no earlier database, ``antenna``
 because the kit has no antenna rules, and ``levels`` because the block is
-flat. The tagged commit adds only this record and the other records of the
-release to c7c4c54.
+flat. Release 1.0 is commit 99db099, which adds only this record and the
+other records of the release to c7c4c54.
 
 Views and records
 =================

@@ -233,6 +233,7 @@ foreach class $classes {
     }
     dict set worst_by_class $class $worst
     set total [expr {[dict get $counts 1] + [dict get $counts 2] + [dict get $counts 3]}]
+    dict set class_buffers $class $total
     puts [format "%-11s %8d %8d %8d %8d %7d %10d" $class [dict get $counts 1] [dict get $counts 2] \
         [dict get $counts 3] $total $chains [dict size $worst]]
     foreach key {round_1 round_2 round_3 buffers chains endpoints} \
@@ -525,4 +526,28 @@ dict for {end entry} [dict get $worst_by_class other] {
         [dict get $entry round] [dict get $entry start] $end [show $skew] [dict get $figures logic] [dict get $figures slack]]
     if {[incr shown] == 6} break
 }
+
+# release 1.1 targets
+set cells 0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    if {[regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} continue
+    incr cells
+}
+puts ""
+set failed 0
+foreach {item count limit} [list \
+        hold_buffers_scan_inputs [dict get $class_buffers shift] 470 \
+        hold_buffers [dict size $buffers] 2400 \
+        standard_cells $cells 64000] {
+    if {$count > $limit} {
+        puts "FAIL $item $count, above $limit"
+        incr failed
+    } else {
+        puts "PASS $item $count, at most $limit"
+    }
+}
 puts "hold_buffers: [dict size $buffers] buffers classified"
+puts "hold_buffers: $failed failed"
+exit [expr {$failed > 0}]

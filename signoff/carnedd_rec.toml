@@ -87,6 +87,11 @@ what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "responses are only OKAY (00) and SLVERR (10), whose low bits are both 0"
 
+# power at the TT workload activity, held to the figure of release 1.0
+[[goal]]
+figure = "power_mw"
+max = 77.5
+
 # own checks
 # The copies lack the earlier stage databases, and make would start the
 # flow again from synthesis, so the database checks mark theirs as made
@@ -96,14 +101,14 @@ name = "scan_sram_enabled_in_shift"
 build = "python3 tests/faults/check_scan_sram_enable.py"
 command = "make scan-sim"
 says = "FAIL sram enables"
-needs = ["build/flow/final.v", "build/flow/scan_chains.txt"]
+needs = ["build/flow/final.v", "build/flow/scan_chains_cts.txt"]
 
 [[fault]]
 name = "scan_chain_cut"
 build = "python3 tests/faults/check_scan_chain_cut.py"
 command = "make scan-sim"
 says = "FAIL chain 2 "
-needs = ["build/flow/final.v", "build/flow/scan_chains.txt"]
+needs = ["build/flow/final.v", "build/flow/scan_chains_cts.txt"]
 
 [[fault]]
 name = "targets_slvt_share"
@@ -118,6 +123,13 @@ build = "openroad -no_init -exit -threads 1 tests/faults/check_floorplan_pin_sid
 command = "make -o \"$(pwd -P)/build/flow/place.odb\" check-floorplan NUM_CORES=1"
 says = "FAIL pin_sides"
 needs = ["build/flow/place.odb", "build/flow/scan_replace.odb"]
+
+[[fault]]
+name = "hold_buffers_on_scan_inputs"
+build = "openroad -no_init -exit -threads 1 tests/faults/check_hold_buffers_scan.tcl"
+command = "make -o \"$(pwd -P)/build/flow/final.odb\" -o \"$(pwd -P)/build/flow/cts.odb\" hold-buffers NUM_CORES=1"
+says = "FAIL hold_buffers_scan_inputs"
+needs = ["build/flow/final.odb", "build/flow/final.spef", "build/flow/cts.odb"]
 
 [[fault]]
 name = "xcheck_lost_reset"
@@ -159,3 +171,7 @@ built = "build/handoff/carnedd_rec_*.lib"
 [[rebuilt]]
 committed = "views/carnedd_rec_*.sdc"
 built = "build/handoff/carnedd_rec_*.sdc"
+
+[[rebuilt]]
+committed = "views/SHA256SUMS"
+built = "build/handoff/SHA256SUMS"

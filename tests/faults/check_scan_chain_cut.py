@@ -6,7 +6,7 @@ import re
 from pathlib import Path
 
 chain = 2
-listing = Path("build/flow/scan_chains.txt").read_text().splitlines()
+listing = Path("build/flow/scan_chains_cts.txt").read_text().splitlines()
 start = next(i for i, line in enumerate(listing) if line.startswith(f"chain {chain} "))
 length = int(listing[start].split()[-3])
 flop = listing[start + 1 + length // 2].split()[1]
