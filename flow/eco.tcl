@@ -48,6 +48,28 @@ proc slack_summary {label} {
 set start [clock seconds]
 set ::clock_tree_built 1
 open_stage detail_route
+
+# ECO_ROUTE=changed keeps the wires of the nets that the repair leaves
+# alone, and ECO_ROUTE=all routes every net again. Extraction rewrites the
+# wire of every routed net in its own order, which the router reads back
+# with open connections (checkConnectivity break), so each wire is copied
+# to the net's global wire first and put back before routing.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
+if {$eco_route ni {all changed}} {
+    error "ECO_ROUTE must be all or changed, not $eco_route"
+}
+if {$eco_route eq "changed"} {
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        if {[$net getGlobalWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getGlobalWire]
+        }
+        [odb::dbWire_create $net 1] append $wire
+    }
+}
+
 define_process_corner -ext_model_index 0 X
 file delete $report_dir/eco.rpt
 extract $build_dir/eco_before.spef
@@ -216,21 +238,30 @@ foreach inst $moved {
 }
 check_placement
 
-# A net whose pins changed or moved gets new guides. Every net loses its
-# wires, because the router reads the wires of a routed database back with
-# open connections (checkConnectivity break on 2,096 nets that the repair
-# had not touched) and cannot route around them. The guides of the other
-# nets are kept.
+# A net whose pins changed or moved gets new guides and loses its wires.
+# With ECO_ROUTE=all every other net loses its wires too and keeps its
+# guides. With ECO_ROUTE=changed every other net gets its wires back as
+# they were before extraction.
 set rerouted 0
+set kept 0
 foreach net [[block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    if {!([dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net])} {
+    set changed [expr {!([dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net])}]
+    if {$changed} {
         incr rerouted
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+    }
+    set copy [$net getGlobalWire]
+    if {$eco_route eq "changed" && $copy ne "NULL"} {
+        if {!$changed} {
+            [odb::dbWire_create $net 0] append $copy
+            incr kept
+        }
+        odb::dbWire_destroy $copy
     }
 }
 global_route -end_incremental -congestion_report_file $report_dir/eco_overflow.rpt
@@ -243,6 +274,9 @@ foreach inst [[block] getInsts] {
 }
 set out [open $report_dir/eco.rpt a]
 puts $out "cells_added $added nets_changed $rerouted"
+if {$eco_route eq "changed"} {
+    puts $out "wires_kept $kept"
+}
 close $out
 
 filler_placement $fill_cells

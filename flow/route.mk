@@ -9,8 +9,8 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/detail_route.odb
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb
 
 # SCAN_ORDER=clock orders each chain by clock leaf once the tree is built;
-# SCAN_ORDER=place keeps the order of the scan stitch stage.
-SCAN_ORDER ?= place
+# SCAN_ORDER=place keeps the order of the scan stitch stage (release 1.0).
+SCAN_ORDER ?= clock
 export SCAN_ORDER
 
 $(FLOW_BUILD)/stamps/cts.sum: FORCE
