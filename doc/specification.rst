@@ -536,9 +536,11 @@ estimates, the global route stage on global-route parasitics, and the ECO
 stage on its own extraction of the routed database, after which it routes
 again. Each margin comes from the hold slack that an endpoint loses between
 the stage's parasitics and the routed extraction. The loss was measured at
-FF, TT and SS on the register-launched paths of release 1.0 whose estimated
-slack was under 50 ps, comparing only endpoints whose worst path kept its
-cells (``make hold-margins``, run ``route-126d9fc``).
+FF, TT and SS on the register-launched paths whose estimated slack was
+under 50 ps, comparing only endpoints whose worst path kept its cells
+(``make hold-margins``). The clock tree and global route figures are those
+of release 1.0 (run ``route-126d9fc``), and the ECO figures those of run
+``scan-order-1``.
 
 .. list-table::
    :header-rows: 1
@@ -560,16 +562,23 @@ cells (``make hold-margins``, run ``route-126d9fc``).
      - 12 ps
    * - ECO
      - extraction before routing again
-     - 1.7 ps at TT
-     - 8.5 ps at TT (under 30 ps)
-     - 15 ps
+     - 1.4 ps at FF and TT
+     - 3.0 ps at FF (under 30 ps)
+     - 10 ps
 
 The clock tree and global route stages are followed by further repair, so
 each covers the 1st-percentile loss at its worst corner and leaves the rest
 to the ECO stage. The ECO stage repairs last, so its margin is the 6 ps that
 flat chip timing needs plus the worst loss that routing again took from an
-endpoint under 30 ps. No endpoint lost more than 13.0 ps, so one that
-starts above 30 ps keeps more than 6 ps.
+endpoint under 30 ps, and 1 ps more because that loss rests on one run.
+With the chains in clock order (run ``scan-order-1``), that loss was 3.0 ps
+at FF, the endpoints behind an ECO buffer lost at most 2.8 ps, and no
+endpoint under 50 ps lost more than 9.1 ps, so one that starts above 30 ps
+keeps well over 6 ps. In release 1.0, whose ECO stage added 3,277 buffers,
+the same loss was 8.5 ps at TT, and the margin was 15 ps. Run
+``scan-order-1`` also gave lower 1st-percentile losses at the clock tree
+(7.3 ps at TT) and at global route (6.9 ps at FF and TT) than release 1.0,
+so those two stages keep more margin than the chains in clock order need.
 
 Floorplan
 =========

@@ -189,9 +189,11 @@ repair_timing -setup -setup_margin 20 -skip_buffering -skip_gate_cloning -skip_b
 # resizer's own hold repair splits nets near their drivers and, without
 # parasitics for the split nets, gave a miss of -15.7 ps elsewhere after
 # two buffers. An endpoint whose setup slack at SS cannot take another
-# buffer is left and reported. The margin covers routing every net again,
-# which took up to 4.7 ps from shift paths after 2,422 buffers.
-set hold_margin 15
+# buffer is left and reported. The margin is the 6 ps kept for flat chip
+# timing plus the most that routing every net again took from an endpoint
+# under 30 ps with the chains in clock order (3.0 ps at FF), and 1 ps more
+# because that loss was measured on one run.
+set hold_margin 10
 set hold_buffer BUFx2_ASAP7_75t_L
 set hold_count 0
 set hold_left {}
