@@ -16,6 +16,14 @@ export SCAN_ORDER
 $(FLOW_BUILD)/stamps/cts.sum: FORCE
 	$(call flow_stamp,flow/cts.tcl flow/scan_order.tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES) $(SCAN_ORDER))
 
+# ECO_ROUTE=changed routes again only the nets that the ECO repair changed;
+# ECO_ROUTE=all routes every net again.
+ECO_ROUTE ?= all
+export ECO_ROUTE
+
+$(FLOW_BUILD)/stamps/eco.sum: FORCE
+	$(call flow_stamp,flow/eco.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES) $(ECO_ROUTE))
+
 # these stages also run the clock report
 $(FLOW_BUILD)/stamps/global_route.sum $(FLOW_BUILD)/stamps/final.sum: FORCE
 	$(call flow_stamp,flow/$(basename $(notdir $@)).tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES))
