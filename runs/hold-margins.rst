@@ -220,8 +220,8 @@ ECO stage repairs the rest on the extraction. Taken as the 1st-percentile
 loss at the worst corner over endpoints under 50 ps, rounded up, the clock
 tree margin is 10 ps (9.5 ps at SS), and under 1% of its endpoints lose
 more. The same rule gives 12 ps at global route (11.2 ps at SS, 7.9 ps at
-FF), where the flow keeps 5 ps. With 5 ps, 3.1% of the global route
-endpoints at FF and 5.1% at SS lose more than the margin, and these are
+FF), which replaced the 5 ps of release 1.0. With 5 ps, 3.1% of the global
+route endpoints at FF and 5.1% at SS lost more than the margin and were
 left to the ECO stage.
 
 Buffer count
@@ -250,6 +250,32 @@ A higher margin would have repaired the endpoints that the stage left
 between the two margins, about one buffer each. At global route 747
 endpoints lie between 5 and 12 ps (55 under 8 ps, 2,721 under 15 ps). In
 the ECO stage's view 4,408 endpoints lie between 15 and 19 ps.
+
+Chains in clock order
+=====================
+
+``make hold-margins`` ran again on run ``scan-order-1``, whose chains were
+ordered from the clock tree and whose global route kept 5 ps. Its ECO
+stage added 1,196 buffers and changed 2,343 nets, and routing every net
+again took far less than in release 1.0::
+
+    eco, paths launched by a register
+      mode          corner  under matched   mean     p1   p0.1  worst   gain   near  worst
+      func          FF      18948   17470   -0.0   -1.4   -2.7   -9.1    4.8  12690   -3.0
+      func          TT      14424   13132   -0.0   -1.4   -2.7   -6.1    4.7   5648   -2.6
+      func          SS       7988    7121    0.0   -1.1   -2.3   -3.4    3.4      0    nan
+    eco buffers: endpoints behind a buffer named eco_hold_*, judged at 15.0 ps by the stage
+      func          FF       1147   12.2   15.2    2.8
+
+The worst loss under 30 ps is 3.0 ps at FF, and the endpoints behind an
+ECO buffer lost at most 2.8 ps. The ECO stage's margin became 6 ps plus
+3.0 ps, and 1 ps more because the loss rests on this one run, so 10 ps.
+The same run gave 1st-percentile losses of 7.3 ps at TT from the clock
+tree estimate and 6.9 ps at FF and TT from the global route estimate. The
+flow keeps 10 ps and 12 ps there, the release 1.0 figures, so these two
+stages repair more than the chains in clock order need. In that run's
+routed database before the ECO, 183 endpoints were under 10 ps and 1,012
+under 15 ps.
 
 Not checked
 ===========
