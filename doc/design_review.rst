@@ -205,10 +205,11 @@ showed it.
        hold worse than the block alone.
      - medium
      - The block keeps at least 6 ps of hold at every corner and in both
-       modes. The ECO stage repairs hold with a 15 ps margin on the
-       extracted routing.
+       modes. The ECO stage repairs hold on the extracted routing, with a
+       margin of 6 ps plus the measured loss from routing again (15 ps in
+       release 1.0, 10 ps once the chains follow the clock tree).
      - run ``route-126d9fc``: +9.1 ps at FF, +16.8 ps at TT, +31.3 ps at
-       SS, signoff ``slack``
+       SS; run ``route-aaf8137``: HOLD_FIGURES; signoff ``slack``
    * - I5
      - Sign-off read +7.5 ps of hold at FF on a port path where the ECO
        stage had read +15.4 ps. In the stage's three-corner session the
@@ -225,18 +226,25 @@ showed it.
      - medium
      - The ECO stage destroys every wire and routes again from the kept
        guides, with sizing-only setup repair and a 20 ps setup margin to
-       cover the change.
-     - ``runs/eco-stage.rst``
+       cover the change. The cause was later found in extraction, which
+       rewrites every routed wire in place. With the wires copied aside
+       and put back, the router kept them connected but stopped on
+       DRT-1231 at an untouched pin beside a new buffer, so the full
+       re-route stays.
+     - ``runs/eco-stage.rst``, ``runs/eco-incremental.rst``
    * - I4
      - 5,973 hold buffers, 9% of the routed cells, 73% of them on shift
        paths. The global route stage had added 2,764 of them for its 15 ps
        margin, and only 68 of their endpoints would have failed without
        them.
      - low
-     - Global route keeps a 5 ps hold margin (9 buffers instead of
-       2,764) and the ECO stage repairs hold on the extracted routing to
-       15 ps. The total rose to 6,495 with hold at +9.1 ps instead of
-       +2.4 ps. Chain order against the clock leaves, the cause of most
-       shift buffers, is left open.
-     - ``make hold-buffers`` on ``route-30cfe7b`` and ``route-126d9fc``;
-       ``runs/hold-buffers.rst``
+     - Release 1.0 kept a 5 ps margin at global route and repaired hold
+       to 15 ps in the ECO stage, which left 6,495 buffers, 4,704 of them
+       on scan inputs. In release 1.1 the clock tree stage orders each
+       chain by walking the built tree, so that shift neighbours share a
+       leaf, and every hold margin is derived from the measured loss to
+       the routed extraction (10, 12 and 10 ps). The routed design holds
+       BUFFER_FIGURES.
+     - ``make hold-buffers`` on ``route-30cfe7b``, ``route-126d9fc`` and
+       ``route-aaf8137``; ``runs/hold-buffers.rst``,
+       ``runs/scan-order.rst``, ``runs/hold-margins.rst``
