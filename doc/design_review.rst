@@ -209,7 +209,8 @@ showed it.
        margin of 6 ps plus the measured loss from routing again (15 ps in
        release 1.0, 10 ps once the chains follow the clock tree).
      - run ``route-126d9fc``: +9.1 ps at FF, +16.8 ps at TT, +31.3 ps at
-       SS; run ``route-aaf8137``: HOLD_FIGURES; signoff ``slack``
+       SS; run ``route-aaf8137``: +8.7 ps at FF, +16.8 ps at TT,
+       +27.9 ps at SS; signoff ``slack``
    * - I5
      - Sign-off read +7.5 ps of hold at FF on a port path where the ECO
        stage had read +15.4 ps. In the stage's three-corner session the
@@ -243,8 +244,22 @@ showed it.
        on scan inputs. In release 1.1 the clock tree stage orders each
        chain by walking the built tree, so that shift neighbours share a
        leaf, and every hold margin is derived from the measured loss to
-       the routed extraction (10, 12 and 10 ps). The routed design holds
-       BUFFER_FIGURES.
+       the routed extraction (10, 12 and 10 ps). The routed design of
+       run ``route-aaf8137`` holds 1,629 hold buffers, 168 of them on
+       scan inputs, among 63,130 cells. The walk ended chains 5 and 6 on
+       two late registers, which miss the 30 ps port-register bound
+       (open).
      - ``make hold-buffers`` on ``route-30cfe7b``, ``route-126d9fc`` and
        ``route-aaf8137``; ``runs/hold-buffers.rst``,
        ``runs/scan-order.rst``, ``runs/hold-margins.rst``
+   * - I6
+     - The chain walk from the clock tree ends each chain on whatever leaf
+       it reaches last. Chains 5 and 6 end on two ``stage_column``
+       registers clocked 42.0 ps after the ``core_clk`` mean at SS. Their
+       QN drives ``scan_out``, so they are port registers, beyond the
+       30 ps that the specification allows.
+     - medium
+     - Open. The walk needs a bound on the arrival of its last leaf, or a
+       last flop taken from a leaf near the mean. The miss stands in the
+       pending list.
+     - ``make check-targets`` on ``route-aaf8137``

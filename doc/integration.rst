@@ -8,29 +8,53 @@ Carnedd-REC is hardened flat on ASAP7 as the block ``carnedd_rec``: a die of
 as a hard macro from the hand-off views below. The function and the port
 behaviour are given in the specification and in the interface description.
 
-The figures come from run ``route-126d9fc`` unless a table names another
-source. That run took the RTL frozen at commit d7df7ed and the scripts of
-commit 126d9fc from an empty build folder to GDS and through sign-off in
-both modes by one ``make signoff``, which ended with::
+Release 1.1 is the layout of run ``route-aaf8137``, and the figures come
+from that run unless a table names another source. The run took the RTL
+frozen at commit d7df7ed and the scripts of commit aaf8137 from an empty
+build folder through synthesis and every layout stage, the ECO and final
+stages included, to the GDS and the hand-off views, and then through
+sign-off in both modes. Sign-off ran on that build with its own views
+committed in ``views/`` and wrote its figures to the record, and it ended
+with::
 
-    SIGNOFF PASS carnedd_rec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    SIGNOFF FAIL carnedd_rec (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, levels, record
 
-The ``lock`` check had nothing to compare because the clean checkout had no
-locked copy of the limits beside it. Each table names the check or the file
-that its figures come from, so that a later run can replace them table by
-table.
+The ``faults`` check failed because one of its cases needs ``make
+check-targets`` to pass on the unbroken build, and on this layout
+``check-targets`` misses the port-register target of ``core_clk`` (section
+Clocks). Its other ten items passed. ``record`` was not applicable because
+this run wrote its figures to ``runs/signoff.csv`` instead of comparing
+them. ``frozen``, ``antenna`` and ``levels`` have nothing to judge in this
+block, as in release 1.0. ``lock`` found the limits equal to their locked
+copy, and ``rebuilt`` found every committed view and checksum equal to the
+one just built.
+
+Before its fault cases, ``faults`` ran the project's own checks on the
+unbroken build: ``make xcheck``, ``scan-sim``, ``check-floorplan``,
+``check-targets``, ``hold-buffers`` and the proof ``decoder_abort``. All of
+them passed except ``check-targets``, and their figures are quoted below.
+``make check-unit-loop`` and the other proofs of ``make formal`` have not
+been run on this build.
+
+Release 1.0 is commit 99db099, built by run ``route-126d9fc``. Against it,
+release 1.1 orders the scan chains from the clock tree, repairs hold with
+the margins derived in the specification (section Hold margins), and hands
+over reproducible GDS and SPEF files with their checksums committed. The
+RTL, the outline, the pins and the power grid are those of release 1.0.
+Each table names the check or the file that its figures come from, so that
+a later run can replace them table by table.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views from the final database into
 ``build/handoff``. The text views (the LEF abstract, both Liberty views and
-both SDC files) are also committed in ``views/``, and chip integration takes
-them from there. The committed files are those of ``route-126d9fc``, equal
-to the ones that its ``make signoff`` built. The GDS, the netlist and the
+both SDC files) are also committed in ``views/`` with the file
+``SHA256SUMS``, and chip integration takes them from there. The committed
+files are those that ``route-aaf8137`` built. The GDS, the netlist and the
 SPEF files are not committed. ``make handoff`` builds them from a checkout,
-and their SHA-256 sums are recorded with the runs in ``runs/``, so that a
-rebuilt file can be compared with the one handed over.
+and ``SHA256SUMS`` holds their SHA-256 sums, so that a rebuilt file can be
+compared with the one handed over.
 
 .. list-table::
    :header-rows: 1
@@ -52,10 +76,18 @@ rebuilt file can be compared with the one handed over.
    * - ``carnedd_rec_func.sdc``, ``carnedd_rec_scan_shift.sdc``
      - constraints of the functional and scan shift modes, with the clocks
        propagated
+   * - ``SHA256SUMS``
+     - SHA-256 of the GDS, both SPEF files and the netlist
 
 The kit has one set of extraction rules, so both SPEF files hold the same
-extraction. Each timing model is written in a session of its own with one
-corner loaded, from a copy of the functional constraints without
+extraction. Neither layout view carries its write time. The GDS is streamed
+a second time with its time stamps at zero, and the ``*DATE`` line of both
+SPEF files is left empty, so that the same final database gives the same
+sums. The ``rebuilt`` check of ``signoff`` compares ``SHA256SUMS`` and every
+committed text view with the ones just built.
+
+Each timing model is written in a session of its own with one corner
+loaded, from a copy of the functional constraints without
 ``set_driving_cell``, because the model would otherwise count the clock
 port's driver into every arc.
 
@@ -75,11 +107,11 @@ Outline and layers
      - 217.458 x 163.080 um, 2.16 um inside the die on every side
      - flow settings
    * - Standard cells
-     - 67,987 without fill, decap and taps, 9,334 um2
-     - signoff ``placement``, ``route-126d9fc``
+     - 63,130 without fill, decap and taps, 8,981 um2
+     - signoff ``placement``, ``route-aaf8137``
    * - Macros
      - nine SRAMs, 10,238 um2
-     - signoff ``placement``, ``route-126d9fc``
+     - signoff ``placement``, ``route-aaf8137``
 
 Signals are routed on M2 to M7, and M1 carries only the cells' own pins. The
 clock tree is routed on M4 to M7. M8 and M9 carry the power grid only, and
@@ -91,28 +123,28 @@ above M7 and no supply net above M9.
 
    * - Layer
      - Use
-     - Signal wiring (um), ``route-126d9fc``
+     - Signal wiring (um), ``route-aaf8137``
    * - M1
      - cell pins, supply rails
      - 0
    * - M2
      - signals, supply rails
-     - 104,183
+     - 105,271
    * - M3
      - signals
-     - 152,442
+     - 145,635
    * - M4
      - signals, clock
-     - 117,746
+     - 118,660
    * - M5
      - signals, clock, supply straps, north and south pins
-     - 34,970
+     - 34,122
    * - M6
      - signals, clock, supply straps, pass-through pins
-     - 62,435
+     - 62,156
    * - M7
      - signals, clock, supply straps
-     - 2,967
+     - 3,135
    * - M8
      - supply mesh
      - 0
@@ -122,8 +154,9 @@ above M7 and no supply net above M9.
 
 .. figure:: ../runs/pictures/placement.png
 
-   Placement of ``route-126d9fc`` by unit, drawn from the final database by
-   ``scripts/layout_picture.py``, with the hold buffers of the ECO stage.
+   Placement of release 1.0 (run ``route-126d9fc``) by unit, drawn from its
+   final database by ``scripts/layout_picture.py``, with the hold buffers of
+   its ECO stage. Release 1.1 has the same macros and outline.
    Registers carry their unit in their names, and every other cell takes
    the unit of its nearest registers in the netlist.
 
@@ -143,8 +176,8 @@ Pin map
 Every signal pin is a rectangle at the die edge, 0.48 um deep: 0.024 um wide
 on M5 on the north and south edges, 0.032 um wide on M6 on the west and east
 edges. The tables below are the output of ``python3 scripts/pin_map.py
-build/flow/final.def`` on the final database of ``route-126d9fc``, and are
-replaced by its output after a later run.
+build/flow/final.def`` on the final database of ``route-aaf8137``, equal to
+that of release 1.0, and are replaced by its output after a later run.
 
 .. list-table::
    :header-rows: 1
@@ -470,18 +503,18 @@ these insertion delays.
      - ``core_clk`` mean arrival (ps)
      - ``axil_clk`` mean arrival (ps)
    * - SS
-     - 300.1
-     - 300.5
+     - 301.2
+     - 298.4
    * - TT
-     - 224.0
-     - 218.5
+     - 224.8
+     - 217.3
    * - FF
-     - 180.5
-     - 172.0
+     - 181.3
+     - 171.0
 
 These are the mean arrivals at the registers from the clock pins, as
-``signoff`` measured them on ``route-126d9fc`` (``clocks``), which also read
-a clock-pin slew of at most 40.9 ps at TT against 60 ps. On the same layout
+``signoff`` measured them on ``route-aaf8137`` (``clocks``), which also read
+a clock-pin slew of at most 42.4 ps at TT against 60 ps. On the same layout
 ``make check-targets`` measured the spread of each tree at SS and FF.
 
 .. list-table::
@@ -496,32 +529,43 @@ a clock-pin slew of at most 40.9 ps at TT against 60 ps. On the same layout
    * - ``core_clk``
      - SS
      - 9,747
-     - 261.6 to 335.0
-     - 73.4
-     - -25.3 to +19.7
+     - 263.3 to 343.2
+     - 79.9
+     - -25.2 to +42.0
    * - ``core_clk``
      - FF
      - 9,747
-     - 160.4 to 210.1
-     - 49.7
-     - -13.9 to +15.5
+     - 161.9 to 216.1
+     - 54.3
+     - -13.4 to +34.9
    * - ``axil_clk``
      - SS
      - 621
-     - 286.5 to 309.8
-     - 23.3
-     - -12.9 to +9.3
+     - 284.1 to 307.9
+     - 23.8
+     - -12.6 to +9.5
    * - ``axil_clk``
      - FF
      - 621
-     - 163.7 to 178.7
-     - 15.0
-     - -7.7 to +6.7
+     - 162.6 to 178.1
+     - 15.5
+     - -8.0 to +7.1
 
-Every port register of ``core_clk`` is thus within 25.3 ps of the clock's
-mean at SS, against the specification's 30 ps. The clock of each SRAM is
-taken from its own branch that arrives ahead of the ``core_clk`` mean, by
-52.3 to 85.4 ps at SS and 33.0 to 51.1 ps at FF over the nine macros.
+The specification holds every port register within 30 ps of its clock's
+mean arrival. Two of the 765 port registers of ``core_clk`` miss that
+target at SS and FF, and ``make check-targets`` fails on them:
+``u_decoder.stage_column[13][5]`` (+41.8 ps at SS, +34.7 ps at FF) and
+``u_decoder.stage_column[10][5]`` (+42.0 ps and +34.9 ps). The order from
+the clock tree made them the last flops of chains 5 and 6, so they now
+drive ``scan_out[5]`` and ``scan_out[6]``. Every other port register is
+within 30 ps at both corners, and those of ``axil_clk`` are within 12.6 ps.
+In release 1.0 the worst was 25.3 ps, at SS on ``core_clk``. ``signoff``
+holds port registers to 50 ps (``clocks``), and every output path, the
+scan outputs included, met its budget in ``slack``.
+
+The clock of each SRAM is taken from its own branch that arrives ahead of
+the ``core_clk`` mean, by 55.5 to 84.6 ps at SS and 34.1 to 50.6 ps at FF
+over the nine macros.
 
 Resets
 ======
@@ -587,14 +631,19 @@ the outputs carry scan data.
 Scan
 ====
 
-Every flop is a scan flop, and the eight chains are stitched by placement
-within one clock domain each. Shift runs with ``scan_en`` at 1 and both
-clock pins carrying the 100 MHz tester clock with their rising edges
-aligned, so the chip must bypass its divider in test. ``scan_en`` drives the
-test enable of every clock gate and holds the chip enable of every SRAM off,
-so shift neither reads nor writes the SRAMs and leaves their contents alone.
-Neither mode times ``scan_en``, which each holds constant, so it must be
-settled before the first shift edge.
+Every flop is a scan flop, and the eight chains are cut by placement within
+one clock domain each. Once the clock tree is built, each chain is ordered
+again within its own flops, so that shift neighbours share a clock leaf
+wherever they can. The new order keeps each chain's flops, its length and
+its ports, so the chains of a domain stay balanced to within one flop.
+
+Shift runs with ``scan_en`` at 1 and both clock pins carrying the 100 MHz
+tester clock with their rising edges aligned, so the chip must bypass its
+divider in test. ``scan_en`` drives the test enable of every clock gate and
+holds the chip enable of every SRAM off, so shift neither reads nor writes
+the SRAMs and leaves their contents alone. Neither mode times ``scan_en``,
+which each holds constant, so it must be settled before the first shift
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -657,15 +706,24 @@ settled before the first shift edge.
 The chains hold 10,368 flops. The scan flop (SDFH) has only an inverted
 output, so the value in flop ``k`` of a chain is the bit shifted into it
 inverted ``k`` times, and a chain of odd length inverts from its input to
-its output. The order of the flops in each chain is written by the scan
-stitch stage to ``build/flow/scan_chains.txt``. Loading the longest chain
-takes 1,393 shift cycles, 13.93 us at 100 MHz.
+its output. Loading the longest chain takes 1,393 shift cycles, 13.93 us at
+100 MHz.
+
+The final order of the flops in each chain, from scan input to scan output
+with the inversion of each flop, is written by the clock tree stage to
+``build/flow/scan_chains_cts.txt``, and test patterns must follow that
+listing. Each chain walks the clock tree depth first from its scan input
+and takes the flops of each leaf in one run, nearest first, as the
+specification gives in section Scan. ``build/flow/scan_chains.txt`` keeps
+the stitch order from placement, which the final netlist no longer has.
 
 In the functional mode the scan ports have budgets of 200 ps on
 ``core_clk`` (chains 0 to 6) and 400 ps on ``axil_clk`` (chain 7). In the
-scan shift mode every port has 2,000 ps on its chain's clock. ``make
-scan-sim`` shifted through all eight chains of the final netlist of
-``route-126d9fc`` and passed, with no SRAM enabled.
+scan shift mode every port has 2,000 ps on its chain's clock.
+
+``make scan-sim`` shifted through all eight chains of the final netlist of
+``route-aaf8137`` in the order of ``scan_chains_cts.txt`` and passed, with
+no SRAM enabled.
 
 Power
 =====
@@ -684,23 +742,23 @@ stripes.
      - Value
      - Source
    * - Total power, workload run, TT
-     - 77.5 mW
-     - signoff ``power``, ``route-126d9fc``
+     - 76.7 mW
+     - signoff ``power``, ``route-aaf8137``
    * - SRAMs, of the total
      - 48.2 mW (25.7 mW from the views, 22.5 mW added)
-     - signoff ``power``, ``route-126d9fc``
+     - signoff ``power``, ``route-aaf8137``
    * - Clock network
      - 7.8 mW
-     - signoff ``power``, ``route-126d9fc``
+     - signoff ``power``, ``route-aaf8137``
    * - Leakage
      - 1.3 mW
-     - signoff ``power``, ``route-126d9fc``
+     - signoff ``power``, ``route-aaf8137``
    * - Static IR drop, VDD
      - 2.26% (15.8 mV), at ``u_dec_mem``
-     - signoff ``ir``, ``route-126d9fc``
+     - signoff ``ir``, ``route-aaf8137``
    * - Static IR drop, VSS
      - 2.20% (15.4 mV), at ``u_dec_mem``
-     - signoff ``ir``, ``route-126d9fc``
+     - signoff ``ir``, ``route-aaf8137``
 
 The power comes from the bench's sustained workload at 1.0 GHz on the
 final netlist, with extracted parasitics at the typical corner (0.7 V),
@@ -745,26 +803,31 @@ the SRAMs, which have typical views only.
      - Setup, scan shift (ps)
      - Hold, both modes (ps)
    * - SS
-     - +17.5
+     - +31.4
      - +5,831
-     - +31.3
+     - +27.9
    * - TT
-     - +59.2
+     - +58.6
      - +5,859
      - +16.8
    * - FF
-     - +73.9
-     - +5,874
-     - +9.1
+     - +72.6
+     - +5,873
+     - +8.7
 
-These are the worst slacks that ``signoff`` read on ``route-126d9fc``
-(``slack``), port paths included. The worst setup path at SS runs inside
-the demapper, from ``u_demapper.lane_step[1]`` to
-``u_demapper.lanes[1].u_lane.stage1_upper[7]``. At TT and FF the worst
-setup slack in the functional mode is the output path from ``axil_rst_n``
-to ``s_axil_rvalid``. The worst hold path is the same at every corner and
-in both modes, a shift path from ``u_pass_through.west_data[163]`` to the
-scan input of ``u_decoder.g_row[23].u_check.message[0]``.
+These are the worst slacks that ``signoff`` read on ``route-aaf8137``
+(``slack``), port paths included. At every corner the worst setup slack in
+the functional mode is the output path from ``axil_rst_n`` to
+``s_axil_rvalid``. The worst path between registers at SS runs inside the
+demapper, from ``u_demapper.lanes[1].u_lane.stage1_upper[2]`` to
+``u_demapper.lanes[1].u_lane.stage2_distance[31]``, with +48.9 ps. The
+worst hold paths are the same in both modes but differ by corner. At SS it
+is the input path from ``pass_in_data[118]`` to
+``u_pass_through.west_data[118]``, at TT a shift path from
+``u_pass_through.west_data[115]`` to the scan input of
+``u_demapper.lanes[0].u_lane.stage1_quadrature[0]``, and at FF the path
+from ``u_axil_regs.knot_register[3].value[1]`` to the data input of
+``u_demapper.slopes[23]``.
 
 Hold margin for flat timing
 ---------------------------
@@ -774,13 +837,50 @@ Flat timing at chip level on this kit has read hold inside a block 4 to
 on closing give. The block therefore keeps at least 6 ps of hold at every
 corner and in both modes, so that a flat chip run still meets hold.
 
-The ECO stage on the routed database puts a delay buffer beside each
-endpoint that it reads under 15 ps of hold at any corner, and then routes
-every net again, which takes back part of that margin. On
-``route-126d9fc`` it placed 3,277 buffers, and ``signoff`` then read a
-worst hold slack of +9.1 ps at FF, +16.8 ps at TT and +31.3 ps at SS. A flat
-chip run that reads the worst path 6 ps shorter still leaves it 3.1 ps of
-hold at FF.
+Three stages repair hold, each on its own parasitics and with its own
+margin, as the specification derives them (section Hold margins). The last
+is the ECO stage, which puts a delay buffer beside each endpoint that its
+extraction of the routed database reads under 10 ps of hold at any corner,
+and then routes every net again, which takes back part of that margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Margin (ps)
+     - Hold buffers, ``route-aaf8137``
+     - Hold buffers, ``route-126d9fc``
+   * - Clock tree
+     - placement estimate
+     - 10
+     - 1,278
+     - 3,209
+   * - Global route
+     - global-route estimate
+     - 12 (5 in release 1.0)
+     - 242
+     - 9
+   * - ECO
+     - extraction of the routed database
+     - 10 (15 in release 1.0)
+     - 109
+     - 3,277
+   * - All
+     -
+     -
+     - 1,629
+     - 6,495
+
+The counts come from ``make hold-buffers`` at FF on each final database.
+On ``route-aaf8137`` 168 of the buffers are on scan inputs, against 4,704
+in release 1.0, and about 85% of the 10,360 shift pairs share a clock leaf,
+against about 36%. The check holds the design to at most 470 buffers on
+scan inputs, 2,400 hold buffers in all and 64,000 standard cells, and it
+passed. The ECO stage found a worst hold slack of +5.7 ps at FF before its
+repair and +8.7 ps after routing again, and ``signoff`` then read +8.7 ps
+at FF, +16.8 ps at TT and +27.9 ps at SS. A flat chip run that reads the
+worst path 6 ps shorter still leaves it 2.7 ps of hold at FF.
 
 Estimates
 =========
@@ -795,8 +895,8 @@ views and the 2.5 mW added to each, and are estimates too.
 What was not judged
 ===================
 
-``signoff`` passed on ``route-126d9fc``, but several of its checks judge
-only part of the layout on this kit, and some questions it does not ask.
+Several checks of ``signoff`` judge only part of the layout on this kit,
+and some questions it does not ask.
 
 .. list-table::
    :header-rows: 1
@@ -807,7 +907,7 @@ only part of the layout on this kit, and some questions it does not ask.
      - The kit's deck ran on 79 of the die's 391 windows of 10 um, as
        ``signoff`` draws them, and found no marker in a rule that stock
        blocks keep. The other 312 windows were not checked, and the
-       27,033 markers in the 15 rules that stock blocks also break were not
+       26,678 markers in the 15 rules that stock blocks also break were not
        judged. The SRAMs are black boxes, seen only as their LEF pins.
    * - LVS
      - The kit has no LVS deck. The GDS's metal and vias were traced to
@@ -830,11 +930,12 @@ only part of the layout on this kit, and some questions it does not ask.
      - The two clocks are declared related and left to timing. The scan
        shift mode was not searched.
    * - Scan
-     - Shift only, through all eight chains of the final netlist. No
-       capture cycle, test pattern or SRAM test was run.
+     - Shift only, through all eight chains of the final netlist in the
+       order of ``scan_chains_cts.txt``. No capture cycle, test pattern or
+       SRAM test was run.
    * - Hand-off views
      - Written by ``make handoff`` from the final database. The ``rebuilt``
-       check of ``signoff`` compares the committed text views in ``views/``
-       with the ones just built. That check was configured after
-       ``route-126d9fc`` and did not run on it. No check compares the views
-       with the layout or the sign-off timing.
+       check of ``signoff`` compares the committed text views and
+       ``SHA256SUMS`` in ``views/`` with the ones just built, so the GDS,
+       netlist and SPEF files are judged by their sums only. No check
+       compares the views with the layout or the sign-off timing.

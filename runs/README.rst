@@ -116,6 +116,46 @@ worst corner. Area is standard cells plus macros.
      - none
      - not run
      - not measured
+   * - ``scan-order-1``
+     - chains ordered from the clock tree (99d05a8) on the placement of
+       ``route-126d9fc``, global route at 5 ps, ECO stage of 99db099
+     - final database, no sign-off
+     - +31.6
+     - 0.0
+     - +12.2 (FF, ECO stage's extraction)
+     - none
+     - router 0, deck not run
+     - not measured
+   * - ``eco-changed-1``
+     - ECO stage with ``ECO_ROUTE=changed``, wires destroyed after
+       extraction, on the routed database of ``route-126d9fc``
+     - ECO routing, killed for memory at 32.8 GB
+     - not reached
+     - not reached
+     - not reached
+     - none
+     - 779,854 after the first batch
+     - not measured
+   * - ``eco-changed-2``
+     - as ``eco-changed-1``, wires copied aside before extraction and put
+       back
+     - ECO routing, stopped on DRT-1231 in the third pass
+     - not reached
+     - not reached
+     - not reached
+     - none
+     - 468 after the second pass
+     - not measured
+   * - ``route-aaf8137``
+     - d7df7ed RTL, c6d9b37 scripts to detailed route and aaf8137 from the
+       ECO stage, one clean build; release 1.1
+     - GDS, ECO stage and sign-off
+     - +31.4
+     - 0.0
+     - +8.7 (FF)
+     - none
+     - none in 79 of 391 windows
+     - 19,220
 
 Records
 =======
@@ -132,8 +172,16 @@ Records
   drop misses.
 * ``third-routed.rst``: the third run to GDS, on which every sign-off
   check passed, with thin hold and setup margins.
-* ``fourth-routed.rst``: the run that the README's figures come from, one
-  ``make signoff`` from a clean clone with the ECO stage.
+* ``fourth-routed.rst``: the run of release 1.0, one ``make signoff`` from
+  a clean clone with the ECO stage.
+* ``release-1.1.rst``: the build, record and release runs of
+  ``route-aaf8137``, the open port-register miss, and the checksums.
+* ``scan-order.rst``: the chains ordered from the clock tree, run
+  ``scan-order-1``, and what the ECO stage's margin still cost there.
+* ``hold-margins.rst``: the loss of hold slack from each stage's parasitics
+  to the routed extraction, and the margins derived from it.
+* ``eco-incremental.rst``: the second attempt at routing only the changed
+  nets in the ECO stage, its cause and its failure.
 * ``release-1.0.rst``: the release run on the committed views, with the
   checksums of the hand-off views.
 * ``eco-stage.rst``: the ECO stage on the routed database, why it routes
@@ -142,8 +190,8 @@ Records
   the endpoint that they serve, and their causes.
 * ``check-unit-loop.txt``: the check-unit loop at SS, from
   ``make check-unit-loop``.
-* ``pictures/placement.png``: the placement of ``route-126d9fc`` by unit.
-* ``pictures/routed.png``: the routed design of ``route-126d9fc``, signal
+* ``pictures/placement.png``: the placement of ``route-aaf8137`` by unit.
+* ``pictures/routed.png``: the routed design of ``route-aaf8137``, signal
   wiring on M2 to M7, supply mesh hidden.
 * ``function.rst``: bench, coverage and mutants under ``signoff``.
 * ``pictures/placed.png``: the placed design of ``place-2-lanes``, supply

@@ -16,9 +16,9 @@ set classes {sram_input shift crossing port other}
 set rounds {1 2 3}
 
 # The margins are those of the clock tree, global route and ECO stages.
-# A database routed before the global route margin was cut to 5 ps needs
-# HOLD_MARGINS="10 15 14".
-set round_margins [expr {[info exists ::env(HOLD_MARGINS)] ? $::env(HOLD_MARGINS) : "10 5 15"}]
+# Release 1.0 (route-126d9fc) needs HOLD_MARGINS="10 5 15", and a database
+# routed before the global route margin was cut to 5 ps "10 15 14".
+set round_margins [expr {[info exists ::env(HOLD_MARGINS)] ? $::env(HOLD_MARGINS) : "10 12 10"}]
 
 proc fail {message} {
     puts "hold_buffers: FAIL $message"

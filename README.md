@@ -11,7 +11,7 @@ is no hierarchy and so no flat-versus-hierarchical timing comparison.
 
 ![placement by unit](runs/pictures/placement.png)
 
-The placement of run `route-126d9fc` by unit, with the nine SRAMs named:
+The placement of run `route-aaf8137` by unit, with the nine SRAMs named:
 message memories on the west edge, posterior banks on the east, quadrature
 and syndrome buffers on the north, decision and base-matrix memories on the
 south. The routed view is `runs/pictures/routed.png`.
@@ -19,23 +19,70 @@ south. The routed view is `runs/pictures/routed.png`.
 The RTL is frozen at commit d7df7ed, with the outline: core 217.458 x
 163.080 um (35,463 um2), die 221.778 x 167.400 um (37,126 um2).
 
+## Release 1.1
+
+Release 1.1 is the commit that adds `runs/release-1.1.rst`. Its layout is
+run `route-aaf8137`, built from an empty build folder with the scripts of
+commit aaf8137 and the frozen RTL. The chains are ordered from the clock
+tree, and the hold margins are derived from the measured loss to the
+routed extraction. The ECO stage still routes every net again.
+
+**Release 1.1 is not signed off.** `make check-targets` fails
+`port_register_skew` on two registers, `u_decoder.stage_column[13][5]` and
+`[10][5]`, whose clocks arrive 42.0 ps after the `core_clk` mean at SS
+against the specification's 30 ps. The walk from the clock tree made them
+the last flops of chains 5 and 6, so they drive `scan_out[5]` and
+`scan_out[6]` and count as port registers. Because that check fails on a
+clean copy, sign-off's `faults` check cannot judge the fault planted in it
+(`targets_slvt_share`). Both stand in `signoff/pending`. Every other check
+passed:
+
+- `signoff run --record` on the build with the committed views (commit
+  a4124c3) ended with `SIGNOFF FAIL carnedd_rec (not signed off): 29
+  passed; failed: faults; not applicable: frozen, antenna, levels, record`.
+  `lock` and `rebuilt` passed, so the committed views and checksums equal
+  the built ones.
+- The release run, `make signoff SIGNOFF_ARGS=--release` on commit
+  7befa08 with the lock beside the checkout, is recorded in
+  `runs/release-1.1.rst`.
+
+The GDS is written without time stamps and the SPEF copies with an empty
+`*DATE` line, so `views/SHA256SUMS` names the GDS, SPEF and netlist of
+`route-aaf8137`, and a rebuild gives the same sums.
+
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its layout is run `route-126d9fc`: one
-`make signoff` on a clean clone with an empty build folder, from the frozen
-RTL to GDS with the ECO stage, the hand-off views, `signoff run` in both
-modes and the project's own checks. It ended with `SIGNOFF PASS
-carnedd_rec: 28 passed` in 2 h 1 min (`runs/fourth-routed.rst`). The
-release run, `make signoff SIGNOFF_ARGS=--release` on commit c7c4c54 with
-the committed views, ended with `SIGNOFF PASS carnedd_rec: 31 passed; not
-applicable: frozen, antenna, levels`, and every own check passed
-(`runs/release-1.0.rst`). The tagged commit adds only the release records
-to c7c4c54. `.ci/run` passed on a clean clone of c7c4c54 with an empty
-home folder.
+Release 1.0 is commit 99db099, with layout run `route-126d9fc`. Its
+release run on c7c4c54 ended with `SIGNOFF PASS carnedd_rec: 31 passed;
+not applicable: frozen, antenna, levels` (`runs/release-1.0.rst`).
+
+## Hold buffer recovery
+
+Release 1.0 against release 1.1, from `make hold-buffers` at FF,
+`make shift-wire` and the sign-off report of each run:
+
+| Figure | 1.0 (`route-126d9fc`) | 1.1 (`route-aaf8137`) | Target of 1.1 |
+|---|---|---|---|
+| Hold buffers on scan inputs | 4,704 | 168 | at most 470 |
+| Hold buffers on port registers | 928 | 862 | |
+| Hold buffers on crossings | 317 | 289 | |
+| Hold buffers on SRAM inputs | 233 | 173 | |
+| Other hold buffers | 313 | 137 | |
+| All hold buffers (clock tree, global route, ECO) | 6,495 (3,209, 9, 3,277) | 1,629 (1,278, 242, 109) | at most 2,400 |
+| Standard cells without fill, decap and taps | 67,987 | 63,130 | at most 64,000 |
+| Cell area | 9,334 um2 | 8,981 um2 | |
+| Power (TT, workload activity) | 77.5 mW | 76.7 mW | no higher |
+| Shift hops, sum of QN to SI distances | 29,747 um | 25,053 um | |
+| Routed wire of nets that only shift | 4,683 um | 985 um | |
+| Routed wire of QN nets that also feed logic | 74,997 um | 72,743 um | |
+| All routed wire | 474,744 um | 468,979 um | |
+| Setup at SS, `func` | +17.5 ps | +31.4 ps | at least +10 ps |
+| Hold, worst corner and mode | +9.1 ps (FF) | +8.7 ps (FF) | at least +6 ps |
+| ECO stage run time | 2,110 s | 2,038 s | |
 
 ## Targets and results
 
-Figures come from run `route-126d9fc` and its sign-off report, unless
+Figures come from run `route-aaf8137` and its sign-off report, unless
 another run is named.
 
 | Target | Specification | Measured | Run |
@@ -43,26 +90,26 @@ another run is named.
 | Frame cycles, densest code, 10 iterations, early stop off | at most 31,000 + 8,192 / lanes = 35,096 | 20,196 for the first frame after reset (262 cycles of loading included); 19,934 for each sustained frame | signoff `bench`, bench `workload` (`bench_frame_cycles`) |
 | Frame cycles, adversarial and dual-diagonal orders | at most 35,096 | 29,780 and 29,596 (first frames; sustained frames 29,518 and 29,334) | bench `r1` and the model, commit d7df7ed |
 | Write-back distance | at most 15 | 14 | signoff `bench`, bench `workload` (`bench_writeback_cycles`) |
-| Check-unit loop at SS, no exception | closed in one cycle | +301.2 ps worst (unit 28), +301.2 to +400.3 ps over the 32 units, no exception on any | `make check-unit-loop`, `runs/check-unit-loop.txt` |
+| Check-unit loop at SS, no exception | closed in one cycle | LOOP_FIGURE | `make check-unit-loop` |
 | `DEMAP_LANES` | 2 to 8, nearest 50,000 cells | 2 | `runs/synthesis-cell-count.rst` |
-| Standard cells | about 50,000; planned size corrected to about 61,000 synthesized and 68,000 routed (specification, Planned size) | 60,926 synthesized, 67,987 routed without fill, decap and taps | signoff `size`, `make unit-cells` |
-| Clock | 1.0 GHz (`core_clk`), 500 MHz (`axil_clk`) | setup +17.5 ps at SS in `func`, +5.83 ns in `scan_shift` | signoff `slack` |
-| Hold, every corner and mode | met, with at least 6 ps kept for flat chip timing | +9.1 ps at FF, +16.8 ps at TT, +31.3 ps at SS, in both modes | signoff `slack` |
+| Standard cells | about 50,000; planned size corrected to about 61,000 synthesized and 68,000 routed (specification, Planned size) | 60,926 synthesized, 63,130 routed without fill, decap and taps | signoff `size`, `make hold-buffers` |
+| Clock | 1.0 GHz (`core_clk`), 500 MHz (`axil_clk`) | setup +31.4 ps at SS in `func`, +5.83 ns in `scan_shift` | signoff `slack` |
+| Hold, every corner and mode | met, with at least 6 ps kept for flat chip timing | +8.7 ps at FF, +16.8 ps at TT, +27.9 ps at SS, in both modes | signoff `slack` |
 | Slew, capacitance, clock checks, port budgets | signoff | passed | signoff `electrical`, `clocks` |
-| Port registers from the clock mean | within 30 ps | 25.3 ps at SS | `make check-targets` |
-| SRAM clock lead | about 60 ps at SS | 52.3 to 85.4 ps at SS, 33.0 to 51.1 ps at FF | `make check-targets` |
-| Clock insertion and skew, `core_clk` | measured | 300.1 ps mean and 73.4 ps skew at SS | `make check-targets` |
+| Port registers from the clock mean | within 30 ps | **missed**: 42.0 ps at SS and 34.9 ps at FF on the last flops of chains 5 and 6; the other 763 within 30 ps | `make check-targets` |
+| SRAM clock lead | about 60 ps at SS | 55.5 to 84.6 ps at SS, 34.1 to 50.6 ps at FF | `make check-targets` |
+| Clock insertion and skew, `core_clk` | measured | 301.2 ps mean and 79.9 ps skew at SS | `make check-targets` |
 | Utilization at floorplan | 53% | 52.95% | `make check-floorplan` |
 | Core outline | 4:3, fixed at RTL freeze | 217.458 x 163.080 um, die 37,126 um2 (goal at most 37,126) | signoff `goals` |
-| SLVT share | at most 35% | 5.1% | `make check-targets` |
+| SLVT share | at most 35% | 5.5% | `make check-targets` |
 | Static IR drop | at most 3% | VDD 2.26%, VSS 2.20% | signoff `ir` |
-| Power | reported | 77.5 mW | signoff `power` |
+| Power | reported; 1.1 no higher than 1.0 | 76.7 mW (goal at most 77.5 mW) | signoff `power`, `goals` |
 | DRC, LVS, routing, antennas | signoff | passed (DRC on 79 of 391 windows) | signoff `drc`, `lvs`, `routing` |
 | Equivalence, gate-level bench, crossings | signoff | passed | signoff `equiv`, `gatesim`, `crossings` |
 | Scan shift through all eight chains | passes | passes, no SRAM enabled | `make scan-sim` |
 | Line and branch coverage | 90% | 98.6% and 98.1% | signoff `coverage` |
 | Mutants | signoff's draw | 29 of 30, control 18 of 20; the three survivors proved to change no port | signoff `mutants`, `make formal` |
-| Faults of the project | each caught | 5 own-check faults in `route-126d9fc`; 10 with the design faults and the proofs in the release run | signoff `faults` |
+| Faults of the project | each caught | 10 of 11; `targets_slvt_share` not judged, because its check fails on the clean copy | signoff `faults` |
 | Four-state check after reset | no control output unknown | none in 400 cycles | `make xcheck` |
 
 ## State
@@ -70,26 +117,32 @@ another run is named.
 Closed: the specification and interface, the reference model and cases,
 the full RTL at two lanes (frozen at d7df7ed), the testbench (12 runs pass
 bit-exact), coverage, the mutant proofs, constraints for `func` and
-`scan_shift`, and the flow from synthesis to GDS: scan flops and chains,
-the power grid, a clock tree with one isolated branch for each SRAM, repair
-at global route, detailed routing with fill, the ECO stage, the final
-views and the hand-off views. The text views that chip integration reads
-are committed in `views/`, and sign-off compares them with the rebuilt
-ones. `signoff/pending` is empty.
+`scan_shift`, and the flow from synthesis to GDS: scan flops and chains
+ordered from the clock tree, the power grid, a clock tree with one
+isolated branch for each SRAM, repair at global route, detailed routing
+with fill, the ECO stage, the final views and the hand-off views. The text
+views and the checksums that chip integration reads are committed in
+`views/`, and sign-off compares them with the rebuilt ones.
 
 What is open or rests on estimates:
 
+- Port register skew on the last flops of chains 5 and 6 (above), listed in
+  `signoff/pending`. The chain walk needs a bound on the arrival of the
+  leaf that it ends on.
 - The DRC deck ran on a sample of 79 of the die's 391 windows, as signoff
   draws it.
 - The SRAM timing and power rest on the kit's typical-only views, so paths
   through the macros, the power and the IR drop are estimates.
-- The ECO stage routes every net again rather than only the changed ones,
-  because the router reads a routed database back with open connections
-  (`runs/eco-stage.rst`). It costs 35 minutes and 31 GB.
-- The block has 6,495 hold buffers (3,209 at the clock tree, 9 at global
-  route and 3,277 at the ECO stage), most of them on shift paths whose
-  neighbours sit on different clock leaves. Ordering the chains by the
-  clock tree's leaves was not done (`runs/hold-buffers.rst`).
+- The ECO stage routes every net again rather than only the changed ones.
+  Extraction rewrites every routed wire in place, which was the cause of
+  the open connections. With the wires copied aside, the router kept them
+  but stopped on DRT-1231 at an untouched pin beside a new buffer
+  (`runs/eco-incremental.rst`). It costs 34 minutes and 31 GB.
+- The clock tree and global route margins (10 and 12 ps) come from release
+  1.0's losses. With the chains in clock order, run `scan-order-1` measured
+  lower losses (7.3 and 6.9 ps). At the final extraction, 141 of the 242
+  buffers of global route serve endpoints that would have met hold and its
+  margin without them.
 
 ## Use
 
@@ -101,23 +154,29 @@ SBY with z3, KLayout and Python 3.
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
 | `make ci` | model self-test, generated cases up to date, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the flow to detailed placement, CI gates, floorplan check, `signoff run --early` |
-| `make signoff` | the flow from synthesis to GDS with the ECO stage, the hand-off views, then `signoff run` and the project's own checks (four-state simulation, scan shift simulation, floorplan check, target checks, check-unit loop, mutant proofs); it fails unless all pass and the verdict is SIGNOFF PASS |
+| `make signoff` | the flow from synthesis to GDS with the ECO stage, the hand-off views, then `signoff run` and the project's own checks (four-state simulation, scan shift simulation, floorplan check, target checks, check-unit loop, hold-buffer targets, mutant proofs); it fails unless all pass and the verdict is SIGNOFF PASS |
 | `make handoff` | GDS, LEF abstract, Liberty at SS and FF (one corner a session, from an SDC without a driving cell), netlist, SPEF and the SDC of each mode, in `build/handoff` |
-| `make views`, `make checksums` | copy the text views to `views/`; write the SHA-256 of the GDS, SPEF and netlist |
+| `make views`, `make checksums` | copy the text views and `SHA256SUMS` to `views/`; write the SHA-256 of the GDS, SPEF and netlist to `build/handoff/SHA256SUMS` |
 | `make sim` | the bench under Verilator, every run |
 | `make formal` | the SBY proofs of the three mutants that change no port (`FORMAL_TASK=bad` shows them failing) |
 | `make xcheck` | the four-state simulation in Icarus (`make xcheck-bad` shows it failing) |
 | `make scan-sim` | the scan shift simulation of the final netlist (`make scan-sim-bad` shows it failing) |
 | `make check-targets` | SLVT share, clock insertion and skew, port-register skew and SRAM clock lead on the final database (`make check-targets-bad` shows it failing) |
 | `make check-unit-loop` | the check units' running-state loop at SS (`make check-unit-loop-bad` shows it failing) |
-| `make hold-buffers`, `make unit-cells` | hold buffers by the endpoint they serve; cells by unit |
-| `make place`, `make eco`, `make gds` | the flow to detailed placement, to the ECO stage, or to the final database and GDS, in `build/flow` |
+| `make hold-buffers` | hold buffers by the endpoint they serve; fails above 470 on scan inputs, 2,400 in all or 64,000 standard cells |
+| `make hold-margins` | the loss of hold slack from each repair stage's parasitics to the routed extraction |
+| `make shift-wire`, `make unit-cells` | distance and routed wire of the shift hops; cells by unit |
+| `make place`, `make eco`, `make gds` | the flow to detailed placement, to the ECO stage, or to the final database and GDS, in `build/flow`; `SCAN_ORDER=place` keeps release 1.0's chain order, and `ECO_ROUTE=changed` tries routing only the changed nets (it fails, see `runs/eco-incremental.rst`) |
 | `make cases` | regenerates `tests/cases` from the model |
 
 `build/` is expected to be a link to a scratch folder; every result is
 rebuilt from the committed files. A run from an empty folder through
 `make signoff` takes about two hours at 8 threads (detailed routing and
-the ECO stage's routing on 12), and 31 GB of memory.
+the ECO stage's routing on 12), and 31 GB of memory. The stages are keyed
+by the content of their scripts and by `NUM_CORES`, so a check run with
+another thread count must name the databases it reads with `-o`, as the
+fault entries do. `make -n` runs every recipe that calls `$(MAKE)`,
+synthesis and `signoff` among them, so it is no dry run here.
 
 ## Documents
 
