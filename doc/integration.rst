@@ -10,31 +10,29 @@ behaviour are given in the specification and in the interface description.
 
 Release 1.1 is the layout of run ``route-aaf8137``, and the figures come
 from that run unless a table names another source. The run took the RTL
-frozen at commit d7df7ed and the scripts of commit aaf8137 from an empty
-build folder through synthesis and every layout stage, the ECO and final
-stages included, to the GDS and the hand-off views, and then through
-sign-off in both modes. Sign-off ran on that build with its own views
-committed in ``views/`` and wrote its figures to the record, and it ended
-with::
+frozen at commit d7df7ed from an empty build folder through synthesis and
+every layout stage, the ECO and final stages included, to the GDS and the
+hand-off views. The stages up to detailed routing ran with the scripts of
+commit c6d9b37 and the rest with those of aaf8137, which differ only in
+the ECO stage. The release run, ``make signoff SIGNOFF_ARGS=--release`` on
+that build with its views and record committed (commit 7befa08) and the
+locked limits beside the checkout, ended with::
 
-    SIGNOFF FAIL carnedd_rec (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, levels, record
+    SIGNOFF FAIL carnedd_rec (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
 
-The ``faults`` check failed because one of its cases needs ``make
-check-targets`` to pass on the unbroken build, and on this layout
-``check-targets`` misses the port-register target of ``core_clk`` (section
-Clocks). Its other ten items passed. ``record`` was not applicable because
-this run wrote its figures to ``runs/signoff.csv`` instead of comparing
-them. ``frozen``, ``antenna`` and ``levels`` have nothing to judge in this
-block, as in release 1.0. ``lock`` found the limits equal to their locked
-copy, and ``rebuilt`` found every committed view and checksum equal to the
-one just built.
-
-Before its fault cases, ``faults`` ran the project's own checks on the
-unbroken build: ``make xcheck``, ``scan-sim``, ``check-floorplan``,
-``check-targets``, ``hold-buffers`` and the proof ``decoder_abort``. All of
-them passed except ``check-targets``, and their figures are quoted below.
-``make check-unit-loop`` and the other proofs of ``make formal`` have not
-been run on this build.
+Release 1.1 is therefore not signed off. The ``faults`` check failed
+because one of its cases needs ``make check-targets`` to pass on the
+unbroken build, and on this layout ``check-targets`` misses the
+port-register target of ``core_clk`` on the last flops of chains 5 and 6
+(section Clocks). Its other ten items passed. Both misses stand in the
+pending list, and a release admits none. ``frozen``, ``antenna`` and
+``levels`` have nothing to judge in this block, as in release 1.0.
+``lock`` found the limits equal to their locked copy, ``rebuilt`` found
+every committed view and checksum equal to the one just built, and
+``record`` found every figure within 2% of the record. Of the project's
+own checks in the same command, the four-state check, the scan shift
+simulation, the floorplan check, the check-unit loop, the hold-buffer
+targets and the six proofs passed, and only ``check-targets`` failed.
 
 Release 1.0 is commit 99db099, built by run ``route-126d9fc``. Against it,
 release 1.1 orders the scan chains from the clock tree, repairs hold with
@@ -154,9 +152,9 @@ above M7 and no supply net above M9.
 
 .. figure:: ../runs/pictures/placement.png
 
-   Placement of release 1.0 (run ``route-126d9fc``) by unit, drawn from its
+   Placement of release 1.1 (run ``route-aaf8137``) by unit, drawn from its
    final database by ``scripts/layout_picture.py``, with the hold buffers of
-   its ECO stage. Release 1.1 has the same macros and outline.
+   its ECO stage.
    Registers carry their unit in their names, and every other cell takes
    the unit of its nearest registers in the netlist.
 

@@ -88,9 +88,35 @@ The release run, ``make signoff JOBS=12 SIGNOFF_ARGS=--release`` on commit
 7befa08 (the record and the pending list added), ran in the same clone with
 the lock beside it and the build of ``route-aaf8137``::
 
-RELEASE_RUN_LINES
+    SIGNOFF FAIL carnedd_rec (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+    ERROR faults       10 of 11 items passed, 824 s
+            error targets_slvt_share: the command fails without the fault: make[1]: *** [flow/targets.mk:11: check-targets] Error 1; ... [open: the fault's clean copy fails make check-targets on port_register_skew (row above), ...]
+    PASS  record       18 of 18 items passed, 0 s
 
-Other own checks on the build, run alone before the release run::
+A release admits no open item, so the pending row counts as a failure.
+``record`` found all 18 figures within 2% of ``runs/signoff.csv``. The
+project's own checks followed in the same command, which exited with 2
+after 38 min 16 s, with a peak of 10.0 GB::
+
+    XCHECK PASS: no control output unknown in 400 cycles after reset
+    SCAN SHIFT PASS
+    PASS scan_chains
+    check_targets: 2 failed
+    check_unit_loop: 0 failed
+    hold_buffers: 0 failed
+    FORMAL PASS window_allowed
+    FORMAL PASS decoder_abort
+    FORMAL PASS decoder_idle_abort
+    FORMAL PASS generate_position
+    FORMAL PASS check_unit_slots
+    FORMAL PASS decoder_slots
+
+The floorplan check passed every item. The check-unit loop's worst slack
+is +311.3 ps (unit 28), and the 32 units spread from +311.3 to +403.0 ps.
+``check_targets`` failed on the two chain ends above and passed every
+other item.
+
+Two reports on the build, run alone before the release run::
 
     PASS hold_buffers_scan_inputs 168, at most 470
     PASS hold_buffers 1629, at most 2400

@@ -122,3 +122,26 @@ unbuffered ones, and only 3% of them share a leaf. The scan-input target
 run by the ECO stage's margin, not by the order. The sign-off run was not
 made on this database. ``make scan-sim`` passed on the netlist of its
 clock tree database.
+
+Chain ends
+==========
+
+In run ``route-aaf8137`` the walk ended chains 5 and 6 on two
+``stage_column`` registers that the routed tree clocks 42.0 ps after the
+``core_clk`` mean at SS, beyond the 30 ps that the specification allows a
+port register (their QN drives ``scan_out``). A trial of the clock tree
+stage alone (run ``chain-end-1``, on the same placement, with a copy of
+``flow/scan_order.tcl`` that was not committed) measured each chain's last
+flop at SS from the placement estimate, and moved to the end the nearest
+flop of the chain whose leaf lies within 10 ps of the mean when the last
+one was more than 15 ps off::
+
+    chain 5 last u_decoder.stage_column\[13\]\[5\]$_DFF_P_ offset 27.8
+    chain 5 last now u_decoder.stage_column\[12\]\[5\]$_DFF_P_ offset 7.6, moved 1.4 um
+    chain 6 last u_decoder.stage_column\[10\]\[5\]$_DFF_P_ offset 27.7
+    chain 6 last now u_demapper.lanes\[1\].u_lane.stage7_magnitude\[4\]$_SDFF_PN1_ offset -5.7, moved 2.2 um
+
+The other six chain ends were within 5.0 ps. The two registers gained
+about 14 ps from the estimate to the routed tree, so the bound at the
+clock tree stage must leave that much room. The trial was not routed, and
+the rule is not in the flow.

@@ -22,8 +22,9 @@ The RTL is frozen at commit d7df7ed, with the outline: core 217.458 x
 ## Release 1.1
 
 Release 1.1 is the commit that adds `runs/release-1.1.rst`. Its layout is
-run `route-aaf8137`, built from an empty build folder with the scripts of
-commit aaf8137 and the frozen RTL. The chains are ordered from the clock
+run `route-aaf8137`, built from an empty build folder on the frozen RTL,
+with the scripts of commit c6d9b37 up to detailed routing and those of
+aaf8137 from the ECO stage on (they differ only in the ECO stage). The chains are ordered from the clock
 tree, and the hold margins are derived from the measured loss to the
 routed extraction. The ECO stage still routes every net again.
 
@@ -42,9 +43,14 @@ passed:
   passed; failed: faults; not applicable: frozen, antenna, levels, record`.
   `lock` and `rebuilt` passed, so the committed views and checksums equal
   the built ones.
-- The release run, `make signoff SIGNOFF_ARGS=--release` on commit
-  7befa08 with the lock beside the checkout, is recorded in
-  `runs/release-1.1.rst`.
+- The release run, `make signoff JOBS=12 SIGNOFF_ARGS=--release` on
+  commit 7befa08 with the lock beside the checkout and the build of
+  `route-aaf8137`, ended with `SIGNOFF FAIL carnedd_rec (not signed off):
+  30 passed; failed: faults; not applicable: frozen, antenna, levels`. A
+  release admits no open item, so the pending row counts as a failure
+  there. `record` found all 18 figures within 2% of `runs/signoff.csv`.
+  Of the project's own checks in that run, only `check-targets` failed
+  (`runs/release-1.1.rst`).
 
 The GDS is written without time stamps and the SPEF copies with an empty
 `*DATE` line, so `views/SHA256SUMS` names the GDS, SPEF and netlist of
@@ -90,7 +96,7 @@ another run is named.
 | Frame cycles, densest code, 10 iterations, early stop off | at most 31,000 + 8,192 / lanes = 35,096 | 20,196 for the first frame after reset (262 cycles of loading included); 19,934 for each sustained frame | signoff `bench`, bench `workload` (`bench_frame_cycles`) |
 | Frame cycles, adversarial and dual-diagonal orders | at most 35,096 | 29,780 and 29,596 (first frames; sustained frames 29,518 and 29,334) | bench `r1` and the model, commit d7df7ed |
 | Write-back distance | at most 15 | 14 | signoff `bench`, bench `workload` (`bench_writeback_cycles`) |
-| Check-unit loop at SS, no exception | closed in one cycle | LOOP_FIGURE | `make check-unit-loop` |
+| Check-unit loop at SS, no exception | closed in one cycle | +311.3 ps worst (unit 28), +311.3 to +403.0 ps over the 32 units, no exception on any | `make check-unit-loop` |
 | `DEMAP_LANES` | 2 to 8, nearest 50,000 cells | 2 | `runs/synthesis-cell-count.rst` |
 | Standard cells | about 50,000; planned size corrected to about 61,000 synthesized and 68,000 routed (specification, Planned size) | 60,926 synthesized, 63,130 routed without fill, decap and taps | signoff `size`, `make hold-buffers` |
 | Clock | 1.0 GHz (`core_clk`), 500 MHz (`axil_clk`) | setup +31.4 ps at SS in `func`, +5.83 ns in `scan_shift` | signoff `slack` |
