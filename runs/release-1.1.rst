@@ -3,7 +3,7 @@ Release 1.1
 ===========
 
 Release 1.1 is the layout of run ``route-aaf8137`` with the views committed
-from it. It recovers the hold buffers of release 1.0 on the frozen RTL
+from it, and commit 0c8743b, which completes this record. It recovers the hold buffers of release 1.0 on the frozen RTL
 (d7df7ed): the chains are ordered from the clock tree (``runs/scan-order.rst``)
 and the hold margins are derived from the measured loss to the routed
 extraction (``runs/hold-margins.rst``). It is not signed off, because two

@@ -21,7 +21,7 @@ The RTL is frozen at commit d7df7ed, with the outline: core 217.458 x
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds `runs/release-1.1.rst`. Its layout is
+Release 1.1 is commit 0c8743b, which completes its records. Its layout is
 run `route-aaf8137`, built from an empty build folder on the frozen RTL,
 with the scripts of commit c6d9b37 up to detailed routing and those of
 aaf8137 from the ECO stage on (they differ only in the ECO stage). The chains are ordered from the clock
