@@ -311,13 +311,14 @@ tee -file $report_dir/cts_tree_clock.rpt -append -quiet {report_checks -path_del
 # Both corners are loaded, so setup is repaired at the slow one and hold at
 # both. The hold margin covers the loss from placement estimates to the
 # routed extraction for all but 1% of endpoints.
+set hold_margin $::env(CTS_HOLD_MARGIN)
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 
 # Shift paths (each flop's output to the next one's scan input) are timed
 # only while scan_en is free, and their hold is repaired here.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

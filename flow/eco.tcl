@@ -193,7 +193,7 @@ repair_timing -setup -setup_margin 20 -skip_buffering -skip_gate_cloning -skip_b
 # timing plus the most that routing every net again took from an endpoint
 # under 30 ps with the chains in clock order (3.0 ps at FF), and 1 ps more
 # because that loss was measured on one run.
-set hold_margin 10
+set hold_margin $::env(ECO_HOLD_MARGIN)
 set hold_buffer BUFx2_ASAP7_75t_L
 set hold_count 0
 set hold_left {}

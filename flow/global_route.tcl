@@ -31,10 +31,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_repair_design_overflow.rpt
 estimate_parasitics -global_routing
 
+set hold_margin $::env(GRT_HOLD_MARGIN)
 repair_timing -setup -repair_tns 100 -setup_margin 15
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

@@ -13,8 +13,21 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb
 SCAN_ORDER ?= clock
 export SCAN_ORDER
 
+# SCAN_END_BOUND (ps), when set, puts at each end of every chain a flop
+# whose leaf arrives within it of its clock's mean at the slow and the fast
+# corner; empty keeps the ends that the walk gives (release 1.1).
+SCAN_END_BOUND ?=
+export SCAN_END_BOUND
+
+# hold margins in ps of the three repairing stages (specification, section
+# Hold margins)
+CTS_HOLD_MARGIN ?= 10
+GRT_HOLD_MARGIN ?= 12
+ECO_HOLD_MARGIN ?= 10
+export CTS_HOLD_MARGIN GRT_HOLD_MARGIN ECO_HOLD_MARGIN
+
 $(FLOW_BUILD)/stamps/cts.sum: FORCE
-	$(call flow_stamp,flow/cts.tcl flow/scan_order.tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES) $(SCAN_ORDER))
+	$(call flow_stamp,flow/cts.tcl flow/scan_order.tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES) $(SCAN_ORDER) bound=$(SCAN_END_BOUND) hold=$(CTS_HOLD_MARGIN))
 
 # ECO_ROUTE=changed routes again only the nets that the ECO repair changed;
 # ECO_ROUTE=all routes every net again.
@@ -22,11 +35,14 @@ ECO_ROUTE ?= all
 export ECO_ROUTE
 
 $(FLOW_BUILD)/stamps/eco.sum: FORCE
-	$(call flow_stamp,flow/eco.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES) $(ECO_ROUTE))
+	$(call flow_stamp,flow/eco.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES) $(ECO_ROUTE) hold=$(ECO_HOLD_MARGIN))
 
 # these stages also run the clock report
-$(FLOW_BUILD)/stamps/global_route.sum $(FLOW_BUILD)/stamps/final.sum: FORCE
-	$(call flow_stamp,flow/$(basename $(notdir $@)).tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES))
+$(FLOW_BUILD)/stamps/global_route.sum: FORCE
+	$(call flow_stamp,flow/global_route.tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES) hold=$(GRT_HOLD_MARGIN))
+
+$(FLOW_BUILD)/stamps/final.sum: FORCE
+	$(call flow_stamp,flow/final.tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES))
 
 cts: $(FLOW_BUILD)/cts.odb
 global-route: $(FLOW_BUILD)/global_route.odb

@@ -212,20 +212,119 @@ proc order_chain {chain start} {
     return $walk_order
 }
 
+# chain ends
+# Both ends of a chain are port registers, the first behind scan_in and the
+# last ahead of scan_out. With SCAN_END_BOUND set, an end whose clock
+# arrives further than the bound from its clock's mean, at the slow or the
+# fast corner, is replaced by the flop of the same chain, within the bound,
+# whose move costs least. A move is costed as the walk costs a hop: the
+# wire it adds, and 3 um for each ps by which a new shift neighbour
+# captures later than it launches.
+proc flop_offsets {flop clock} {
+    global clock_means
+    set found [clock_report::arrivals [get_pins [pin_name [$flop findITerm CLK]]]]
+    set offsets {}
+    foreach corner {slow fast} {
+        if {![dict exists $found $clock $corner]} {
+            error "no $clock arrival at [$flop getName] at the $corner corner"
+        }
+        dict set offsets $corner [expr {[dict get $found $clock $corner] - [dict get $clock_means $clock $corner]}]
+    }
+    return $offsets
+}
+
+proc within_bound {offsets} {
+    global end_bound
+    return [expr {abs([dict get $offsets slow]) <= $end_bound && abs([dict get $offsets fast]) <= $end_bound}]
+}
+
+proc hop_cost {launch capture} {
+    global leaf_weight chain_offsets
+    set late [expr {[dict get $chain_offsets $capture fast] - [dict get $chain_offsets $launch fast]}]
+    return [expr {[distance_um $launch $capture] + $leaf_weight * max(0.0, $late)}]
+}
+
+proc bound_end {ordered side} {
+    global chain_offsets report number
+    set end [expr {$side eq "last" ? [lindex $ordered end] : [lindex $ordered 0]}]
+    set end_offsets [dict get $chain_offsets $end]
+    if {[within_bound $end_offsets]} {
+        puts $report [format "chain %d %s %s slow %.1f fast %.1f kept" $number $side [$end getName] \
+            [dict get $end_offsets slow] [dict get $end_offsets fast]]
+        return $ordered
+    }
+    set best ""
+    set best_cost 1e12
+    for {set index 1} {$index < [llength $ordered] - 1} {incr index} {
+        set flop [lindex $ordered $index]
+        if {![within_bound [dict get $chain_offsets $flop]]} continue
+        set previous [lindex $ordered [expr {$index - 1}]]
+        set next [lindex $ordered [expr {$index + 1}]]
+        set cost [expr {[hop_cost $previous $next] - [hop_cost $previous $flop] - [hop_cost $flop $next]}]
+        if {$side eq "last"} {
+            set cost [expr {$cost + [hop_cost $end $flop]}]
+        } else {
+            set cost [expr {$cost + [hop_cost $flop $end]}]
+        }
+        if {$cost < $best_cost} {
+            set best $index
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        error "chain $number has no flop within $::end_bound ps of its clock's mean"
+    }
+    set flop [lindex $ordered $best]
+    set ordered [lreplace $ordered $best $best]
+    if {$side eq "last"} {
+        lappend ordered $flop
+    } else {
+        set ordered [linsert $ordered 0 $flop]
+    }
+    set moved_offsets [dict get $chain_offsets $flop]
+    puts $report [format "chain %d %s %s slow %.1f fast %.1f replaced by %s slow %.1f fast %.1f cost %.1f um" \
+        $number $side [$end getName] [dict get $end_offsets slow] [dict get $end_offsets fast] \
+        [$flop getName] [dict get $moved_offsets slow] [dict get $moved_offsets fast] $best_cost]
+    return $ordered
+}
+
 # ordering
 # All chains are ordered before any is cut, so that the arrivals stay
 # those of one timing update.
 sta::worst_slack_cmd max
 set report [open $report_dir/scan_order.rpt w]
-puts $report "chain flops leaves hop_before_um hop_after_um"
+set end_bound $::env(SCAN_END_BOUND)
+if {$end_bound ne ""} {
+    set clock_means [dict create]
+    dict for {key entry} [clock_report::measure] {
+        if {[llength $key] == 2} {
+            dict set clock_means {*}$key [dict get $entry mean]
+        }
+    }
+    puts $report "chain ends within $end_bound ps of the clock mean at the slow and the fast corner"
+}
 set ordered_chains {}
 foreach number [lsort -integer [dict keys $chains]] {
     set chain [dict get $chains $number]
     set ordered [order_chain $chain [[block] findInst "scan_in_${number}_buffer"]]
+    if {$end_bound ne ""} {
+        set clock [lindex $scan_chain_clocks $number]
+        set chain_offsets [dict create]
+        foreach flop $ordered {
+            dict set chain_offsets $flop [flop_offsets $flop $clock]
+        }
+        set ordered [bound_end $ordered last]
+        set ordered [bound_end $ordered first]
+    }
     if {[llength $ordered] != [llength $chain] || [llength [lsort -unique $ordered]] != [llength $chain]} {
         error "chain $number lost flops in ordering"
     }
     dict set ordered_chains $number $ordered
+}
+puts $report "chain flops leaves hop_before_um hop_after_um"
+foreach number [lsort -integer [dict keys $ordered_chains]] {
+    set chain [dict get $chains $number]
+    set ordered [dict get $ordered_chains $number]
     set leaf_count [llength [lsort -unique [lmap flop $chain {[[$flop findITerm CLK] getNet] getName}]]]
     puts $report [format "%d %d %d %.1f %.1f" $number [llength $chain] $leaf_count [hop_length $chain] [hop_length $ordered]]
 }
