@@ -8,8 +8,13 @@ KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 ICG_MODEL := $(BUILD)/sim/seq_lvt.v
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci model-test cases cases-check sim xcheck xcheck-bad bench function formal early check-floorplan signoff clean
+.PHONY: all ci model-test cases cases-check sim xcheck xcheck-bad bench function formal early check-floorplan signoff \
+	check-read-only clean
 
+# Only the flow targets build the layout: synth to gds, handoff, signoff,
+# early and the place step of ci. Checks, views and pictures read the build
+# as it is and fail, naming the file or the stage, where it is missing or
+# its key no longer matches the committed scripts. make -n starts no tool.
 all: place
 
 include flow/flow.mk
@@ -97,21 +102,28 @@ early: $(FLOW_BUILD)/place.odb
 # the project's own checks run, each even when an earlier one failed. Only
 # SIGNOFF PASS counts as passed, since SIGNOFF OPEN still has misses on the
 # pending list. signoff compares the views in views/ with the ones just
-# built.
+# built. The line that calls $(MAKE) runs even under make -n, so it holds
+# only the sub-makes, which inherit -n.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+SIGNOFF_CHECKS := xcheck scan-sim check-floorplan check-targets check-unit-loop hold-buffers formal
 
 signoff: $(FLOW_BUILD)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_SUMS)
+	-@signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1
+	@tail -1 $(BUILD)/signoff.log
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
-	tail -1 $(BUILD)/signoff.log; \
-	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || status=1; \
-	for check in xcheck scan-sim check-floorplan check-targets check-unit-loop hold-buffers formal; do \
+	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || { echo "signoff did not pass, see $(BUILD)/signoff.log"; exit 1; }
+
+# checks, views and pictures on a build folder without layout, and make -n
+check-read-only:
+	sh scripts/check_read_only.sh $(BUILD)/read-only
 
 # the continuous-integration sequence
-ci: model-test cases-check xcheck xcheck-bad function place flow-ci-checks check-floorplan early
+# The checks on place.odb come after place, which builds it.
+ci: model-test cases-check check-read-only xcheck xcheck-bad function place flow-ci-checks check-floorplan early
 
 clean:
 	rm -rf $(BUILD)/*

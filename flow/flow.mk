@@ -19,24 +19,38 @@ export FLOW_BUILD FLOW_SCRIPTS NUM_CORES FLOW_HOME
 
 .PHONY: synth floorplan place flow-ci-checks check-floorplan flow-ci-bad-inputs FORCE
 
+# stage keys
+# The key of a stage is its settings line and the SHA-256 of its input
+# files. FLOW_SETTINGS_stage and FLOW_INPUTS_stage give them where they
+# differ from the thread count and the stage script with the common inputs.
+flow_settings = $(or $(FLOW_SETTINGS_$(1)),$(NUM_CORES))
+flow_inputs = $(or $(FLOW_INPUTS_$(1)),flow/$(1).tcl $(FLOW_STAGE_INPUTS))
+flow_key = { echo '$(call flow_settings,$(1))'; sha256sum $(call flow_inputs,$(1)); }
+
 # content stamps
-# A stamp is rewritten only when the content of its inputs or its settings
-# change, so a touched but unchanged file does not rerun a stage.
+# A stamp is rewritten only when the key changes, so a touched but
+# unchanged file does not rerun a stage.
 define flow_stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@$(call flow_key,$(1)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+$(FLOW_BUILD)/stamps/%.sum: FORCE
+	$(call flow_stamp,$*)
+
 # synthesis
-$(FLOW_BUILD)/stamps/synth.sum: FORCE
-	$(call flow_stamp,$(RTL_FILES) flow/config.mk constraints/carnedd_rec_func.sdc,$(TOP) $(RTL_FILES) $(FLOW_DONT_USE))
+# make runs a recipe line that names $(MAKE) even under -n. ORFS is called
+# through FLOW_ORFS_MAKE instead, so that make -n only prints the call.
+FLOW_INPUTS_synth = $(RTL_FILES) flow/config.mk constraints/carnedd_rec_func.sdc
+FLOW_SETTINGS_synth = $(TOP) $(RTL_FILES) $(FLOW_DONT_USE)
+FLOW_ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) --no-print-directory
 
 $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/stamps/synth.sum
 	rm -rf $(FLOW_ORFS)
 	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
 	start=$$(date +%s) && \
-	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	$(FLOW_ORFS_MAKE) \
 		DESIGN_CONFIG=$(abspath flow/config.mk) \
 		WORK_HOME=$(FLOW_ORFS) \
 		VERILOG_FILES="$(abspath $(RTL_FILES))" \
@@ -65,9 +79,6 @@ $(FLOW_BUILD)/scan_stitch.odb: $(FLOW_BUILD)/global_place.odb
 $(FLOW_BUILD)/resize.odb: $(FLOW_BUILD)/scan_stitch.odb
 $(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/resize.odb
 
-$(FLOW_BUILD)/stamps/%.sum: FORCE
-	$(call flow_stamp,flow/$*.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES))
-
 $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/stamps/%.sum
 	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
 	start=$$(date +%s) && \
@@ -83,11 +94,72 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/detail_place.odb
 floorplan: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
 
+# read-only targets
+# Checks, views and pictures read the files of the build as they are and
+# never remake them, because a remake from a check run with another
+# NUM_CORES would rewrite every stage key and start the flow again. Each
+# file must exist, and each stage from synthesis through the last one that
+# wrote them must still have the key that the committed scripts and
+# settings give. The stamp's own thread count stands in for NUM_CORES in
+# that comparison, so a check can run on fewer threads than the build did.
+FLOW_STAGES := synth floorplan macro_place pin_place scan_replace tapcell pdn global_place \
+	scan_stitch resize detail_place cts global_route detail_route eco final
+
+# writers of the files not named after their stage
+FLOW_WRITER_place := detail_place
+FLOW_WRITER_scan_chains := scan_stitch
+FLOW_WRITER_scan_chains_cts := cts
+FLOW_WRITER_eco_before := eco
+FLOW_WRITER_eco_after := eco
+
+flow_writer = $(if $(filter $(FLOW_BUILD)/%,$(1)),$(or $(FLOW_WRITER_$(basename $(notdir $(1)))),$(filter $(basename $(notdir $(1))),$(FLOW_STAGES))))
+flow_through = $(if $(filter $(1),$(2)),$(firstword $(2)) $(call flow_through,$(1),$(wordlist 2,$(words $(2)),$(2))))
+
+define flow_key_check
+stamp=$(FLOW_BUILD)/stamps/$(1).sum; \
+if [ ! -s $$stamp ]; then \
+	echo "$@: stage $(1) has no key, $$stamp is missing"; status=1; \
+else \
+	key=$$($(call flow_key,$(1))); \
+	built=$$(sed -E '1s/^[0-9]+( |$$)/$(NUM_CORES)\1/' $$stamp); \
+	if [ "$$key" != "$$built" ]; then \
+		echo "$@: stage $(1) is stale, $$stamp differs from the committed scripts and settings in"; \
+		printf '%s\n' "$$key" | grep -vxF -e "$$built" | sed -E 's/^[0-9a-f]{64}  //; s/^/    /'; \
+		status=1; \
+	fi; \
+fi;
+endef
+
+# A file older than the key of its stage or an earlier one was left by a
+# run that stopped after the key changed.
+define flow_age_check
+for stage in $(call flow_through,$(2),$(FLOW_STAGES)); do \
+	if [ $(FLOW_BUILD)/stamps/$$stage.sum -nt $(1) ]; then \
+		echo "$@: $(1) predates the key of stage $$stage"; status=1; \
+	fi; \
+done;
+endef
+
+# the files that a target reads, and the stage that wrote those kept outside
+# the build folder
+define flow_reads
+status=0; \
+for file in $(1); do \
+	test -s $$file || { echo "$@: $$file is missing"; status=1; }; \
+done; \
+if [ $$status -ne 0 ]; then echo "$@ reads the build as it is, and the flow targets make it"; exit 1; fi; \
+$(foreach stage,$(call flow_through,$(2) $(foreach file,$(1),$(call flow_writer,$(file))),$(FLOW_STAGES)),$(call flow_key_check,$(stage))) \
+$(foreach file,$(1),$(if $(or $(call flow_writer,$(file)),$(2)),$(call flow_age_check,$(file),$(or $(call flow_writer,$(file)),$(2))))) \
+exit $$status
+endef
+
 # CI gates on the placed design
 FLOW_CHECK := $(FLOW_OPENROAD) -no_init -exit -threads $(NUM_CORES)
 FLOW_TIMEOUT := timeout 1800
 
-flow-ci-checks: $(FLOW_BUILD)/place.odb
+flow-ci-checks:
+	@$(call flow_reads,$(FLOW_BUILD)/place.odb)
+	@mkdir -p $(FLOW_LOGS)
 	@status=0; \
 	for mode in func scan_shift; do \
 		FLOW_CHECK_MODE=$$mode FLOW_CHECK_DB=$(FLOW_BUILD)/place.odb \
@@ -98,7 +170,12 @@ flow-ci-checks: $(FLOW_BUILD)/place.odb
 	done; \
 	exit $$status
 
-check-floorplan: $(FLOW_BUILD)/place.odb
+# The floorplan check also reads the scan flops as swapped in and the chains.
+FLOW_FLOORPLAN_READS := $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/scan_replace.odb $(FLOW_BUILD)/scan_chains.txt
+
+check-floorplan:
+	@$(call flow_reads,$(FLOW_FLOORPLAN_READS))
+	@mkdir -p $(FLOW_LOGS)
 	@status=0; \
 	FLOW_CHECK_DB=$(FLOW_BUILD)/place.odb $(FLOW_TIMEOUT) $(FLOW_CHECK) scripts/check_floorplan.tcl \
 		> $(FLOW_LOGS)/check_floorplan.log 2>&1 || status=1; \
@@ -110,7 +187,8 @@ check-floorplan: $(FLOW_BUILD)/place.odb
 # check fails and names the gate that should have caught it.
 FLOW_BAD := $(FLOW_BUILD)/bad-inputs
 
-flow-ci-bad-inputs: $(FLOW_BUILD)/place.odb
+flow-ci-bad-inputs:
+	@$(call flow_reads,$(FLOW_FLOORPLAN_READS))
 	@mkdir -p $(FLOW_BAD)
 	cp constraints/carnedd_rec_func.sdc $(FLOW_BAD)/unmatched_func.sdc
 	echo 'set_false_path -to [get_ports no_such_port]' >> $(FLOW_BAD)/unmatched_func.sdc

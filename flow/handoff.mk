@@ -72,11 +72,18 @@ $(HANDOFF_DIR)/README.txt: $(HANDOFF_VIEWS)
 # committed instead.
 HANDOFF_SUMMED := $(TOP).gds $(TOP)_slow.spef $(TOP)_fast.spef $(TOP).v
 
+HANDOFF_SUM_RUN = cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_SUMMED) > $(HANDOFF_SUMS).new || \
+	{ rm -f $(HANDOFF_SUMS).new; exit 1; }
+
 $(HANDOFF_SUMS): $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SUMMED))
-	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_SUMMED) > $@.new || { rm -f $@.new; exit 1; }
+	$(HANDOFF_SUM_RUN)
 	mv $@.new $@
 
-checksums: $(HANDOFF_SUMS)
+# checksums and views read the hand-off views that make handoff wrote
+checksums:
+	@$(call flow_reads,$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SUMMED)),final)
+	$(HANDOFF_SUM_RUN)
+	mv $(HANDOFF_SUMS).new $(HANDOFF_SUMS)
 
 # committed views
 # Chip integration reads the abstract, the timing models, the constraints
@@ -84,6 +91,7 @@ checksums: $(HANDOFF_SUMS)
 VIEWS_DIR ?= views
 VIEWS_COMMITTED := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_scan_shift.sdc SHA256SUMS
 
-views: $(addprefix $(HANDOFF_DIR)/,$(VIEWS_COMMITTED))
+views:
+	@$(call flow_reads,$(addprefix $(HANDOFF_DIR)/,$(VIEWS_COMMITTED)),final)
 	@mkdir -p $(VIEWS_DIR)
-	cp $^ $(VIEWS_DIR)/
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEWS_COMMITTED)) $(VIEWS_DIR)/

@@ -1,7 +1,7 @@
 # Hold margins of the clock tree, global route and ECO stages, measured on
 # the databases of $(FLOW_BUILD) and written to HOLD_MARGINS_DIR. Only the
 # databases and SPEF files are read, so the target can run on a released
-# build.
+# build from a checkout whose stage keys match it.
 
 .PHONY: hold-margins
 
@@ -20,9 +20,7 @@ endef
 # Two sessions run at a time. The routed extraction is the one that the
 # ECO stage made of detail_route.odb before its own repair.
 hold-margins:
-	@for file in $(HOLD_MARGINS_INPUTS); do \
-		test -s $(FLOW_BUILD)/$$file || { echo "hold-margins: FAIL $(FLOW_BUILD)/$$file is missing"; exit 1; }; \
-	done
+	@$(call flow_reads,$(addprefix $(FLOW_BUILD)/,$(HOLD_MARGINS_INPUTS)))
 	@mkdir -p $(HOLD_MARGINS_DIR)
 	@rm -f $(HOLD_MARGINS_DIR)/*.slacks $(HOLD_MARGINS_DIR)/*.nets $(HOLD_MARGINS_DIR)/*.buffers
 	@( $(call hold_margins_state,cts,cts.odb,placement,hold[0-9]+) ) & first=$$!; \

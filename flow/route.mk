@@ -26,23 +26,20 @@ GRT_HOLD_MARGIN ?= 12
 ECO_HOLD_MARGIN ?= 10
 export CTS_HOLD_MARGIN GRT_HOLD_MARGIN ECO_HOLD_MARGIN
 
-$(FLOW_BUILD)/stamps/cts.sum: FORCE
-	$(call flow_stamp,flow/cts.tcl flow/scan_order.tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES) $(SCAN_ORDER) bound=$(SCAN_END_BOUND) hold=$(CTS_HOLD_MARGIN))
+FLOW_INPUTS_cts = flow/cts.tcl flow/scan_order.tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS)
+FLOW_SETTINGS_cts = $(NUM_CORES) $(SCAN_ORDER) bound=$(SCAN_END_BOUND) hold=$(CTS_HOLD_MARGIN)
 
 # ECO_ROUTE=changed routes again only the nets that the ECO repair changed;
 # ECO_ROUTE=all routes every net again.
 ECO_ROUTE ?= all
 export ECO_ROUTE
 
-$(FLOW_BUILD)/stamps/eco.sum: FORCE
-	$(call flow_stamp,flow/eco.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES) $(ECO_ROUTE) hold=$(ECO_HOLD_MARGIN))
+FLOW_SETTINGS_eco = $(NUM_CORES) $(ECO_ROUTE) hold=$(ECO_HOLD_MARGIN)
 
 # these stages also run the clock report
-$(FLOW_BUILD)/stamps/global_route.sum: FORCE
-	$(call flow_stamp,flow/global_route.tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES) hold=$(GRT_HOLD_MARGIN))
-
-$(FLOW_BUILD)/stamps/final.sum: FORCE
-	$(call flow_stamp,flow/final.tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS),$(NUM_CORES))
+FLOW_INPUTS_global_route = flow/global_route.tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS)
+FLOW_SETTINGS_global_route = $(NUM_CORES) hold=$(GRT_HOLD_MARGIN)
+FLOW_INPUTS_final = flow/final.tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS)
 
 cts: $(FLOW_BUILD)/cts.odb
 global-route: $(FLOW_BUILD)/global_route.odb
@@ -81,7 +78,8 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb scripts/gds_strip_timestamps.py
 gds: $(FLOW_BUILD)/final.gds
 
 # skew, insertion delay, SRAM lead and port registers of the built tree
-clock-report: $(FLOW_BUILD)/cts.odb
+clock-report:
+	@$(call flow_reads,$(FLOW_BUILD)/cts.odb)
 	@mkdir -p $(FLOW_LOGS)
 	$(FLOW_TIMEOUT) $(FLOW_CHECK) scripts/clock_report.tcl > $(FLOW_LOGS)/clock_report.log 2>&1 || \
 		{ echo "clock report failed, see $(FLOW_LOGS)/clock_report.log"; exit 1; }

@@ -9,6 +9,7 @@ SCAN_SHIFT := $(PYTHON) scripts/scan_shift.py
 .PHONY: scan-sim scan-sim-bad scan-sim-netlist
 
 scan-sim:
+	@$(call flow_reads,$(SCAN_NETLIST) $(SCAN_CHAINS))
 	@mkdir -p $(SCAN_BUILD)
 	$(SCAN_SHIFT) run --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 		--build $(SCAN_BUILD)/$(basename $(notdir $(SCAN_NETLIST)))
@@ -17,6 +18,7 @@ scan-sim:
 # halfway along and one SRAM is enabled by scan_en. It passes only when the
 # run completes, chain 3 and the SRAM enables fail, and chain 5 passes.
 scan-sim-bad:
+	@$(call flow_reads,$(SCAN_NETLIST) $(SCAN_CHAINS))
 	@mkdir -p $(SCAN_BUILD)
 	$(SCAN_SHIFT) break --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_BUILD)/bad.v
 	@status=0; \
@@ -33,6 +35,7 @@ scan-sim-bad:
 
 # a netlist from any stage's database, for runs before the final netlist exists
 scan-sim-netlist:
+	@$(call flow_reads,$(SCAN_DB))
 	@mkdir -p $(SCAN_BUILD)
 	SCAN_DB=$(SCAN_DB) SCAN_NETLIST_OUT=$(SCAN_BUILD)/$(basename $(notdir $(SCAN_DB))).v \
 		$(FLOW_OPENROAD) -no_init -exit -threads 1 scripts/scan_shift_netlist.tcl \

@@ -6,7 +6,8 @@ TARGETS_RUN = $(FLOW_TIMEOUT) $(FLOW_CHECK) scripts/check_targets.tcl
 
 .PHONY: check-targets check-targets-bad
 
-check-targets: $(FLOW_BUILD)/final.odb
+check-targets:
+	@$(call flow_reads,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef)
 	@mkdir -p $(TARGETS_BUILD)
 	@status=0; \
 	TARGETS_DB=$(FLOW_BUILD)/final.odb TARGETS_PARASITICS=$(FLOW_BUILD)/final.spef \
@@ -19,7 +20,8 @@ check-targets: $(FLOW_BUILD)/final.odb
 # database itself, or the rejection shows nothing.
 TARGETS_BAD := $(TARGETS_BUILD)/bad-inputs
 
-check-targets-bad: $(FLOW_BUILD)/final.odb
+check-targets-bad:
+	@$(call flow_reads,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef)
 	@mkdir -p $(TARGETS_BAD)
 	@TARGETS_DB=$(FLOW_BUILD)/final.odb TARGETS_PARASITICS=$(FLOW_BUILD)/final.spef \
 		$(TARGETS_RUN) > $(TARGETS_BAD)/unbroken.log 2>&1 || true
@@ -49,7 +51,8 @@ LOOP_RUN = $(FLOW_TIMEOUT) $(FLOW_CHECK) scripts/check_unit_loop.tcl
 
 .PHONY: check-unit-loop check-unit-loop-bad
 
-check-unit-loop: $(FLOW_BUILD)/final.odb
+check-unit-loop:
+	@$(call flow_reads,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef)
 	@mkdir -p $(LOOP_BUILD)
 	@status=0; \
 	LOOP_OUT=$(LOOP_BUILD) $(LOOP_RUN) > $(LOOP_BUILD)/check_unit_loop.log 2>&1 || status=1; \
@@ -61,7 +64,8 @@ check-unit-loop: $(FLOW_BUILD)/final.odb
 # database itself.
 LOOP_BAD := $(LOOP_BUILD)/bad-inputs
 
-check-unit-loop-bad: $(FLOW_BUILD)/final.odb
+check-unit-loop-bad:
+	@$(call flow_reads,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef)
 	@mkdir -p $(LOOP_BAD)
 	@LOOP_OUT=$(LOOP_BAD) $(LOOP_RUN) > $(LOOP_BAD)/unbroken.log 2>&1 || true
 	@grep -q '^check_unit_loop: ' $(LOOP_BAD)/unbroken.log || \
@@ -100,7 +104,8 @@ HOLD_CORNER ?= fast
 
 .PHONY: hold-buffers
 
-hold-buffers: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/cts.odb
+hold-buffers:
+	@$(call flow_reads,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/cts.odb)
 	@mkdir -p $(HOLD_BUILD)
 	@status=0; \
 	HOLD_CORNER=$(HOLD_CORNER) timeout 3600 $(FLOW_CHECK) scripts/hold_buffers.tcl \
@@ -115,16 +120,29 @@ UNITS_BUILD ?= $(abspath $(BUILD))/units
 
 .PHONY: unit-cells
 
-unit-cells: $(FLOW_BUILD)/synth.odb $(FLOW_BUILD)/final.odb
+unit-cells:
+	@$(call flow_reads,$(FLOW_BUILD)/synth.v $(FLOW_BUILD)/final.v)
 	@mkdir -p $(UNITS_BUILD)
 	$(PYTHON) scripts/unit_cells.py $(FLOW_BUILD)/synth.v
 	$(PYTHON) scripts/unit_cells.py --map $(UNITS_BUILD)/final_units.csv $(FLOW_BUILD)/final.v
 
+.PHONY: shift-wire pictures
+
 # shift hops of the final database: distance and routed wire
-shift-wire: $(FLOW_BUILD)/final.odb
+shift-wire:
+	@$(call flow_reads,$(FLOW_BUILD)/final.odb)
 	@mkdir -p $(FLOW_LOGS)
 	@status=0; \
 	SHIFT_DB=$(FLOW_BUILD)/final.odb $(FLOW_TIMEOUT) $(FLOW_OPENROAD) -python -no_init -exit \
 		scripts/shift_wire.py > $(FLOW_LOGS)/shift_wire.log 2>&1 || status=1; \
 	grep -v '^\(OpenROAD\|Features\|This program\|Components\)' $(FLOW_LOGS)/shift_wire.log; \
 	exit $$status
+
+# layout pictures of the final database by unit, placed and routed
+PICTURES_DIR ?= runs/pictures
+
+pictures:
+	@$(call flow_reads,$(FLOW_BUILD)/final.def)
+	@mkdir -p $(PICTURES_DIR)
+	$(PYTHON) scripts/layout_picture.py $(FLOW_BUILD)/final.def $(PICTURES_DIR)/placement.png 800 placement
+	$(PYTHON) scripts/layout_picture.py $(FLOW_BUILD)/final.def $(PICTURES_DIR)/routed.png 900 routed

@@ -159,10 +159,10 @@ SBY with z3, KLayout and Python 3.
 | Command | Work |
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
-| `make ci` | model self-test, generated cases up to date, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the flow to detailed placement, CI gates, floorplan check, `signoff run --early` |
+| `make ci` | model self-test, generated cases up to date, the read-only check, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the flow to detailed placement, CI gates, floorplan check, `signoff run --early` |
 | `make signoff` | the flow from synthesis to GDS with the ECO stage, the hand-off views, then `signoff run` and the project's own checks (four-state simulation, scan shift simulation, floorplan check, target checks, check-unit loop, hold-buffer targets, mutant proofs); it fails unless all pass and the verdict is SIGNOFF PASS |
 | `make handoff` | GDS, LEF abstract, Liberty at SS and FF (one corner a session, from an SDC without a driving cell), netlist, SPEF and the SDC of each mode, in `build/handoff` |
-| `make views`, `make checksums` | copy the text views and `SHA256SUMS` to `views/`; write the SHA-256 of the GDS, SPEF and netlist to `build/handoff/SHA256SUMS` |
+| `make views`, `make checksums` | copy the text views and `SHA256SUMS` from `build/handoff` to `views/`; write the SHA-256 of the GDS, SPEF and netlist to `build/handoff/SHA256SUMS` |
 | `make sim` | the bench under Verilator, every run |
 | `make formal` | the SBY proofs of the three mutants that change no port (`FORMAL_TASK=bad` shows them failing) |
 | `make xcheck` | the four-state simulation in Icarus (`make xcheck-bad` shows it failing) |
@@ -172,6 +172,8 @@ SBY with z3, KLayout and Python 3.
 | `make hold-buffers` | hold buffers by the endpoint they serve; fails above 470 on scan inputs, 2,400 in all or 64,000 standard cells |
 | `make hold-margins` | the loss of hold slack from each repair stage's parasitics to the routed extraction |
 | `make shift-wire`, `make unit-cells` | distance and routed wire of the shift hops; cells by unit |
+| `make pictures` | the placed and routed pictures in `runs/pictures`, from the final DEF |
+| `make check-read-only` | checks, views and pictures on build folders without layout and with stale keys, and `make -n` of flow targets, each tool replaced by a shim that records its call |
 | `make place`, `make eco`, `make gds` | the flow to detailed placement, to the ECO stage, or to the final database and GDS, in `build/flow`; `SCAN_ORDER=place` keeps release 1.0's chain order, and `ECO_ROUTE=changed` tries routing only the changed nets (it fails, see `runs/eco-incremental.rst`) |
 | `make cases` | regenerates `tests/cases` from the model |
 
@@ -179,10 +181,15 @@ SBY with z3, KLayout and Python 3.
 rebuilt from the committed files. A run from an empty folder through
 `make signoff` takes about two hours at 8 threads (detailed routing and
 the ECO stage's routing on 12), and 31 GB of memory. The stages are keyed
-by the content of their scripts and by `NUM_CORES`, so a check run with
-another thread count must name the databases it reads with `-o`, as the
-fault entries do. `make -n` runs every recipe that calls `$(MAKE)`,
-synthesis and `signoff` among them, so it is no dry run here.
+by the content of their scripts, their settings and `NUM_CORES`.
+
+Only the flow targets build (`synth` to `gds`, `handoff`, `signoff`,
+`early` and the place step of `make ci`). The checks, views and pictures
+read the build as it is. Each fails, naming the file or the stage, when a
+file that it reads is missing or older than a stage key, or when a key no
+longer matches the committed scripts and settings. The thread count is
+left out of that comparison, so a check can run with another `NUM_CORES`.
+`make -n` starts no tool.
 
 ## Documents
 
