@@ -22,6 +22,7 @@ include flow/scan_sim.mk
 include flow/targets.mk
 include flow/handoff.mk
 include flow/margins.mk
+include flow/ndr.mk
 
 # model
 model-test:
