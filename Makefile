@@ -23,6 +23,7 @@ include flow/targets.mk
 include flow/handoff.mk
 include flow/margins.mk
 include flow/ndr.mk
+include flow/offsets.mk
 
 # model
 model-test:

@@ -525,6 +525,39 @@ setup time that a later launch takes from a shift path is of no concern.
 The tree has about 1,340 leaves of eight flops on average, and about 1,550
 of the 10,360 shift paths cross from one leaf to another.
 
+Both ends of a chain are registers on port paths, the first behind
+``scan_in`` and the last ahead of ``scan_out``, so they must stay within
+30 ps of their clock's mean once routed. The walk places its ends without
+regard to that, and in run ``route-aaf8137`` it ended chains 5 and 6 on
+flops 27.7 ps after the ``core_clk`` mean at SS by the clock tree estimate,
+which were 42.0 ps after it routed. The clock tree stage therefore puts at
+each end a flop whose leaf arrives within a bound of its clock's mean at
+SS and at FF, by the stage's own estimate. An end outside the bound trades
+places with the chain's in-bound flop whose move costs least, costed as
+the walk costs a hop (wire added, and 3 um for each ps by which a new shift
+neighbour captures later than it launches).
+
+The bound is the 30 ps limit less the largest change of any port
+register's offset from the clock tree estimate to the routed extraction,
+and 1 ps more because that change was measured on one run. In run
+``route-aaf8137`` the offsets of the 765 ``core_clk`` port registers
+changed by -12.9 to +14.4 ps at SS and -8.9 to +11.8 ps at FF, and those
+of the 581 ``axil_clk`` ones by at most 4.8 ps (``make chain-ends``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Port register limit
+     - 30 ps
+   * - Largest change, clock tree estimate to routed (``core_clk``, SS)
+     - 14.4 ps
+   * - Allowance for one run
+     - 1 ps
+   * - Chain end bound, SS and FF (``SCAN_END_BOUND``)
+     - 14 ps
+
 The listing of the final order (``scan_chains_cts.txt`` in the flow's build
 folder) drives the scan shift simulation.
 

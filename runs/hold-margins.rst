@@ -277,6 +277,56 @@ stages repair more than the chains in clock order need. In that run's
 routed database before the ECO, 183 endpoints were under 10 ps and 1,012
 under 15 ps.
 
+Release 1.1
+===========
+
+``make hold-margins`` ran on the build of run ``route-aaf8137`` (release
+1.1), whose stages kept 10, 12 and 10 ps, in 6 minutes::
+
+    clock tree, paths launched by a register
+      mode          corner  under matched   mean     p1   p0.1  worst   gain   near  worst
+      func          FF      18963   18222    0.3   -5.3   -8.8  -26.5   25.6  13696  -11.3
+      func          TT      14562   14104   -0.1   -6.2   -9.2  -21.6   27.9   5956   -9.0
+      func          SS       7681    7441   -0.4   -3.1   -7.3   -9.8    9.6      1   -9.8
+    global route, paths launched by a register
+      func          FF      18713   18543   -0.9   -6.9  -11.9  -28.6   15.1  13631  -13.9
+      func          TT      14184   14142   -1.3   -6.9  -10.3  -19.9   14.7   5391   -7.1
+      func          SS       6735    6735   -1.3   -4.5   -7.5  -11.1   10.0      1   -7.4
+    eco, paths launched by a register
+      func          FF      18961   18850   -0.0   -1.5   -2.5   -7.0    4.8  13920   -3.1
+      func          TT      14477   14404   -0.0   -1.5   -2.6   -8.3    6.4   6291   -2.7
+      func          SS       7920    7910   -0.0   -1.2   -2.3   -3.2    4.9      0    nan
+    clock tree buffers: 1278 hold buffers in 932 chains
+      margin 10 ps: 8 buffers not needed
+      margin 8 ps: 91 buffers not needed
+      margin 6 ps: 214 buffers not needed
+
+The rule of the specification (section Hold margins) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Measured
+     - Margin by the rule
+     - Release 1.1
+   * - Clock tree
+     - 1st-percentile loss 6.2 ps at TT
+     - 7 ps
+     - 10 ps
+   * - Global route
+     - 1st-percentile loss 6.9 ps at FF and TT
+     - 7 ps
+     - 12 ps
+   * - ECO
+     - worst loss under 30 ps, 3.1 ps at FF
+     - 6 + 3.1 + 1 = 10.1, so 11 ps
+     - 10 ps
+
+Paths launched at an input port lose more from the clock tree estimate
+(1st percentile 14.4 ps at FF, over 336 pass-through endpoints), as in
+release 1.0, and are left to the later stages by the same rule.
+
 Not checked
 ===========
 

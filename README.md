@@ -171,6 +171,8 @@ SBY with z3, KLayout and Python 3.
 | `make check-unit-loop` | the check units' running-state loop at SS (`make check-unit-loop-bad` shows it failing) |
 | `make hold-buffers` | hold buffers by the endpoint they serve; fails above 470 on scan inputs, 2,400 in all or 64,000 standard cells |
 | `make hold-margins` | the loss of hold slack from each repair stage's parasitics to the routed extraction |
+| `make chain-ends` | each chain's first and last flop against its clock's mean on the clock tree database, and, once routed, the change of every port register's offset and the bound that it gives |
+| `make ndr-spacing` | gaps under the clock roots' and trunks' double spacing in the final database, by layer and neighbour; fails on any gap on a ruled wire |
 | `make shift-wire`, `make unit-cells` | distance and routed wire of the shift hops; cells by unit |
 | `make pictures` | the placed and routed pictures in `runs/pictures`, from the final DEF |
 | `make check-read-only` | checks, views and pictures on build folders without layout and with stale keys, and `make -n` of flow targets, each tool replaced by a shim that records its call |
