@@ -571,9 +571,8 @@ again. Each margin comes from the hold slack that an endpoint loses between
 the stage's parasitics and the routed extraction. The loss was measured at
 FF, TT and SS on the register-launched paths whose estimated slack was
 under 50 ps, comparing only endpoints whose worst path kept its cells
-(``make hold-margins``). The clock tree and global route figures are those
-of release 1.0 (run ``route-126d9fc``), and the ECO figures those of run
-``scan-order-1``.
+(``make hold-margins``). The figures are those of release 1.1 (run
+``route-aaf8137``), whose chains were ordered from the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -583,35 +582,37 @@ of release 1.0 (run ``route-126d9fc``), and the ECO figures those of run
      - Loss, 1st percentile
      - Worst loss
      - Margin
-   * - Clock tree
+   * - Clock tree (``CTS_HOLD_MARGIN``)
      - placement estimate
-     - 9.5 ps at SS
-     - 25.5 ps at SS
-     - 10 ps
-   * - Global route
+     - 6.2 ps at TT
+     - 26.5 ps at FF
+     - 7 ps
+   * - Global route (``GRT_HOLD_MARGIN``)
      - global-route estimate
-     - 11.2 ps at SS
-     - 26.8 ps at SS
-     - 12 ps
-   * - ECO
+     - 6.9 ps at FF and TT
+     - 28.6 ps at FF
+     - 7 ps
+   * - ECO (``ECO_HOLD_MARGIN``)
      - extraction before routing again
-     - 1.4 ps at FF and TT
-     - 3.0 ps at FF (under 30 ps)
-     - 10 ps
+     - 1.5 ps at FF and TT
+     - 3.1 ps at FF (under 30 ps)
+     - 11 ps
 
 The clock tree and global route stages are followed by further repair, so
-each covers the 1st-percentile loss at its worst corner and leaves the rest
-to the ECO stage. The ECO stage repairs last, so its margin is the 6 ps that
-flat chip timing needs plus the worst loss that routing again took from an
-endpoint under 30 ps, and 1 ps more because that loss rests on one run.
-With the chains in clock order (run ``scan-order-1``), that loss was 3.0 ps
-at FF, the endpoints behind an ECO buffer lost at most 2.8 ps, and no
-endpoint under 50 ps lost more than 9.1 ps, so one that starts above 30 ps
-keeps well over 6 ps. In release 1.0, whose ECO stage added 3,277 buffers,
-the same loss was 8.5 ps at TT, and the margin was 15 ps. Run
-``scan-order-1`` also gave lower 1st-percentile losses at the clock tree
-(7.3 ps at TT) and at global route (6.9 ps at FF and TT) than release 1.0,
-so those two stages keep more margin than the chains in clock order need.
+each covers the 1st-percentile loss at its worst corner, rounded up, and
+leaves the rest to the ECO stage. The ECO stage repairs last, so its margin
+is the 6 ps that flat chip timing needs plus the worst loss that routing
+again took from an endpoint under 30 ps, and 1 ps more because that loss
+rests on one run: 10.1 ps, rounded up to 11 ps. No endpoint under 50 ps
+lost more than 8.3 ps in that step, so one that starts above 30 ps keeps
+well over 6 ps.
+
+Release 1.1 kept 10, 12 and 10 ps, the first two from release 1.0's larger
+losses. With 7, 7 and 11 ps the clock tree and global route stages add
+fewer buffers and the ECO stage more, since it now repairs what the earlier
+stages leave between 7 and 11 ps. In release 1.2 (run ``route-299b8dc``)
+the three stages added 987, 34 and 516 hold buffers, 1,537 in all against
+1,629 in release 1.1 (1,278, 242 and 109).
 
 Floorplan
 =========

@@ -30,12 +30,12 @@ hold-margins:
 	( $(call hold_margins_state,eco_after,eco.odb,$(FLOW_BUILD)/eco_after.spef,eco_hold_[0-9]+) ) & second=$$!; \
 	status=0; wait $$first || status=1; wait $$second || status=1; exit $$status
 	@$(PYTHON) scripts/hold_margins.py \
-		--touched "eco buffers=$(HOLD_MARGINS_DIR)/eco_after:eco_hold_:15" \
-		--window "clock tree=$(HOLD_MARGINS_DIR)/cts:10:12,15,18" \
-		--window "global route=$(HOLD_MARGINS_DIR)/global_route:5:8,10,12,15,18" \
-		--window "eco=$(HOLD_MARGINS_DIR)/eco_before:15:16,17,19" \
-		--buffers "clock tree buffers=$(HOLD_MARGINS_DIR)/cts.buffers:10,8,6,4" \
-		--buffers "eco buffers=$(HOLD_MARGINS_DIR)/eco_after.buffers:15,13,12,10" \
+		--touched "eco buffers=$(HOLD_MARGINS_DIR)/eco_after:eco_hold_:$(ECO_HOLD_MARGIN)" \
+		--window "clock tree=$(HOLD_MARGINS_DIR)/cts:$(CTS_HOLD_MARGIN):8,10,12,15" \
+		--window "global route=$(HOLD_MARGINS_DIR)/global_route:$(GRT_HOLD_MARGIN):8,10,12,15" \
+		--window "eco=$(HOLD_MARGINS_DIR)/eco_before:$(ECO_HOLD_MARGIN):12,13,15" \
+		--buffers "clock tree buffers=$(HOLD_MARGINS_DIR)/cts.buffers:$(CTS_HOLD_MARGIN),6,5,4" \
+		--buffers "eco buffers=$(HOLD_MARGINS_DIR)/eco_after.buffers:$(ECO_HOLD_MARGIN),10,8,6" \
 		"clock tree=$(HOLD_MARGINS_DIR)/cts:$(HOLD_MARGINS_DIR)/eco_before" \
 		"global route=$(HOLD_MARGINS_DIR)/global_route:$(HOLD_MARGINS_DIR)/eco_before" \
 		"eco=$(HOLD_MARGINS_DIR)/eco_before:$(HOLD_MARGINS_DIR)/eco_after" \

@@ -13,17 +13,18 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb
 SCAN_ORDER ?= clock
 export SCAN_ORDER
 
-# SCAN_END_BOUND (ps), when set, puts at each end of every chain a flop
-# whose leaf arrives within it of its clock's mean at the slow and the fast
-# corner; empty keeps the ends that the walk gives (release 1.1).
-SCAN_END_BOUND ?=
+# SCAN_END_BOUND (ps) puts at each end of every chain a flop whose leaf
+# arrives within it of its clock's mean at the slow and the fast corner
+# (specification, section Scan); empty keeps the ends that the walk gives,
+# as in release 1.1.
+SCAN_END_BOUND ?= 14
 export SCAN_END_BOUND
 
 # hold margins in ps of the three repairing stages (specification, section
 # Hold margins)
-CTS_HOLD_MARGIN ?= 10
-GRT_HOLD_MARGIN ?= 12
-ECO_HOLD_MARGIN ?= 10
+CTS_HOLD_MARGIN ?= 7
+GRT_HOLD_MARGIN ?= 7
+ECO_HOLD_MARGIN ?= 11
 export CTS_HOLD_MARGIN GRT_HOLD_MARGIN ECO_HOLD_MARGIN
 
 FLOW_INPUTS_cts = flow/cts.tcl flow/scan_order.tcl scripts/clock_report.tcl $(FLOW_STAGE_INPUTS)
