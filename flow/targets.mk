@@ -108,7 +108,8 @@ hold-buffers:
 	@$(call flow_reads,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/cts.odb)
 	@mkdir -p $(HOLD_BUILD)
 	@status=0; \
-	HOLD_CORNER=$(HOLD_CORNER) timeout 3600 $(FLOW_CHECK) scripts/hold_buffers.tcl \
+	HOLD_CORNER=$(HOLD_CORNER) HOLD_MARGINS="$(CTS_HOLD_MARGIN) $(GRT_HOLD_MARGIN) $(ECO_HOLD_MARGIN)" \
+		timeout 3600 $(FLOW_CHECK) scripts/hold_buffers.tcl \
 		> $(HOLD_BUILD)/hold_buffers_$(HOLD_CORNER).log 2>&1 || status=1; \
 	sed -n '/^hold[ _]buffers/,$$p' $(HOLD_BUILD)/hold_buffers_$(HOLD_CORNER).log | grep -v '^\['; \
 	grep -q '^hold_buffers: [0-9]* buffers classified' $(HOLD_BUILD)/hold_buffers_$(HOLD_CORNER).log || status=1; \

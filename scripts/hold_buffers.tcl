@@ -15,10 +15,14 @@ set corner [expr {[info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : "fast
 set classes {sram_input shift crossing port other}
 set rounds {1 2 3}
 
-# The margins are those of the clock tree, global route and ECO stages.
-# Release 1.0 (route-126d9fc) needs HOLD_MARGINS="10 5 15", and a database
-# routed before the global route margin was cut to 5 ps "10 15 14".
-set round_margins [expr {[info exists ::env(HOLD_MARGINS)] ? $::env(HOLD_MARGINS) : "10 12 10"}]
+# The margins are those of the clock tree, global route and ECO stages,
+# which make passes from the stage settings. Release 1.1 (route-aaf8137)
+# needs HOLD_MARGINS="10 12 10" and release 1.0 (route-126d9fc) "10 5 15".
+if {![info exists ::env(HOLD_MARGINS)]} {
+    puts "hold_buffers: FAIL HOLD_MARGINS is not set"
+    exit 1
+}
+set round_margins $::env(HOLD_MARGINS)
 
 proc fail {message} {
     puts "hold_buffers: FAIL $message"
