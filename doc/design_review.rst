@@ -259,7 +259,10 @@ showed it.
        QN drives ``scan_out``, so they are port registers, beyond the
        30 ps that the specification allows.
      - medium
-     - Open. The walk needs a bound on the arrival of its last leaf, or a
-       last flop taken from a leaf near the mean. The miss stands in the
-       pending list.
-     - ``make check-targets`` on ``route-aaf8137``
+     - Fixed. The clock tree stage puts at each end of every chain a flop
+       whose leaf arrives within 14 ps of its clock's mean at SS and FF,
+       the 30 ps limit less the largest change of a port register's offset
+       from the stage's estimate to the routed extraction (14.4 ps) and
+       1 ps (specification, section Scan). Three ends moved. Routed, every
+       port register lies within 23.8 ps at SS and 13.8 ps at FF.
+     - ``make chain-ends`` and ``make check-targets`` on ``route-299b8dc``

@@ -98,8 +98,29 @@ is the new first flop of chain 5 and takes over the buffer on the
 first flop has one. The scan inputs of the two new last flops are driven
 straight by the old last flops.
 
+Routed
+======
+
+On the final database of ``route-299b8dc`` every end stayed within 30 ps,
+the nearest being the first flop of chain 5 at -18.4 ps (SS). The two ends
+that had failed in release 1.1 were replaced by flops at +7.0 and +2.4 ps::
+
+    chain end   clock     cts SS  cts FF   rt SS   rt FF  register
+        5 first core_clk   -12.6    -6.0   -18.4    -9.7  u_axil_regs.window_wdata[10]$_DFFE_PP_
+        5 last  core_clk     5.1     0.7     7.0     1.3  u_decoder.u_forward_rotator.data_out[130]$_DFF_P_
+        6 first core_clk   -11.5    -4.0   -16.1    -6.6  u_decoder.u_sequencer.layer_shift[30]$_DFFE_PP_
+        6 last  core_clk    -3.8    -3.3     2.4     0.8  u_demapper.lanes[1].u_lane.stage7_magnitude[5]$_SDFF_PN1_
+    change of port-register offsets from the clock tree estimate to the routed extraction
+      core_clk slow port registers  765  change min  -12.9 max   10.3
+      core_clk fast port registers  765  change min   -9.0 max    5.8
+    chain_ends: 0 failed
+
+The largest change was 12.9 ps, within the 14.4 ps that the bound allows
+for. ``make check-targets`` on the same database passed
+``port_register_skew`` with 23.8 ps worst at SS and 13.8 ps at FF over the
+765 ``core_clk`` port registers.
+
 Not checked
 ===========
 
-The bound rests on the change measured in one run. The routed figures of
-the chain ends are in the record of release 1.2.
+The bound rests on the change measured in two runs of the same tree.

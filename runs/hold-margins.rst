@@ -327,6 +327,61 @@ Paths launched at an input port lose more from the clock tree estimate
 (1st percentile 14.4 ps at FF, over 336 pass-through endpoints), as in
 release 1.0, and are left to the later stages by the same rule.
 
+Release 1.2
+-----------
+
+The clean build of release 1.2 (run ``route-299b8dc``) ran with these
+margins. Either of two results would have sent the flow back to 10, 12
+and 10 ps: an endpoint left below +6 ps by the ECO stage, or more hold
+buffers than in release 1.1. Neither happened, so the margins stand::
+
+    before fast setup_ps 70.9 hold_ps 0.5 scan_en_free_hold_ps 0.5
+    hold_round 1 endpoints 487
+    hold_round 2 endpoints 29
+    hold_round 3 endpoints 0
+    hold_buffers 516
+    after slow setup_ps 15.7 hold_ps 31.1 scan_en_free_hold_ps 31.1
+    after fast setup_ps 70.8 hold_ps 7.6 scan_en_free_hold_ps 7.6
+    after typ setup_ps 56.6 hold_ps 17.5 scan_en_free_hold_ps 17.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 1.1 margin
+     - 1.1 buffers
+     - 1.2 margin
+     - 1.2 buffers
+   * - Clock tree
+     - 10 ps
+     - 1,278
+     - 7 ps
+     - 987
+   * - Global route
+     - 12 ps
+     - 242
+     - 7 ps
+     - 34
+   * - ECO
+     - 10 ps
+     - 109
+     - 11 ps
+     - 516
+   * - All
+     -
+     - 1,629
+     -
+     - 1,537
+
+As expected from the gap between the global route margin and the ECO
+margin, the ECO stage now repairs the endpoints that the earlier stages
+leave between 7 and 11 ps after routing. Before the run, the global route
+database of run ``chain-end-2`` (the same placement, tree and repair) was
+read with the release 1.1 changes from global route to the routed
+extraction applied endpoint by endpoint, which predicted 399 endpoints
+under 11 ps; the ECO stage found 487. The ECO stage left hold at +7.6 ps
+(FF), and setup at SS at +15.7 ps.
+
 Not checked
 ===========
 

@@ -138,12 +138,28 @@ failed on it::
 With no final database in the build folder, ``make ndr-spacing`` stopped
 with ``ndr-spacing: .../flow/final.odb is missing``.
 
+Release 1.2
+===========
+
+On the final database of release 1.2 (run ``route-299b8dc``) the check
+passed with 194 gaps, all on tapered paths::
+
+    M1 cell obstruction tapered under_ndr 18
+    M1 rail pin tapered under_ndr 20
+    M1 rail special tapered under_ndr 52
+    M2 rail special tapered under_ndr 65
+    M2 signal wire tapered under_ndr 39
+    gaps 194 tapered 194 ruled 0 under_lef 0
+    ndr spacing: pass
+
+The same 39 nets carry the ten rules. Every wire that the router wrote with
+the rule keeps the double spacing.
+
 What was not checked
 ====================
 
-The router's read-back was not run again on release 1.1, so the markers
-are counted on release 1.0 only. That the router skips the rule of each
+The router's read-back was not run again on release 1.1 or 1.2, so the
+markers are counted on release 1.0 only. That the router skips the rule of each
 path when it reads routing back is taken from the public source of the
 OpenROAD detailed router, not from the installed build. The 70 M1 gaps
-without a marker were not examined further. No database of release 1.2 had
-been built when this was run.
+without a marker were not examined further.
