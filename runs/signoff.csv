@@ -2,16 +2,16 @@ name,figure,value
 carnedd_rec,bench_demap_lanes,2
 carnedd_rec,bench_frame_cycles,20196
 carnedd_rec,bench_writeback_cycles,14
-carnedd_rec,cell_area_um2,8981.21
+carnedd_rec,cell_area_um2,8974.18
 carnedd_rec,core_area_um2,35463.1
 carnedd_rec,die_area_um2,37125.6
 carnedd_rec,excepted_endpoints,0
 carnedd_rec,exceptions,2
 carnedd_rec,frame_cycle_margin,14900
-carnedd_rec,hold_slack_ns,0.008724
+carnedd_rec,hold_slack_ns,0.007602
 carnedd_rec,period_ns,1
-carnedd_rec,power_mw,76.7252
-carnedd_rec,setup_slack_ns,0.031395
+carnedd_rec,power_mw,76.7214
+carnedd_rec,setup_slack_ns,0.015677
 carnedd_rec,synth_cells,60926
 carnedd_rec,timed_endpoints,45133
-carnedd_rec,wire_length_um,468979
+carnedd_rec,wire_length_um,469421
