@@ -8,39 +8,39 @@ Carnedd-REC is hardened flat on ASAP7 as the block ``carnedd_rec``: a die of
 as a hard macro from the hand-off views below. The function and the port
 behaviour are given in the specification and in the interface description.
 
-Release 1.1 is the layout of run ``route-aaf8137``, and the figures come
+Release 1.2 is the layout of run ``route-299b8dc``, and the figures come
 from that run unless a table names another source. The run took the RTL
-frozen at commit d7df7ed from an empty build folder through synthesis and
-every layout stage, the ECO and final stages included, to the GDS and the
-hand-off views. The stages up to detailed routing ran with the scripts of
-commit c6d9b37 and the rest with those of aaf8137, which differ only in
-the ECO stage. The release run, ``make signoff SIGNOFF_ARGS=--release`` on
-that build with its views and record committed (commit 7befa08) and the
-locked limits beside the checkout, ended with::
+frozen at commit d7df7ed from an empty build folder on a clean clone
+through synthesis and every layout stage, the ECO and final stages
+included, to the GDS and the hand-off views. Every stage ran with the
+scripts of commit 299b8dc, with the chain-end bound and the hold margins
+that later commits made the defaults (``SCAN_END_BOUND=14``, margins of 7, 7
+and 11 ps), so the stage keys equal those of the release commit. The
+release run, ``make signoff SIGNOFF_ARGS=--release`` on that build with its
+views and record committed (commit ef7e5e4) and the locked limits beside
+the checkout, ended with::
 
-    SIGNOFF FAIL carnedd_rec (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+    SIGNOFF PASS carnedd_rec: 31 passed; not applicable: frozen, antenna, levels
 
-Release 1.1 is therefore not signed off. The ``faults`` check failed
-because one of its cases needs ``make check-targets`` to pass on the
-unbroken build, and on this layout ``check-targets`` misses the
-port-register target of ``core_clk`` on the last flops of chains 5 and 6
-(section Clocks). Its other ten items passed. Both misses stand in the
-pending list, and a release admits none. ``frozen``, ``antenna`` and
-``levels`` have nothing to judge in this block, as in release 1.0.
 ``lock`` found the limits equal to their locked copy, ``rebuilt`` found
 every committed view and checksum equal to the one just built, and
-``record`` found every figure within 2% of the record. Of the project's
-own checks in the same command, the four-state check, the scan shift
-simulation, the floorplan check, the check-unit loop, the hold-buffer
-targets and the six proofs passed, and only ``check-targets`` failed.
+``record`` found every figure within 2% of the record. ``frozen``,
+``antenna`` and ``levels`` have nothing to judge in this block, as in
+earlier releases. The project's own checks in the same command (the
+four-state check, the scan shift simulation, the floorplan check,
+``check-targets``, the check-unit loop, the hold-buffer targets and the six
+proofs) all passed.
 
-Release 1.0 is commit 99db099, built by run ``route-126d9fc``. Against it,
-release 1.1 orders the scan chains from the clock tree, repairs hold with
-the margins derived in the specification (section Hold margins), and hands
-over reproducible GDS and SPEF files with their checksums committed. The
-RTL, the outline, the pins and the power grid are those of release 1.0.
-Each table names the check or the file that its figures come from, so that
-a later run can replace them table by table.
+Release 1.1 (commit 0c8743b, run ``route-aaf8137``) is not signed off. The
+walk from the clock tree ended chains 5 and 6 on two registers 42.0 ps
+after the ``core_clk`` mean at SS, beyond the 30 ps that port registers are
+held to, so ``check-targets`` failed and with it one case of ``faults``.
+Release 1.2 bounds the clock arrival of every chain end at the clock tree
+stage and derives all three hold margins from release 1.1's measured
+losses. The RTL, the outline, the pins and the power grid are those of
+release 1.0 (commit 99db099, run ``route-126d9fc``). Each table names the
+check or the file that its figures come from, so that a later run can
+replace them table by table.
 
 Hand-off views
 ==============
@@ -49,7 +49,7 @@ Hand-off views
 ``build/handoff``. The text views (the LEF abstract, both Liberty views and
 both SDC files) are also committed in ``views/`` with the file
 ``SHA256SUMS``, and chip integration takes them from there. The committed
-files are those that ``route-aaf8137`` built. The GDS, the netlist and the
+files are those that ``route-299b8dc`` built. The GDS, the netlist and the
 SPEF files are not committed. ``make handoff`` builds them from a checkout,
 and ``SHA256SUMS`` holds their SHA-256 sums, so that a rebuilt file can be
 compared with the one handed over.
@@ -105,44 +105,59 @@ Outline and layers
      - 217.458 x 163.080 um, 2.16 um inside the die on every side
      - flow settings
    * - Standard cells
-     - 63,130 without fill, decap and taps, 8,981 um2
-     - signoff ``placement``, ``route-aaf8137``
+     - 63,035 without fill, decap and taps, 8,974 um2
+     - signoff ``placement``, ``route-299b8dc``
    * - Macros
      - nine SRAMs, 10,238 um2
-     - signoff ``placement``, ``route-aaf8137``
+     - signoff ``placement``, ``route-299b8dc``
 
-Signals are routed on M2 to M7, and M1 carries only the cells' own pins. The
-clock tree is routed on M4 to M7. M8 and M9 carry the power grid only, and
-the supply pins are the block's M9 straps. Sign-off found no signal net
-above M7 and no supply net above M9.
+Signals are routed on M2 to M7, and M1 carries only the cells' own pins.
+The clock trunks run mainly on M4 and M5, with short pieces on M2 and M3
+(release 1.1). M8 and M9 carry the power
+grid only, and the supply pins are the block's M9 straps. Sign-off found no
+signal net above M7 and no supply net above M9.
+
+The clock tree builder gives the root and trunk nets of each tree (39
+nets) a non-default rule of default width and double spacing on every
+layer. The leaf nets are routed at default spacing. Detailed routing keeps
+the rule on every wire that it routes under it, and the ECO stage, which
+routes every net again, keeps it too. At each cell pin the router tapers
+the rule, so the last stretch to the M1 pin of a clock buffer or gate keeps
+only the default spacing to the rails, neighbouring cells and signal wires.
+The clock trunks therefore keep their double spacing everywhere except at
+pin access. On release 1.2 ``make ndr-spacing`` found 194 such gaps (90 on
+M1, 104 on M2), none on a ruled wire and none under the technology's
+minimum spacing. When the router reads a routed database back, it checks
+the tapered stretches at the rule's spacing and reports them as spacing
+violations (102 on release 1.0), which the sign-off routing check does not.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Use
-     - Signal wiring (um), ``route-aaf8137``
+     - Signal wiring (um), ``route-299b8dc``
    * - M1
      - cell pins, supply rails
      - 0
    * - M2
      - signals, supply rails
-     - 105,271
+     - 105,063
    * - M3
      - signals
-     - 145,635
+     - 145,163
    * - M4
      - signals, clock
-     - 118,660
+     - 118,635
    * - M5
      - signals, clock, supply straps, north and south pins
-     - 34,122
+     - 35,237
    * - M6
      - signals, clock, supply straps, pass-through pins
-     - 62,156
+     - 62,271
    * - M7
      - signals, clock, supply straps
-     - 3,135
+     - 3,052
    * - M8
      - supply mesh
      - 0
@@ -152,7 +167,7 @@ above M7 and no supply net above M9.
 
 .. figure:: ../runs/pictures/placement.png
 
-   Placement of release 1.1 (run ``route-aaf8137``) by unit, drawn from its
+   Placement of release 1.2 (run ``route-299b8dc``) by unit, drawn from its
    final database by ``scripts/layout_picture.py``, with the hold buffers of
    its ECO stage.
    Registers carry their unit in their names, and every other cell takes
@@ -174,8 +189,8 @@ Pin map
 Every signal pin is a rectangle at the die edge, 0.48 um deep: 0.024 um wide
 on M5 on the north and south edges, 0.032 um wide on M6 on the west and east
 edges. The tables below are the output of ``python3 scripts/pin_map.py
-build/flow/final.def`` on the final database of ``route-aaf8137``, equal to
-that of release 1.0, and are replaced by its output after a later run.
+build/flow/final.def`` on the final database of ``route-299b8dc``, equal to
+those of releases 1.0 and 1.1, and are replaced by its output after a later run.
 
 .. list-table::
    :header-rows: 1
@@ -501,18 +516,18 @@ these insertion delays.
      - ``core_clk`` mean arrival (ps)
      - ``axil_clk`` mean arrival (ps)
    * - SS
-     - 301.2
-     - 298.4
+     - 301.4
+     - 297.9
    * - TT
-     - 224.8
-     - 217.3
+     - 225.0
+     - 216.9
    * - FF
-     - 181.3
-     - 171.0
+     - 181.4
+     - 170.6
 
 These are the mean arrivals at the registers from the clock pins, as
-``signoff`` measured them on ``route-aaf8137`` (``clocks``), which also read
-a clock-pin slew of at most 42.4 ps at TT against 60 ps. On the same layout
+``signoff`` measured them on ``route-299b8dc`` (``clocks``), which also read
+a clock-pin slew of at most 43.8 ps at TT against 60 ps. On the same layout
 ``make check-targets`` measured the spread of each tree at SS and FF.
 
 .. list-table::
@@ -527,42 +542,43 @@ a clock-pin slew of at most 42.4 ps at TT against 60 ps. On the same layout
    * - ``core_clk``
      - SS
      - 9,747
-     - 263.3 to 343.2
-     - 79.9
-     - -25.2 to +42.0
+     - 262.9 to 340.5
+     - 77.6
+     - -23.8 to +7.7
    * - ``core_clk``
      - FF
      - 9,747
-     - 161.9 to 216.1
-     - 54.3
-     - -13.4 to +34.9
+     - 161.7 to 214.0
+     - 52.3
+     - -13.8 to +9.9
    * - ``axil_clk``
      - SS
      - 621
-     - 284.1 to 307.9
-     - 23.8
-     - -12.6 to +9.5
+     - 283.8 to 307.3
+     - 23.4
+     - -12.6 to +9.3
    * - ``axil_clk``
      - FF
      - 621
-     - 162.6 to 178.1
-     - 15.5
-     - -8.0 to +7.1
+     - 162.4 to 177.3
+     - 14.9
+     - -7.8 to +6.7
 
 The specification holds every port register within 30 ps of its clock's
-mean arrival. Two of the 765 port registers of ``core_clk`` miss that
-target at SS and FF, and ``make check-targets`` fails on them:
-``u_decoder.stage_column[13][5]`` (+41.8 ps at SS, +34.7 ps at FF) and
-``u_decoder.stage_column[10][5]`` (+42.0 ps and +34.9 ps). The order from
-the clock tree made them the last flops of chains 5 and 6, so they now
-drive ``scan_out[5]`` and ``scan_out[6]``. Every other port register is
-within 30 ps at both corners, and those of ``axil_clk`` are within 12.6 ps.
-In release 1.0 the worst was 25.3 ps, at SS on ``core_clk``. ``signoff``
-holds port registers to 50 ps (``clocks``), and every output path, the
+mean arrival, and ``make check-targets`` passed with 23.8 ps at SS and
+13.8 ps at FF on ``core_clk`` and 12.6 ps on ``axil_clk``. The first and
+last flops of every scan chain are port registers too, behind ``scan_in``
+and ahead of ``scan_out``. In release 1.1 the last flops of chains 5 and 6
+lay 42.0 ps after the ``core_clk`` mean at SS. The clock tree stage now
+puts at each end a flop within 14 ps of the mean by its own estimate
+(specification, section Scan), and routed the chain ends lie between -18.4
+and +7.7 ps at SS (``make chain-ends``). In release 1.0 the worst port
+register was 25.3 ps from the mean, at SS on ``core_clk``. ``signoff`` holds
+port registers to 50 ps (``clocks``), and every output path, the
 scan outputs included, met its budget in ``slack``.
 
 The clock of each SRAM is taken from its own branch that arrives ahead of
-the ``core_clk`` mean, by 55.5 to 84.6 ps at SS and 34.1 to 50.6 ps at FF
+the ``core_clk`` mean, by 54.9 to 84.5 ps at SS and 34.2 to 51.1 ps at FF
 over the nine macros.
 
 Resets
@@ -720,7 +736,7 @@ In the functional mode the scan ports have budgets of 200 ps on
 scan shift mode every port has 2,000 ps on its chain's clock.
 
 ``make scan-sim`` shifted through all eight chains of the final netlist of
-``route-aaf8137`` in the order of ``scan_chains_cts.txt`` and passed, with
+``route-299b8dc`` in the order of ``scan_chains_cts.txt`` and passed, with
 no SRAM enabled.
 
 Power
@@ -741,22 +757,22 @@ stripes.
      - Source
    * - Total power, workload run, TT
      - 76.7 mW
-     - signoff ``power``, ``route-aaf8137``
+     - signoff ``power``, ``route-299b8dc``
    * - SRAMs, of the total
      - 48.2 mW (25.7 mW from the views, 22.5 mW added)
-     - signoff ``power``, ``route-aaf8137``
+     - signoff ``power``, ``route-299b8dc``
    * - Clock network
      - 7.8 mW
-     - signoff ``power``, ``route-aaf8137``
+     - signoff ``power``, ``route-299b8dc``
    * - Leakage
      - 1.3 mW
-     - signoff ``power``, ``route-aaf8137``
+     - signoff ``power``, ``route-299b8dc``
    * - Static IR drop, VDD
      - 2.26% (15.8 mV), at ``u_dec_mem``
-     - signoff ``ir``, ``route-aaf8137``
+     - signoff ``ir``, ``route-299b8dc``
    * - Static IR drop, VSS
      - 2.20% (15.4 mV), at ``u_dec_mem``
-     - signoff ``ir``, ``route-aaf8137``
+     - signoff ``ir``, ``route-299b8dc``
 
 The power comes from the bench's sustained workload at 1.0 GHz on the
 final netlist, with extracted parasitics at the typical corner (0.7 V),
@@ -801,31 +817,29 @@ the SRAMs, which have typical views only.
      - Setup, scan shift (ps)
      - Hold, both modes (ps)
    * - SS
-     - +31.4
-     - +5,831
-     - +27.9
+     - +15.7
+     - +5,829
+     - +30.1
    * - TT
-     - +58.6
-     - +5,859
-     - +16.8
+     - +56.6
+     - +5,857
+     - +17.5
    * - FF
-     - +72.6
-     - +5,873
-     - +8.7
+     - +70.8
+     - +5,871
+     - +7.6
 
-These are the worst slacks that ``signoff`` read on ``route-aaf8137``
-(``slack``), port paths included. At every corner the worst setup slack in
-the functional mode is the output path from ``axil_rst_n`` to
-``s_axil_rvalid``. The worst path between registers at SS runs inside the
-demapper, from ``u_demapper.lanes[1].u_lane.stage1_upper[2]`` to
-``u_demapper.lanes[1].u_lane.stage2_distance[31]``, with +48.9 ps. The
-worst hold paths are the same in both modes but differ by corner. At SS it
-is the input path from ``pass_in_data[118]`` to
-``u_pass_through.west_data[118]``, at TT a shift path from
-``u_pass_through.west_data[115]`` to the scan input of
-``u_demapper.lanes[0].u_lane.stage1_quadrature[0]``, and at FF the path
-from ``u_axil_regs.knot_register[3].value[1]`` to the data input of
-``u_demapper.slopes[23]``.
+These are the worst slacks that ``signoff`` read on ``route-299b8dc``
+(``slack``), port paths included. At SS the worst setup path in the
+functional mode runs inside the demapper, from ``u_demapper.lane_step[1]`` to
+``u_demapper.lanes[1].u_lane.stage1_upper[7]`` (+15.7 ps), and the output path from
+``axil_rst_n`` to ``s_axil_rvalid`` has +29.2 ps. At TT and FF that output
+path is the worst. The worst hold paths are the same in both modes but
+differ by corner. At SS it is the input path from ``pass_in_data[134]`` to
+``u_pass_through.west_data[134]``, at TT a shift path from
+``u_decoder.g_row[31].u_check.posterior_sign_delay[6]`` to the scan input
+of ``u_decoder.g_row[23].u_check.q_delay[0][4]``, and at FF the write data
+path from ``u_axil_regs.window_wdata[24]`` to ``u_base_mem``.
 
 Hold margin for flat timing
 ---------------------------
@@ -838,7 +852,7 @@ corner and in both modes, so that a flat chip run still meets hold.
 Three stages repair hold, each on its own parasitics and with its own
 margin, as the specification derives them (section Hold margins). The last
 is the ECO stage, which puts a delay buffer beside each endpoint that its
-extraction of the routed database reads under 10 ps of hold at any corner,
+extraction of the routed database reads under 11 ps of hold at any corner,
 and then routes every net again, which takes back part of that margin.
 
 .. list-table::
@@ -847,38 +861,39 @@ and then routes every net again, which takes back part of that margin.
    * - Stage
      - Parasitics
      - Margin (ps)
+     - Hold buffers, ``route-299b8dc``
      - Hold buffers, ``route-aaf8137``
-     - Hold buffers, ``route-126d9fc``
    * - Clock tree
      - placement estimate
-     - 10
+     - 7 (10 in release 1.1)
+     - 987
      - 1,278
-     - 3,209
    * - Global route
      - global-route estimate
-     - 12 (5 in release 1.0)
+     - 7 (12 in release 1.1)
+     - 34
      - 242
-     - 9
    * - ECO
      - extraction of the routed database
-     - 10 (15 in release 1.0)
+     - 11 (10 in release 1.1)
+     - 516
      - 109
-     - 3,277
    * - All
      -
      -
+     - 1,537
      - 1,629
-     - 6,495
 
 The counts come from ``make hold-buffers`` at FF on each final database.
-On ``route-aaf8137`` 168 of the buffers are on scan inputs, against 4,704
-in release 1.0, and about 85% of the 10,360 shift pairs share a clock leaf,
-against about 36%. The check holds the design to at most 470 buffers on
-scan inputs, 2,400 hold buffers in all and 64,000 standard cells, and it
-passed. The ECO stage found a worst hold slack of +5.7 ps at FF before its
-repair and +8.7 ps after routing again, and ``signoff`` then read +8.7 ps
-at FF, +16.8 ps at TT and +27.9 ps at SS. A flat chip run that reads the
-worst path 6 ps shorter still leaves it 2.7 ps of hold at FF.
+On ``route-299b8dc`` 144 of the buffers are on scan inputs (168 in release
+1.1 and 4,704 in release 1.0), and about 85% of the 10,360 shift pairs share a
+clock leaf. The check holds the design to at most 470 buffers on scan
+inputs, 2,400 hold buffers in all and 64,000 standard cells, and it passed.
+Release 1.0 needed 6,495 hold buffers. The ECO stage found a worst hold
+slack of +0.5 ps at FF before its repair and +7.6 ps after routing again,
+and ``signoff`` then read +7.6 ps at FF, +17.5 ps at TT and +30.1 ps at SS.
+A flat chip run that reads the worst path 6 ps shorter still leaves it
+1.6 ps of hold at FF.
 
 Estimates
 =========

@@ -156,6 +156,27 @@ worst corner. Area is standard cells plus macros.
      - none
      - none in 79 of 391 windows
      - 19,220
+   * - ``chain-end-2``
+     - 299b8dc scripts with ``SCAN_END_BOUND=14`` and hold margins of 7, 7
+       and 11 ps, on the placement of ``route-aaf8137``
+     - global route; stopped in detailed routing once the clean build had
+       reached the same point
+     - +9.9 (global route)
+     - 0.0
+     - not judged
+     - none
+     - not run
+     - not measured
+   * - ``route-299b8dc``
+     - d7df7ed RTL, 299b8dc scripts with the settings that ffafe7b made the
+       defaults, one clean build; release 1.2
+     - GDS, ECO stage and sign-off
+     - +15.7
+     - 0.0
+     - +7.6 (FF)
+     - none
+     - none in 79 of 391 windows
+     - 19,212
 
 Records
 =======
@@ -180,6 +201,13 @@ Records
   ``scan-order-1``, and what the ECO stage's margin still cost there.
 * ``hold-margins.rst``: the loss of hold slack from each stage's parasitics
   to the routed extraction, and the margins derived from it.
+* ``chain-ends.rst``: the bound on each chain's first and last flop, its
+  derivation from ``route-aaf8137``, and the chain ends of ``route-299b8dc``
+  at the clock tree and routed.
+* ``ndr-spacing.rst``: the clock trunks' double spacing, the router's
+  tapering at pins, and the 102 markers at read-back.
+* ``release-1.2.rst``: the build, record and release runs of
+  ``route-299b8dc``, and the checksums.
 * ``eco-incremental.rst``: the second attempt at routing only the changed
   nets in the ECO stage, its cause and its failure.
 * ``release-1.0.rst``: the release run on the committed views, with the
@@ -190,8 +218,8 @@ Records
   the endpoint that they serve, and their causes.
 * ``check-unit-loop.txt``: the check-unit loop at SS, from
   ``make check-unit-loop``.
-* ``pictures/placement.png``: the placement of ``route-aaf8137`` by unit.
-* ``pictures/routed.png``: the routed design of ``route-aaf8137``, signal
+* ``pictures/placement.png``: the placement of ``route-299b8dc`` by unit.
+* ``pictures/routed.png``: the routed design of ``route-299b8dc``, signal
   wiring on M2 to M7, supply mesh hidden.
 * ``function.rst``: bench, coverage and mutants under ``signoff``.
 * ``pictures/placed.png``: the placed design of ``place-2-lanes``, supply

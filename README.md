@@ -11,7 +11,7 @@ is no hierarchy and so no flat-versus-hierarchical timing comparison.
 
 ![placement by unit](runs/pictures/placement.png)
 
-The placement of run `route-aaf8137` by unit, with the nine SRAMs named:
+The placement of run `route-299b8dc` by unit, with the nine SRAMs named:
 message memories on the west edge, posterior banks on the east, quadrature
 and syndrome buffers on the north, decision and base-matrix memories on the
 south. The routed view is `runs/pictures/routed.png`.
@@ -19,42 +19,41 @@ south. The routed view is `runs/pictures/routed.png`.
 The RTL is frozen at commit d7df7ed, with the outline: core 217.458 x
 163.080 um (35,463 um2), die 221.778 x 167.400 um (37,126 um2).
 
+## Release 1.2
+
+Release 1.2 is the commit that adds its release record. Its layout is
+run `route-299b8dc`, built once from an empty build folder on a clean clone,
+on the frozen RTL, from synthesis to GDS with the scripts of commit 299b8dc.
+The stages ran with `SCAN_END_BOUND=14` and hold margins of 7, 7 and 11 ps,
+which later commits made the defaults, so the stage keys equal those of
+the release commit.
+
+- `signoff run --record` on commit f5e6610 (views committed) ended with
+  `SIGNOFF PASS carnedd_rec: 30 passed; not applicable: frozen, antenna,
+  levels, record`, in 31 min.
+- The release run, `make signoff JOBS=12 SIGNOFF_ARGS=--release` on
+  commit ef7e5e4 with the lock beside the checkout, ended with
+  `SIGNOFF PASS carnedd_rec: 31 passed; not applicable: frozen, antenna, levels`, and every one of the project's own checks passed
+  (`runs/release-1.2.rst`).
+
+Against release 1.1, the clock tree stage puts at each end of every scan
+chain a flop whose clock arrives within 14 ps of its clock's mean at SS and
+FF (specification, section Scan), and the three hold margins come from
+release 1.1's own losses (specification, section Hold margins).
+`views/SHA256SUMS` names the GDS, SPEF and netlist of `route-299b8dc`.
+
 ## Release 1.1
 
-Release 1.1 is commit 0c8743b, which completes its records. Its layout is
-run `route-aaf8137`, built from an empty build folder on the frozen RTL,
-with the scripts of commit c6d9b37 up to detailed routing and those of
-aaf8137 from the ECO stage on (they differ only in the ECO stage). The chains are ordered from the clock
-tree, and the hold margins are derived from the measured loss to the
-routed extraction. The ECO stage still routes every net again.
-
-**Release 1.1 is not signed off.** `make check-targets` fails
-`port_register_skew` on two registers, `u_decoder.stage_column[13][5]` and
-`[10][5]`, whose clocks arrive 42.0 ps after the `core_clk` mean at SS
-against the specification's 30 ps. The walk from the clock tree made them
-the last flops of chains 5 and 6, so they drive `scan_out[5]` and
-`scan_out[6]` and count as port registers. Because that check fails on a
-clean copy, sign-off's `faults` check cannot judge the fault planted in it
-(`targets_slvt_share`). Both stand in `signoff/pending`. Every other check
-passed:
-
-- `signoff run --record` on the build with the committed views (commit
-  a4124c3) ended with `SIGNOFF FAIL carnedd_rec (not signed off): 29
-  passed; failed: faults; not applicable: frozen, antenna, levels, record`.
-  `lock` and `rebuilt` passed, so the committed views and checksums equal
-  the built ones.
-- The release run, `make signoff JOBS=12 SIGNOFF_ARGS=--release` on
-  commit 7befa08 with the lock beside the checkout and the build of
-  `route-aaf8137`, ended with `SIGNOFF FAIL carnedd_rec (not signed off):
-  30 passed; failed: faults; not applicable: frozen, antenna, levels`. A
-  release admits no open item, so the pending row counts as a failure
-  there. `record` found all 18 figures within 2% of `runs/signoff.csv`.
-  Of the project's own checks in that run, only `check-targets` failed
-  (`runs/release-1.1.rst`).
-
-The GDS is written without time stamps and the SPEF copies with an empty
-`*DATE` line, so `views/SHA256SUMS` names the GDS, SPEF and netlist of
-`route-aaf8137`, and a rebuild gives the same sums.
+Release 1.1 is commit 0c8743b, with layout run `route-aaf8137`. **It is not
+signed off.** The walk from the clock tree made two registers,
+`u_decoder.stage_column[13][5]` and `[10][5]`, the last flops of chains 5
+and 6. They drive `scan_out[5]` and `scan_out[6]`, so they count as port
+registers, and their clocks arrive 42.0 ps after the `core_clk` mean at SS
+against the specification's 30 ps. `make check-targets` failed on them,
+and sign-off's `faults` could not judge the fault planted in that check.
+Its release run ended with `SIGNOFF FAIL carnedd_rec (not signed off): 30
+passed; failed: faults; not applicable: frozen, antenna, levels`
+(`runs/release-1.1.rst`). Release 1.2 replaces it.
 
 ## Release 1.0
 
@@ -64,31 +63,40 @@ not applicable: frozen, antenna, levels` (`runs/release-1.0.rst`).
 
 ## Hold buffer recovery
 
-Release 1.0 against release 1.1, from `make hold-buffers` at FF,
-`make shift-wire` and the sign-off report of each run:
+Releases 1.0, 1.1 and 1.2, from `make hold-buffers` at FF, `make shift-wire`
+and the sign-off report of each run:
 
-| Figure | 1.0 (`route-126d9fc`) | 1.1 (`route-aaf8137`) | Target of 1.1 |
-|---|---|---|---|
-| Hold buffers on scan inputs | 4,704 | 168 | at most 470 |
-| Hold buffers on port registers | 928 | 862 | |
-| Hold buffers on crossings | 317 | 289 | |
-| Hold buffers on SRAM inputs | 233 | 173 | |
-| Other hold buffers | 313 | 137 | |
-| All hold buffers (clock tree, global route, ECO) | 6,495 (3,209, 9, 3,277) | 1,629 (1,278, 242, 109) | at most 2,400 |
-| Standard cells without fill, decap and taps | 67,987 | 63,130 | at most 64,000 |
-| Cell area | 9,334 um2 | 8,981 um2 | |
-| Power (TT, workload activity) | 77.5 mW | 76.7 mW | no higher |
-| Shift hops, sum of QN to SI distances | 29,747 um | 25,053 um | |
-| Routed wire of nets that only shift | 4,683 um | 985 um | |
-| Routed wire of QN nets that also feed logic | 74,997 um | 72,743 um | |
-| All routed wire | 474,744 um | 468,979 um | |
-| Setup at SS, `func` | +17.5 ps | +31.4 ps | at least +10 ps |
-| Hold, worst corner and mode | +9.1 ps (FF) | +8.7 ps (FF) | at least +6 ps |
-| ECO stage run time | 2,110 s | 2,038 s | |
+| Figure | 1.0 (`route-126d9fc`) | 1.1 (`route-aaf8137`) | 1.2 (`route-299b8dc`) | Target of 1.2 |
+|---|---|---|---|---|
+| Hold buffers on scan inputs | 4,704 | 168 | 144 | at most 470 |
+| Hold buffers on port registers | 928 | 862 | 872 | |
+| Hold buffers on crossings | 317 | 289 | 270 | |
+| Hold buffers on SRAM inputs | 233 | 173 | 112 | |
+| Other hold buffers | 313 | 137 | 139 | |
+| All hold buffers (clock tree, global route, ECO) | 6,495 (3,209, 9, 3,277) | 1,629 (1,278, 242, 109) | 1,537 (987, 34, 516) | at most 2,400 |
+| Hold margins (clock tree, global route, ECO) | 10, 5, 15 ps | 10, 12, 10 ps | 7, 7, 11 ps | |
+| Standard cells without fill, decap and taps | 67,987 | 63,130 | 63,035 | at most 64,000 |
+| Cell area | 9,334 um2 | 8,981 um2 | 8,974 um2 | |
+| Power (TT, workload activity) | 77.5 mW | 76.7 mW | 76.7 mW | at most 77.5 mW |
+| Port registers from the clock mean, SS | 25.3 ps | 42.0 ps | 23.8 ps | at most 30 ps |
+| Shift hops, sum of QN to SI distances | 29,747 um | 25,053 um | 25,042 um | |
+| Routed wire of nets that only shift | 4,683 um | 985 um | 689 um | |
+| Routed wire of QN nets that also feed logic | 74,997 um | 72,743 um | 73,294 um | |
+| All routed wire | 474,744 um | 468,979 um | 469,421 um | |
+| Setup at SS, `func` | +17.5 ps | +31.4 ps | +15.7 ps | at least +10 ps |
+| Hold, worst corner and mode | +9.1 ps (FF) | +8.7 ps (FF) | +7.6 ps (FF) | at least +6 ps |
+| ECO stage run time | 2,110 s | 2,038 s | 1,940 s | |
+
+With the lower margins the clock tree and global route stages add 493 fewer
+buffers and the ECO stage 407 more, since it now repairs the endpoints that
+the earlier stages leave between 7 and 11 ps (`runs/hold-margins.rst`).
+Setup at SS fell from +31.4 to +15.7 ps, on a register path inside the
+demapper (`u_demapper.lane_step[1]` to a lane 1 stage 1 register). Its
+cause was not traced, and it stays above the 10 ps target.
 
 ## Targets and results
 
-Figures come from run `route-aaf8137` and its sign-off report, unless
+Figures come from run `route-299b8dc` and its sign-off report, unless
 another run is named.
 
 | Target | Specification | Measured | Run |
@@ -96,26 +104,26 @@ another run is named.
 | Frame cycles, densest code, 10 iterations, early stop off | at most 31,000 + 8,192 / lanes = 35,096 | 20,196 for the first frame after reset (262 cycles of loading included); 19,934 for each sustained frame | signoff `bench`, bench `workload` (`bench_frame_cycles`) |
 | Frame cycles, adversarial and dual-diagonal orders | at most 35,096 | 29,780 and 29,596 (first frames; sustained frames 29,518 and 29,334) | bench `r1` and the model, commit d7df7ed |
 | Write-back distance | at most 15 | 14 | signoff `bench`, bench `workload` (`bench_writeback_cycles`) |
-| Check-unit loop at SS, no exception | closed in one cycle | +311.3 ps worst (unit 28), +311.3 to +403.0 ps over the 32 units, no exception on any | `make check-unit-loop` |
+| Check-unit loop at SS, no exception | closed in one cycle | +310.2 ps worst (unit 28), +310.2 to +404.4 ps over the 32 units, no exception on any | `make check-unit-loop` |
 | `DEMAP_LANES` | 2 to 8, nearest 50,000 cells | 2 | `runs/synthesis-cell-count.rst` |
-| Standard cells | about 50,000; planned size corrected to about 61,000 synthesized and 68,000 routed (specification, Planned size) | 60,926 synthesized, 63,130 routed without fill, decap and taps | signoff `size`, `make hold-buffers` |
-| Clock | 1.0 GHz (`core_clk`), 500 MHz (`axil_clk`) | setup +31.4 ps at SS in `func`, +5.83 ns in `scan_shift` | signoff `slack` |
-| Hold, every corner and mode | met, with at least 6 ps kept for flat chip timing | +8.7 ps at FF, +16.8 ps at TT, +27.9 ps at SS, in both modes | signoff `slack` |
+| Standard cells | about 50,000; planned size corrected to about 61,000 synthesized and 68,000 routed (specification, Planned size) | 60,926 synthesized, 63,035 routed without fill, decap and taps | signoff `size`, `make hold-buffers` |
+| Clock | 1.0 GHz (`core_clk`), 500 MHz (`axil_clk`) | setup +15.7 ps at SS in `func`, +5.83 ns in `scan_shift` | signoff `slack` |
+| Hold, every corner and mode | met, with at least 6 ps kept for flat chip timing | +7.6 ps at FF, +17.5 ps at TT, +30.1 ps at SS, in both modes | signoff `slack` |
 | Slew, capacitance, clock checks, port budgets | signoff | passed | signoff `electrical`, `clocks` |
-| Port registers from the clock mean | within 30 ps | **missed**: 42.0 ps at SS and 34.9 ps at FF on the last flops of chains 5 and 6; the other 763 within 30 ps | `make check-targets` |
-| SRAM clock lead | about 60 ps at SS | 55.5 to 84.6 ps at SS, 34.1 to 50.6 ps at FF | `make check-targets` |
-| Clock insertion and skew, `core_clk` | measured | 301.2 ps mean and 79.9 ps skew at SS | `make check-targets` |
+| Port registers from the clock mean | within 30 ps | 23.8 ps at SS and 13.8 ps at FF (`core_clk`), 12.6 ps (`axil_clk`); chain ends within -18.4 to +7.7 ps at SS | `make check-targets`, `make chain-ends` |
+| SRAM clock lead | about 60 ps at SS | 54.9 to 84.5 ps at SS, 34.2 to 51.1 ps at FF | `make check-targets` |
+| Clock insertion and skew, `core_clk` | measured | 301.4 ps mean and 77.6 ps skew at SS | `make check-targets` |
 | Utilization at floorplan | 53% | 52.95% | `make check-floorplan` |
 | Core outline | 4:3, fixed at RTL freeze | 217.458 x 163.080 um, die 37,126 um2 (goal at most 37,126) | signoff `goals` |
 | SLVT share | at most 35% | 5.5% | `make check-targets` |
 | Static IR drop | at most 3% | VDD 2.26%, VSS 2.20% | signoff `ir` |
-| Power | reported; 1.1 no higher than 1.0 | 76.7 mW (goal at most 77.5 mW) | signoff `power`, `goals` |
+| Power | reported; at most 77.5 mW (goal) | 76.7 mW (goal at most 77.5 mW) | signoff `power`, `goals` |
 | DRC, LVS, routing, antennas | signoff | passed (DRC on 79 of 391 windows) | signoff `drc`, `lvs`, `routing` |
 | Equivalence, gate-level bench, crossings | signoff | passed | signoff `equiv`, `gatesim`, `crossings` |
 | Scan shift through all eight chains | passes | passes, no SRAM enabled | `make scan-sim` |
 | Line and branch coverage | 90% | 98.6% and 98.1% | signoff `coverage` |
 | Mutants | signoff's draw | 29 of 30, control 18 of 20; the three survivors proved to change no port | signoff `mutants`, `make formal` |
-| Faults of the project | each caught | 10 of 11; `targets_slvt_share` not judged, because its check fails on the clean copy | signoff `faults` |
+| Faults of the project | each caught | 11 of 11 | signoff `faults` |
 | Four-state check after reset | no control output unknown | none in 400 cycles | `make xcheck` |
 
 ## State
@@ -124,17 +132,15 @@ Closed: the specification and interface, the reference model and cases,
 the full RTL at two lanes (frozen at d7df7ed), the testbench (12 runs pass
 bit-exact), coverage, the mutant proofs, constraints for `func` and
 `scan_shift`, and the flow from synthesis to GDS: scan flops and chains
-ordered from the clock tree, the power grid, a clock tree with one
-isolated branch for each SRAM, repair at global route, detailed routing
-with fill, the ECO stage, the final views and the hand-off views. The text
-views and the checksums that chip integration reads are committed in
-`views/`, and sign-off compares them with the rebuilt ones.
+ordered from the clock tree with bounded chain ends, the power grid, a
+clock tree with one isolated branch for each SRAM, repair at global route,
+detailed routing with fill, the ECO stage, the final views and the
+hand-off views. The text views and the checksums that chip integration
+reads are committed in `views/`, and sign-off compares them with the
+rebuilt ones. The pending list is empty.
 
 What is open or rests on estimates:
 
-- Port register skew on the last flops of chains 5 and 6 (above), listed in
-  `signoff/pending`. The chain walk needs a bound on the arrival of the
-  leaf that it ends on.
 - The DRC deck ran on a sample of 79 of the die's 391 windows, as signoff
   draws it.
 - The SRAM timing and power rest on the kit's typical-only views, so paths
@@ -143,12 +149,13 @@ What is open or rests on estimates:
   Extraction rewrites every routed wire in place, which was the cause of
   the open connections. With the wires copied aside, the router kept them
   but stopped on DRT-1231 at an untouched pin beside a new buffer
-  (`runs/eco-incremental.rst`). It costs 34 minutes and 31 GB.
-- The clock tree and global route margins (10 and 12 ps) come from release
-  1.0's losses. With the chains in clock order, run `scan-order-1` measured
-  lower losses (7.3 and 6.9 ps). At the final extraction, 141 of the 242
-  buffers of global route serve endpoints that would have met hold and its
-  margin without them.
+  (`runs/eco-incremental.rst`). It costs 32 minutes and 30 GB.
+- The clock trunks keep their double spacing except where the router
+  tapers it at cell pins (194 gaps, none on a ruled wire). A router that
+  reads a routed database back reports those tapered stretches
+  (`runs/ndr-spacing.rst`).
+- The chain-end bound and the hold margins each rest on losses measured on
+  one or two runs of the same tree.
 
 ## Use
 
