@@ -3,7 +3,7 @@ Release 1.2
 ===========
 
 Release 1.2 is the layout of run ``route-299b8dc`` with the views committed
-from it, and the commit that adds this record. It is
+from it, and commit a7e931b, which completes this record. It is
 built on the frozen RTL (d7df7ed) with two changes to the clock tree and
 repair stages. The clock tree stage puts at each end of every scan chain a
 flop whose clock arrives within 14 ps of its clock's mean at SS and FF

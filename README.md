@@ -21,7 +21,7 @@ The RTL is frozen at commit d7df7ed, with the outline: core 217.458 x
 
 ## Release 1.2
 
-Release 1.2 is the commit that adds its release record. Its layout is
+Release 1.2 is commit a7e931b, which completes its records. Its layout is
 run `route-299b8dc`, built once from an empty build folder on a clean clone,
 on the frozen RTL, from synthesis to GDS with the scripts of commit 299b8dc.
 The stages ran with `SCAN_END_BOUND=14` and hold margins of 7, 7 and 11 ps,
