@@ -24,6 +24,7 @@ include flow/handoff.mk
 include flow/margins.mk
 include flow/ndr.mk
 include flow/offsets.mk
+include eco/eco1.mk
 
 # model
 model-test:
