@@ -101,24 +101,31 @@ early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out $(BUILD)/signoff-early
 
 # whole sign-off
-# The layout is rebuilt to GDS with its hand-off views, then signoff and
-# the project's own checks run, each even when an earlier one failed. Only
-# SIGNOFF PASS counts as passed, since SIGNOFF OPEN still has misses on the
-# pending list. signoff compares the views in views/ with the ones just
-# built. The line that calls $(MAKE) runs even under make -n, so it holds
-# only the sub-makes, which inherit -n.
+# The layout is rebuilt to GDS with its hand-off views, and so is ECO 1 on
+# top of it. Then signoff runs on both side by side, and the project's own
+# checks after it, each even when an earlier one failed. Only SIGNOFF PASS counts as passed,
+# since SIGNOFF OPEN still has misses on the pending list. signoff compares
+# the views in views/ with the ones just built. The line that calls
+# $(MAKE) runs even under make -n, so it holds only the sub-makes, which
+# inherit -n.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
-SIGNOFF_CHECKS := xcheck scan-sim check-floorplan check-targets check-unit-loop hold-buffers formal
+SIGNOFF_ECO1_OUT := $(BUILD)/signoff/$(TOP)_eco1
+SIGNOFF_CHECKS := xcheck scan-sim check-floorplan check-targets check-unit-loop hold-buffers formal eco1-checks
 
-signoff: $(FLOW_BUILD)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_SUMS)
-	-@signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1
+signoff: $(FLOW_BUILD)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_SUMS) $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/synth.v
+	$(MAKE) --no-print-directory eco1-handoff
+	-@signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 & \
+	signoff run $(ECO1_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_ECO1_OUT) > $(BUILD)/signoff-eco1.log 2>&1 & \
+	wait
 	@tail -1 $(BUILD)/signoff.log
+	@tail -1 $(BUILD)/signoff-eco1.log
 	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
 	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || { echo "signoff did not pass, see $(BUILD)/signoff.log"; exit 1; }
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff-eco1.log || { echo "signoff did not pass on ECO 1, see $(BUILD)/signoff-eco1.log"; exit 1; }
 
 # checks, views and pictures on a build folder without layout, and make -n
 check-read-only:
@@ -126,7 +133,7 @@ check-read-only:
 
 # the continuous-integration sequence
 # The checks on place.odb come after place, which builds it.
-ci: model-test cases-check check-read-only xcheck xcheck-bad function place flow-ci-checks check-floorplan early
+ci: model-test cases-check check-read-only xcheck xcheck-bad function eco1-bench place flow-ci-checks check-floorplan early
 
 clean:
 	rm -rf $(BUILD)/*

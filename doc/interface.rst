@@ -257,6 +257,12 @@ Registers
 The registers are in the ``axil_clk`` domain. Addresses are byte addresses;
 every register is 32 bits, and reads of unused bits return 0.
 
+ECO 1 (release 1.3) changes release 1.2 in the registers only. It adds
+SLICE_FAILED01 and SLICE_FAILED23, so that software can keep a failure rate
+for each slice, and raises the version in ID to 2 so that software can tell
+that they are there. Every other register, every port, the frame cycle
+count and the write-back bound are unchanged.
+
 .. list-table::
    :header-rows: 1
 
@@ -268,8 +274,9 @@ every register is 32 bits, and reads of unused bits return 0.
    * - 0x000
      - ID
      - RO
-     - 0x4352_01xx
-     - [31:16] 0x4352, [15:8] version 1, [7:0] ``DEMAP_LANES``
+     - 0x4352_02xx
+     - [31:16] 0x4352, [15:8] version (1 in release 1.2, 2 from ECO 1),
+       [7:0] ``DEMAP_LANES``
    * - 0x004
      - CTRL
      - RW
@@ -313,6 +320,17 @@ every register is 32 bits, and reads of unused bits return 0.
      - 0
      - iterations run by slice ``s`` of the last decoded pair in bits
        ``8s+4:8s``
+   * - 0x024
+     - SLICE_FAILED01
+     - RO
+     - 0
+     - ECO 1: key frames sent with slice 0 failed in [15:0], with slice 1
+       failed in [31:16]
+   * - 0x028
+     - SLICE_FAILED23
+     - RO
+     - 0
+     - ECO 1: the same for slice 2 in [15:0] and slice 3 in [31:16]
    * - 0x040 + 4s
      - SLICE0 to SLICE3
      - CFG
@@ -344,7 +362,11 @@ The counters and FRAME_CYCLES, WRITEBACK_CYCLES, ITERATIONS and STATUS bits
 [7:1] are kept in the core domain. They are cleared by ``core_rst_n`` and
 kept through an AXI reset alone, and the counters wrap. FRAMES and FAILED
 step at each key frame's last beat and can be read one cycle later.
-FRAME_CYCLES is the number of ``core_clk`` edges between the transfers of the
+The four 16-bit slice failure counters of SLICE_FAILED01 and
+SLICE_FAILED23 follow the same rules. Counter ``s`` steps at each key
+frame's last beat when slice ``s`` of that frame failed, which is the
+frame's STATUS bit ``4+s``, so FAILED steps exactly when at least one of
+them steps. FRAME_CYCLES is the number of ``core_clk`` edges between the transfers of the
 two last beats. ITERATIONS and STATUS bits [7:4] are updated when a key frame
 starts, so they describe that frame. WRITEBACK_CYCLES reads 14 with the
 decoder pipeline of the specification. STATUS bit 1 is 1 while a pair has

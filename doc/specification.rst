@@ -664,3 +664,101 @@ M8 and M9 carry power only, with the supply pins on M9. The grid has rails
 on M1 and M2, straps on M5 and M6 every 10.8 um and on M7 every 21.6 um,
 and an M8 and M9 mesh at 21.6 um, each layer joined to the next. Over each
 SRAM, M5 straps every 2.16 um pick up its M4 supply stripes.
+
+ECO 1 (release 1.3)
+===================
+
+ECO 1 adds the four slice failure counters of the interface description
+(registers SLICE_FAILED01 and SLICE_FAILED23, and version 2 in ID) to the
+routed database of release 1.2, run ``route-299b8dc``. The RTL, the
+testbench and the scripts of release 1.2 stay as they are, so that ``make``
+still rebuilds its database. The RTL, model, case and testbench changes are
+the patch ``eco/eco1.patch``, which ``make eco1-src`` applies to a copy of
+the design, and the ECO stage is a script on the base's final database.
+
+Function
+--------
+
+In the patched RTL the key output keeps the counters beside FRAMES and
+FAILED. Counter ``s`` steps at the edge at which FRAMES steps (one cycle
+after the transfer of the last beat) when bit ``s`` of the frame's failed
+slices is 1. The frame control updates those bits when a key frame starts,
+and the next key frame can only start once the key output is idle, which
+is after that edge, so the bits belong to the frame that ends. The
+register slave maps words 9 and 10 to the counters and reads version 2 at
+word 0.
+
+Gate-level change
+-----------------
+
+The patched RTL is synthesized with the base's settings
+(``make eco1-synth``). Its registers are the base's, under the same names,
+plus the 64 counter bits. Compared register by register with the base,
+the next-state functions that change are those of the counters, of
+``s_axil_rdata[31:0]`` and of ``s_axil_rresp[1]``. A write of 0x024 or
+0x028 got SLVERR before the change and still does, so no register on the
+write path changes.
+
+The change is therefore written as a small module, ``eco/eco1_patch.v``,
+in terms of the base's register outputs and the present D nets of the 33
+read-data registers. In the READ state of the slave, word 9 or 10 loads a
+counter pair in place of the 0 that the base loads for an unmapped word,
+and clears the SLVERR bit, and word 0 loads version 2. Synthesis recodes
+the slave's state machine one-hot, with IDLE, WRITE_RESPONSE, READ, WRITE,
+READ_RESPONSE and WINDOW in bits 0 to 5, so READ is ``state[2]``. The
+base's flops have only QN, so the patch takes each register output
+inverted. Yosys maps the module on its own to the base's LVT cells at SS
+(``make`` writes ``patch_cells.tcl`` from it), and the layout stage puts the
+base's scan flop, SDFHx1, in place of each DFFHQNx1. The flops take the
+names that synthesis of the patched RTL gives the counter bits, so that
+equivalence pairs them with their registers. Equivalence of the final
+netlist against the resynthesized patched RTL is the sign-off check that
+proves the patch.
+
+Placement, clock and scan
+-------------------------
+
+Each new cell starts at the mean position of the placed cells that it
+connects to, and the mean is taken again over its new neighbours until the
+positions settle. Fill and decap cells are taken out of a window 6 um round
+the new cells, every other cell is locked, and legalization places the new
+cells with one free site on either side, so that the pins of the cells
+beside them keep their access. Fill and decap cells that overlap no new
+cell are put back with their names and places, and the gaps get new fill.
+No start cell therefore moves or goes.
+
+Each new flop joins the nearest leaf of the core clock's register tree
+that has no clock gate between it and ``core_clk``, at most four new flops
+to a leaf, so that the leaf's slew and the arrival at its other flops stay
+close to the base's.
+
+The new flops go on the core clock's chains 0 to 6 so that those chains
+stay balanced to within one flop: the 9,747 flops of the base and the 64
+new ones give one chain of 1,402 flops and six of 1,401. Each chain takes
+its share as one run, cut in at the hop of the chain whose midpoint lies
+nearest the run's flops, in nearest-neighbour order from the launching
+flop. Both ends of every chain therefore stay as they are, and the chain
+end bound of the Scan section holds as in the base. The stage writes the
+new listing (``scan_chains.txt`` in the ECO's build folder), and each new
+flop takes its scan enable from the flop that launches into its run.
+
+Routing and repair
+------------------
+
+Only the changed nets are routed. Incremental global routing starts before
+the edits, every net whose pins, masters or places changed loses its wires
+and gets new guides, and detailed routing then routes those nets and keeps
+the others. The two earlier attempts in run record ECO stage routing only
+the changed nets stopped at a pin without access (DRT-1231) on a net that
+was not touched, beside a new cell. Here the free site on either side of a
+new cell leaves its neighbours' access, and where the router still stops
+at such a pin, the stage destroys the wires of that pin's net too and runs
+the router again, up to three times.
+
+Setup and hold are then judged on the ECO's own extraction of the routed
+database. Hold is repaired at the base's ECO margin of 11 ps (section Hold
+margins) on the endpoints of the change, which are the pins that a changed
+net loads, with a delay buffer beside each endpoint under the margin as in
+the base's ECO stage. The buffers are placed as above and their nets
+routed in a second incremental pass. Every other endpoint keeps the slack
+that the base's ECO stage left it.

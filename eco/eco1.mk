@@ -8,7 +8,7 @@ ECO1_PATCH := eco/eco1.patch
 ECO1_TREE := rtl model models tb tests formal constraints flow doc design.json
 ECO1_CONFIG := signoff/$(TOP)_eco1.toml
 
-.PHONY: eco1-src eco1-synth eco1-bench eco1-function
+.PHONY: eco1-src eco1-synth eco1-bench eco1-function eco1-place eco1-route eco1-reroute eco1
 
 # patched copy
 # The copy is made again whenever the patch or a file that it starts from
@@ -49,3 +49,123 @@ eco1-bench: $(ECO1_BUILD)/design.json
 
 eco1-function: $(ECO1_BUILD)/design.json
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff-eco1-function
+
+# gate-level patch
+# eco/eco1_patch.v gives the change in terms of the base's registers. It is
+# mapped on its own, and its cells are listed for the layout stage.
+ECO1_SCRIPTS := $(abspath eco)
+ECO1_LIBRARY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO1_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SCRIPTS=$(FLOW_SCRIPTS) ECO1_BUILD=$(ECO1_BUILD) \
+	ECO1_SCRIPTS=$(ECO1_SCRIPTS) ECO1_PATCH_CELLS=$(ECO1_BUILD)/patch_cells.tcl
+
+$(ECO1_BUILD)/patch_cells.tcl: eco/eco1_patch.v eco/eco1_synth.tcl eco/patch_cells.py
+	@mkdir -p $(ECO1_BUILD)/lib $(ECO1_BUILD)/logs
+	for group in AO INVBUF OA SIMPLE; do \
+		zcat $(ECO1_LIBRARY)/asap7sc7p5t_$${group}_LVT_SS_nldm_*.lib.gz > $(ECO1_BUILD)/lib/$$group.lib || exit 1; \
+	done
+	cp $(ECO1_LIBRARY)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(ECO1_BUILD)/lib/SEQ.lib
+	ECO1_LIB=$(ECO1_BUILD)/lib ECO1_SCRIPTS=$(ECO1_SCRIPTS) ECO1_BUILD=$(ECO1_BUILD) \
+		yosys -q -l $(ECO1_BUILD)/logs/patch_synth.log -c eco/eco1_synth.tcl > /dev/null || \
+		{ echo "patch synthesis failed, see $(ECO1_BUILD)/logs/patch_synth.log"; exit 1; }
+	$(PYTHON) eco/patch_cells.py $(ECO1_BUILD)/patch.json eco1_patch > $@.new
+	mv $@.new $@
+
+# layout
+# The stage reads the base's final database as it is, and never remakes it.
+$(ECO1_BUILD)/eco1_placed.odb: $(ECO1_BUILD)/patch_cells.tcl eco/eco1.tcl eco/eco1_common.tcl
+	@$(call flow_reads,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/scan_chains_cts.txt)
+	$(ECO1_ENV) $(FLOW_OPENROAD) -no_init -exit -threads $(NUM_CORES) eco/eco1.tcl > $(ECO1_BUILD)/logs/place.log 2>&1 || \
+		{ rm -f $@; echo "ECO 1 placement failed, see $(ECO1_BUILD)/logs/place.log"; exit 1; }
+
+eco1-place: $(ECO1_BUILD)/eco1_placed.odb
+
+# The router is tried again, up to three times, when it stops at a pin
+# without access (DRT-1231); the net at that pin is then routed again too.
+define eco1_route
+	rm -f $(ECO1_BUILD)/access_pins_$(2).txt
+	@for attempt in 1 2 3 4; do \
+		log=$(ECO1_BUILD)/logs/$(2)_$$attempt.log; \
+		echo "ECO 1 routing $(1) to $(2), try $$attempt"; \
+		if ECO1_ROUTE_IN=$(1) ECO1_ROUTE_OUT=$(2) $(ECO1_ENV) $(FLOW_OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+			eco/eco1_route.tcl > $$log 2>&1; then exit 0; fi; \
+		pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+		if [ -z "$$pin" ] || [ $$attempt -eq 4 ]; then rm -f $(ECO1_BUILD)/$(2).odb; echo "ECO 1 routing failed, see $$log"; exit 1; fi; \
+		echo "$$pin" >> $(ECO1_BUILD)/access_pins_$(2).txt; \
+	done
+endef
+
+$(ECO1_BUILD)/eco1_routed.odb: $(ECO1_BUILD)/eco1_placed.odb eco/eco1_route.tcl
+	$(call eco1_route,eco1_placed,eco1_routed)
+
+$(ECO1_BUILD)/eco1_repaired.odb: $(ECO1_BUILD)/eco1_routed.odb eco/eco1_repair.tcl
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ECO1_ENV) $(FLOW_OPENROAD) -no_init -exit -threads $(NUM_CORES) eco/eco1_repair.tcl \
+		> $(ECO1_BUILD)/logs/repair.log 2>&1 || \
+		{ rm -f $@; echo "ECO 1 repair failed, see $(ECO1_BUILD)/logs/repair.log"; exit 1; }
+
+# a repair that added no buffer leaves the routes as they are
+$(ECO1_BUILD)/eco1_rerouted.odb: $(ECO1_BUILD)/eco1_repaired.odb
+	@if [ "$$(cat $(ECO1_BUILD)/hold_buffers.txt)" = 0 ]; then \
+		echo "ECO 1 repair added no buffer"; cp $< $@; \
+	else \
+		$(MAKE) --no-print-directory eco1-reroute; \
+	fi
+
+eco1-reroute:
+	$(call eco1_route,eco1_repaired,eco1_rerouted)
+
+$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/eco1_rerouted.odb eco/eco1_final.tcl
+	$(ECO1_ENV) $(FLOW_OPENROAD) -no_init -exit -threads $(NUM_CORES) eco/eco1_final.tcl > $(ECO1_BUILD)/logs/final.log 2>&1 || \
+		{ rm -f $@; echo "ECO 1 final views failed, see $(ECO1_BUILD)/logs/final.log"; exit 1; }
+
+$(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/final.odb scripts/gds_strip_timestamps.py
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+		--output $(ECO1_BUILD)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(ECO1_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(ECO1_BUILD)/final.def \
+		-rd in_files="$(FLOW_CELL_GDS)" -rd seal_file="" -rd out_file=$(ECO1_BUILD)/final_merged.gds \
+		-rd tech_file=$(ECO1_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ECO1_BUILD)/logs/gds.log 2>&1 || \
+		{ echo "GDS merge failed, see $(ECO1_BUILD)/logs/gds.log"; exit 1; }
+	klayout -zz -rd in_file=$(ECO1_BUILD)/final_merged.gds -rd out_file=$(ECO1_BUILD)/final_new.gds \
+		-r scripts/gds_strip_timestamps.py >> $(ECO1_BUILD)/logs/gds.log 2>&1 || \
+		{ echo "GDS rewrite without time stamps failed, see $(ECO1_BUILD)/logs/gds.log"; exit 1; }
+	rm $(ECO1_BUILD)/final_merged.gds
+	mv $(ECO1_BUILD)/final_new.gds $@
+
+eco1-route: $(ECO1_BUILD)/eco1_routed.odb
+eco1: $(ECO1_BUILD)/final.gds
+
+# checks and views on the ECO's database
+# The project's own checks and view writers read the files of a flow build
+# folder. The view folder is such a folder: its final database, netlist,
+# parasitics, GDS and chain listing are the ECO's, and every other file
+# and the stage keys are the base's.
+ECO1_VIEW := $(ECO1_BUILD)/view
+ECO1_OWN := final.odb final.def final.v final.spef final.gds
+ECO1_CHECKS := scan-sim xcheck check-floorplan check-targets check-unit-loop chain-ends hold-buffers
+
+.PHONY: eco1-view eco1-checks eco1-handoff
+
+eco1-view:
+	@$(call flow_reads,$(addprefix $(ECO1_BUILD)/,$(ECO1_OWN) scan_chains.txt))
+	rm -rf $(ECO1_VIEW)
+	mkdir -p $(ECO1_VIEW)/flow
+	for file in $(FLOW_BUILD)/*; do ln -s $$file $(ECO1_VIEW)/flow/; done
+	rm -rf $(ECO1_VIEW)/flow/stamps $(addprefix $(ECO1_VIEW)/flow/,$(ECO1_OWN) scan_chains_cts.txt)
+	cp -rp $(FLOW_BUILD)/stamps $(ECO1_VIEW)/flow/stamps
+	for file in $(ECO1_OWN); do ln -s $(ECO1_BUILD)/$$file $(ECO1_VIEW)/flow/$$file; done
+	ln -s $(ECO1_BUILD)/scan_chains.txt $(ECO1_VIEW)/flow/scan_chains_cts.txt
+
+# xcheck runs on the patched RTL; the others read the view
+eco1-checks: eco1-view
+	@status=0; \
+	for check in $(ECO1_CHECKS); do \
+		if [ $$check = xcheck ]; then extra='RTL_FILES=$(ECO1_RTL)'; else extra=; fi; \
+		$(MAKE) --no-print-directory $$check BUILD=$(ECO1_VIEW) "$$extra" || { echo "$$check failed on ECO 1"; status=1; }; \
+	done; \
+	exit $$status
+
+# The view's final database and GDS are marked old, so that make never
+# reaches back into the base's stages from them.
+eco1-handoff: eco1-view
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO1_VIEW) HANDOFF_DIR=$(ECO1_BUILD)/handoff \
+		-o $(ECO1_VIEW)/flow/final.odb -o $(ECO1_VIEW)/flow/final.gds

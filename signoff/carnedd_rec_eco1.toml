@@ -4,6 +4,8 @@ design = "build/eco1/design.json"
 patience = 4
 related_clocks = [["core_clk", "axil_clk"]]
 
+# The patched RTL is synthesized again for equivalence, and the layout is
+# the ECO stage's on the base's final database.
 [files]
 synth = "build/eco1/synth.v"
 odb = "build/eco1/final.odb"
@@ -88,7 +90,68 @@ what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "responses are only OKAY (00) and SLVERR (10), whose low bits are both 0"
 
-# power at the TT workload activity, held to the figure of release 1.0
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_key_output.slice_failed_count*"]
+reason = "the 64 counter flops of ECO 1 are new sinks of the core clock's register tree"
+
+# targets of ECO 1
 [[goal]]
 figure = "power_mw"
 max = 77.5
+
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "placed_cells"
+max = 65000
+
+[[goal]]
+figure = "bench_frame_cycles"
+min = 20196
+max = 20196
+
+[[goal]]
+figure = "bench_writeback_cycles"
+min = 14
+max = 14
+
+[[goal]]
+figure = "lines_percent"
+min = 90
+
+[[goal]]
+figure = "branches_percent"
+min = 90
+
+# hand-off views of ECO 1
+[[rebuilt]]
+committed = "views/eco1/carnedd_rec.lef"
+built = "build/eco1/handoff/carnedd_rec.lef"
+
+[[rebuilt]]
+committed = "views/eco1/carnedd_rec_*.lib"
+built = "build/eco1/handoff/carnedd_rec_*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/carnedd_rec_*.sdc"
+built = "build/eco1/handoff/carnedd_rec_*.sdc"
+
+[[rebuilt]]
+committed = "views/eco1/SHA256SUMS"
+built = "build/eco1/handoff/SHA256SUMS"
