@@ -208,6 +208,9 @@ Records
   tapering at pins, and the 102 markers at read-back.
 * ``release-1.2.rst``: the build, record and release runs of
   ``route-299b8dc``, and the checksums.
+* ``setup-trace.rst``: the fall of setup at SS from release 1.1 to 1.2,
+  traced to the global-route estimate of one buffer net and the Vt swaps
+  that its repair made or left out, with run ``grt-c6d9b37``.
 * ``eco-incremental.rst``: the second attempt at routing only the changed
   nets in the ECO stage, its cause and its failure.
 * ``release-1.0.rst``: the release run on the committed views, with the
@@ -216,8 +219,8 @@ Records
   every net again, the port-reference offset and the global route trial.
 * ``hold-buffers.rst``: the hold buffers of ``route-30cfe7b`` counted by
   the endpoint that they serve, and their causes.
-* ``check-unit-loop.txt``: the check-unit loop at SS, from
-  ``make check-unit-loop``.
+* ``check-unit-loop.txt``: the check-unit loop at SS of ``route-299b8dc``,
+  from ``make check-unit-loop`` and ``make check-unit-loop-bad``.
 * ``pictures/placement.png``: the placement of ``route-299b8dc`` by unit.
 * ``pictures/routed.png``: the routed design of ``route-299b8dc``, signal
   wiring on M2 to M7, supply mesh hidden.

@@ -180,5 +180,7 @@ Not checked
 ===========
 
 The setup loss at SS, from +31.4 to +15.7 ps on a register path inside the
-demapper, was not traced. The DRC deck ran on 79 of the 391 windows that
+demapper, was not traced for this release. It was traced later, without
+changing the base, in the run record Setup at SS from release 1.1 to 1.2.
+The DRC deck ran on 79 of the 391 windows that
 signoff draws.

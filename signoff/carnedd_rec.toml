@@ -93,9 +93,6 @@ figure = "power_mw"
 max = 77.5
 
 # own checks
-# The copies lack the earlier stage databases, and make would start the
-# flow again from synthesis, so the database checks mark theirs as made
-# with -o.
 [[fault]]
 name = "scan_sram_enabled_in_shift"
 build = "python3 tests/faults/check_scan_sram_enable.py"
@@ -113,21 +110,21 @@ needs = ["build/flow/final.v", "build/flow/scan_chains_cts.txt"]
 [[fault]]
 name = "targets_slvt_share"
 build = "openroad -no_init -exit -threads 1 tests/faults/check_targets_slvt.tcl"
-command = "make -o \"$(pwd -P)/build/flow/final.odb\" check-targets NUM_CORES=1"
+command = "make check-targets NUM_CORES=1"
 says = "FAIL slvt_share"
 needs = ["build/flow/final.odb", "build/flow/final.spef"]
 
 [[fault]]
 name = "floorplan_pin_side"
 build = "openroad -no_init -exit -threads 1 tests/faults/check_floorplan_pin_side.tcl"
-command = "make -o \"$(pwd -P)/build/flow/place.odb\" check-floorplan NUM_CORES=1"
+command = "make check-floorplan NUM_CORES=1"
 says = "FAIL pin_sides"
 needs = ["build/flow/place.odb", "build/flow/scan_replace.odb"]
 
 [[fault]]
 name = "hold_buffers_on_scan_inputs"
 build = "openroad -no_init -exit -threads 1 tests/faults/check_hold_buffers_scan.tcl"
-command = "make -o \"$(pwd -P)/build/flow/final.odb\" -o \"$(pwd -P)/build/flow/cts.odb\" hold-buffers NUM_CORES=1"
+command = "make hold-buffers NUM_CORES=1"
 says = "FAIL hold_buffers_scan_inputs"
 needs = ["build/flow/final.odb", "build/flow/final.spef", "build/flow/cts.odb"]
 
