@@ -680,9 +680,11 @@ Function
 --------
 
 In the patched RTL the key output keeps the counters beside FRAMES and
-FAILED. Counter ``s`` steps at the edge at which FRAMES steps (one cycle
-after the transfer of the last beat) when bit ``s`` of the frame's failed
-slices is 1. The frame control updates those bits when a key frame starts,
+FAILED. Counter ``s`` steps at the same ``core_clk`` edge as FRAMES when
+bit ``s`` of the frame's failed slices is 1, so a read reaches the counters
+exactly when it reaches FRAMES and FAILED. Each register word comes from
+one edge, so its two counters never tear, but the two words and FRAMES are
+separate reads. The frame control updates those bits when a key frame starts,
 and the next key frame can only start once the key output is idle, which
 is after that edge, so the bits belong to the frame that ends. The
 register slave maps words 9 and 10 to the counters and reads version 2 at
@@ -699,21 +701,35 @@ the next-state functions that change are those of the counters, of
 0x028 got SLVERR before the change and still does, so no register on the
 write path changes.
 
-The change is therefore written as a small module, ``eco/eco1_patch.v``,
-in terms of the base's register outputs and the present D nets of the 33
-read-data registers. In the READ state of the slave, word 9 or 10 loads a
-counter pair in place of the 0 that the base loads for an unmapped word,
-and clears the SLVERR bit, and word 0 loads version 2. Synthesis recodes
-the slave's state machine one-hot, with IDLE, WRITE_RESPONSE, READ, WRITE,
-READ_RESPONSE and WINDOW in bits 0 to 5, so READ is ``state[2]``. The
-base's flops have only QN, so the patch takes each register output
-inverted. Yosys maps the module on its own to the base's LVT cells at SS
-(``make`` writes ``patch_cells.tcl`` from it), and the layout stage puts the
-base's scan flop, SDFHx1, in place of each DFFHQNx1. The flops take the
-names that synthesis of the patched RTL gives the counter bits, so that
-equivalence pairs them with their registers. Equivalence of the final
-netlist against the resynthesized patched RTL is the sign-off check that
-proves the patch.
+The change is therefore written in two parts. The counters and the read
+data are a small module, ``eco/eco1_patch.v``, in terms of the base's
+register outputs and the present D nets of the 32 read-data registers. The
+counters clear on the QN of ``core_ready``, which is the core reset of the
+key output, and step on ``u_key_output.frame_ended``, which steps FRAMES,
+and on the QN of ``u_frame_control.failed_slices``. In the READ state of
+the slave, word 9 or 10 loads a counter pair in place of the 0 that the
+base loads for an unmapped word, and word 0 loads version 2. Synthesis
+recodes the slave's state machine one-hot, with IDLE, WRITE_RESPONSE,
+READ, WRITE, READ_RESPONSE and WINDOW in bits 0 to 5, so READ is
+``state[2]``. The base's flops have only QN, so the patch takes each
+register output inverted. ``s_axil_rdata`` has no reset, so the module
+needs no reset of the AXI domain. Yosys maps the module on its own to the
+base's LVT cells at SS (353 cells, 64 of them flops), and the layout stage
+puts the base's scan flop, SDFHx1, in place of each DFFHQNx1. The flops
+take the names that synthesis of the patched RTL gives the counter bits,
+so that equivalence pairs them with their registers.
+
+The next state of ``s_axil_rresp[1]`` cannot be written that way. The
+equivalence check compares next-state functions over every state of the
+registers, and in the states that the one-hot machine never reaches (READ
+and WINDOW both set, for example) an override of the base's function
+differs from the patched RTL's (run record ECO 1, section Equivalence). Its
+whole fan-in cone, 63 cells from the response register, the state and
+address registers, the window handshake and ``axil_rst_n``, is therefore
+copied from the synthesized patched RTL (``eco/cone_cells.py``), and the
+cells of the base's cone that are left without load (4) are taken out.
+Equivalence of the final netlist against the resynthesized patched RTL is
+the sign-off check that proves both parts.
 
 Placement, clock and scan
 -------------------------
@@ -725,19 +741,27 @@ the new cells, every other cell is locked, and legalization places the new
 cells with one free site on either side, so that the pins of the cells
 beside them keep their access. Fill and decap cells that overlap no new
 cell are put back with their names and places, and the gaps get new fill.
-No start cell therefore moves or goes.
+The sign-off command's frozen placement counts neither fill nor decap
+cells, so no start cell that it judges moves or goes, and the new fill is
+not among the added cells.
 
 Each new flop joins the nearest leaf of the core clock's register tree
 that has no clock gate between it and ``core_clk``, at most four new flops
 to a leaf, so that the leaf's slew and the arrival at its other flops stay
-close to the base's.
+close to the base's. A leaf that clocks a chain end or a port register is
+not used, because the arrival at those flops is held to the bounds of the
+Scan section and of the port budgets.
 
 The new flops go on the core clock's chains 0 to 6 so that those chains
-stay balanced to within one flop: the 9,747 flops of the base and the 64
-new ones give one chain of 1,402 flops and six of 1,401. Each chain takes
-its share as one run, cut in at the hop of the chain whose midpoint lies
-nearest the run's flops, in nearest-neighbour order from the launching
-flop. Both ends of every chain therefore stay as they are, and the chain
+stay balanced to within one flop. The base's chains hold 1,392 flops
+(chains 0, 1, 3 and 5) and 1,393 (chains 2, 4 and 6), 9,747 in all, and
+with the 64 new flops the longer chains first take the larger length: four
+chains of 1,402 flops (0, 2, 4 and 6) and three of 1,401. Chain 0 therefore
+takes 10 new flops and the others 9. The flops are dealt out in order of
+their distance to the nearest hop of each chain, nearest first, each to a
+chain that still has room. Each chain takes its share as one run, cut in
+at the hop of the chain whose midpoint lies nearest the run's flops, in
+nearest-neighbour order from the launching flop. Both ends of every chain therefore stay as they are, and the chain
 end bound of the Scan section holds as in the base. The stage writes the
 new listing (``scan_chains.txt`` in the ECO's build folder), and each new
 flop takes its scan enable from the flop that launches into its run.
@@ -757,8 +781,14 @@ the router again, up to three times.
 
 Setup and hold are then judged on the ECO's own extraction of the routed
 database. Hold is repaired at the base's ECO margin of 11 ps (section Hold
-margins) on the endpoints of the change, which are the pins that a changed
-net loads, with a delay buffer beside each endpoint under the margin as in
-the base's ECO stage. The buffers are placed as above and their nets
-routed in a second incremental pass. Every other endpoint keeps the slack
-that the base's ECO stage left it.
+margins) on the endpoints of the change, with a delay buffer beside each
+endpoint under the margin as in the base's ECO stage. The endpoints of the
+change are the pins that a changed net loads, including the nets that the
+router took back after DRT-1231, and the data and scan inputs of every
+flop whose clock leaf changed, since its capture clock moved. The buffers
+are placed as above and their nets routed in a second incremental pass.
+Every other endpoint keeps the slack that the base's ECO stage left it,
+apart from the small changes that the router makes to wires beside the
+changed nets, so any endpoint then left under the 6 ps that flat chip
+timing needs is repaired too. The final extraction and the sign-off
+timing of every endpoint judge the result.

@@ -29,7 +29,15 @@ eco1-src: $(ECO1_BUILD)/design.json
 # the patched RTL, synthesised by the base's synthesis settings
 ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))'))
 
-$(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/design.json
+# The copy is made anew with every change of the patch, so synthesis keys
+# on the content of the patched RTL, as the base's stages do.
+$(ECO1_BUILD)/stamps/synth.sum: $(ECO1_BUILD)/design.json FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(TOP) $(FLOW_DONT_USE)'; cd $(ECO1_SRC) && sha256sum $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))' 2>/dev/null); \
+		cd $(CURDIR) && sha256sum flow/config.mk constraints/carnedd_rec_func.sdc; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/stamps/synth.sum
 	rm -rf $(ECO1_BUILD)/orfs
 	@mkdir -p $(ECO1_BUILD)/logs
 	$(FLOW_ORFS_MAKE) \
@@ -55,8 +63,8 @@ eco1-function: $(ECO1_BUILD)/design.json
 # mapped on its own, and its cells are listed for the layout stage.
 ECO1_SCRIPTS := $(abspath eco)
 ECO1_LIBRARY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO1_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SCRIPTS=$(FLOW_SCRIPTS) ECO1_BUILD=$(ECO1_BUILD) \
-	ECO1_SCRIPTS=$(ECO1_SCRIPTS) ECO1_PATCH_CELLS=$(ECO1_BUILD)/patch_cells.tcl
+ECO1_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SCRIPTS=$(FLOW_SCRIPTS) ECO1_BUILD=$(ECO1_BUILD) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO1_SCRIPTS=$(ECO1_SCRIPTS) ECO1_PATCH_CELLS=$(ECO1_BUILD)/patch_cells.tcl ECO1_CONE_CELLS=$(ECO1_BUILD)/cone_cells.tcl
 
 $(ECO1_BUILD)/patch_cells.tcl: eco/eco1_patch.v eco/eco1_synth.tcl eco/patch_cells.py
 	@mkdir -p $(ECO1_BUILD)/lib $(ECO1_BUILD)/logs
@@ -70,9 +78,17 @@ $(ECO1_BUILD)/patch_cells.tcl: eco/eco1_patch.v eco/eco1_synth.tcl eco/patch_cel
 	$(PYTHON) eco/patch_cells.py $(ECO1_BUILD)/patch.json eco1_patch > $@.new
 	mv $@.new $@
 
+# The response register's fan-in cone is taken whole from the synthesized
+# patched RTL.
+ECO1_CONES := u_axil_regs.s_axil_rresp[1]$$_SDFFE_PN0P_
+
+$(ECO1_BUILD)/cone_cells.tcl: $(ECO1_BUILD)/synth.v eco/cone_cells.py
+	$(PYTHON) eco/cone_cells.py $< $(foreach register,$(ECO1_CONES),'\$(register)') > $@.new
+	mv $@.new $@
+
 # layout
 # The stage reads the base's final database as it is, and never remakes it.
-$(ECO1_BUILD)/eco1_placed.odb: $(ECO1_BUILD)/patch_cells.tcl eco/eco1.tcl eco/eco1_common.tcl
+$(ECO1_BUILD)/eco1_placed.odb: $(ECO1_BUILD)/patch_cells.tcl $(ECO1_BUILD)/cone_cells.tcl eco/eco1.tcl eco/eco1_common.tcl
 	@$(call flow_reads,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/scan_chains_cts.txt)
 	$(ECO1_ENV) $(FLOW_OPENROAD) -no_init -exit -threads $(NUM_CORES) eco/eco1.tcl > $(ECO1_BUILD)/logs/place.log 2>&1 || \
 		{ rm -f $@; echo "ECO 1 placement failed, see $(ECO1_BUILD)/logs/place.log"; exit 1; }
@@ -94,11 +110,11 @@ define eco1_route
 	done
 endef
 
-$(ECO1_BUILD)/eco1_routed.odb: $(ECO1_BUILD)/eco1_placed.odb eco/eco1_route.tcl
+$(ECO1_BUILD)/eco1_routed.odb: $(ECO1_BUILD)/eco1_placed.odb eco/eco1_route.tcl eco/eco1_common.tcl
 	$(call eco1_route,eco1_placed,eco1_routed)
 
-$(ECO1_BUILD)/eco1_repaired.odb: $(ECO1_BUILD)/eco1_routed.odb eco/eco1_repair.tcl
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ECO1_ENV) $(FLOW_OPENROAD) -no_init -exit -threads $(NUM_CORES) eco/eco1_repair.tcl \
+$(ECO1_BUILD)/eco1_repaired.odb: $(ECO1_BUILD)/eco1_routed.odb eco/eco1_repair.tcl eco/eco1_common.tcl
+	$(ECO1_ENV) $(FLOW_OPENROAD) -no_init -exit -threads $(NUM_CORES) eco/eco1_repair.tcl \
 		> $(ECO1_BUILD)/logs/repair.log 2>&1 || \
 		{ rm -f $@; echo "ECO 1 repair failed, see $(ECO1_BUILD)/logs/repair.log"; exit 1; }
 
@@ -113,7 +129,7 @@ $(ECO1_BUILD)/eco1_rerouted.odb: $(ECO1_BUILD)/eco1_repaired.odb
 eco1-reroute:
 	$(call eco1_route,eco1_repaired,eco1_rerouted)
 
-$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/eco1_rerouted.odb eco/eco1_final.tcl
+$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/eco1_rerouted.odb eco/eco1_final.tcl eco/eco1_common.tcl
 	$(ECO1_ENV) $(FLOW_OPENROAD) -no_init -exit -threads $(NUM_CORES) eco/eco1_final.tcl > $(ECO1_BUILD)/logs/final.log 2>&1 || \
 		{ rm -f $@; echo "ECO 1 final views failed, see $(ECO1_BUILD)/logs/final.log"; exit 1; }
 

@@ -12,11 +12,7 @@ slack_summary base
 global_route -start_incremental
 
 # start state
-set signatures [dict create]
-foreach net [[block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set signatures [$net getName] [net_signature $net]
-}
+set signatures [net_signatures]
 set start_cells [dict create]
 foreach inst [[block] getInsts] {
     dict set start_cells [$inst getName] 1
@@ -59,12 +55,11 @@ foreach input {failed_slices_n word_n rdata_next} register {u_frame_control.fail
     }
     dict set base_inputs $input $nets
 }
-dict set base_inputs rresp_next [list [register_pin u_axil_regs.s_axil_rresp\[1\] D]]
 set loaded_pins {}
 for {set bit 0} {$bit < 32} {incr bit} {
     lappend loaded_pins [[register u_axil_regs.s_axil_rdata\[$bit\]] findITerm D]
 }
-set base_outputs [dict create rdata_d $loaded_pins rresp_d [list [[register u_axil_regs.s_axil_rresp\[1\]] findITerm D]]]
+set base_outputs [dict create rdata_d $loaded_pins]
 
 set bit_nets [dict create]
 set clock_bit ""
@@ -123,6 +118,108 @@ foreach cell $patch_cells {
     }
 }
 report_line "patch_cells [llength $new_cells] patch_flops [llength $new_flops]"
+
+# cones copied from the patched RTL
+# The response register's next state depends on the slave's state bits in
+# states that the one-hot machine never reaches, and there the base's
+# function and an override of it differ from the patched RTL's. Its whole
+# fan-in cone is therefore copied from the synthesized patched RTL, and
+# the base's cone, left without load, is taken out.
+source $::env(ECO1_CONE_CELLS)
+proc port_net {name} {
+    set bterm [[block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "cone leaf $name is not a port of the base"
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    return $net
+}
+proc unloaded {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 0
+        }
+    }
+    return [expr {![llength [$net getBTerms]]}]
+}
+set swept {}
+set cone_index 0
+foreach cone $cone_cells {
+    lassign $cone register output leaves cone_list
+    set cone_nets [dict create]
+    foreach leaf $leaves {
+        lassign $leaf bit source
+        lassign $source kind name pin
+        if {$kind eq "register"} {
+            set net [register_pin $name $pin]
+        } else {
+            set net [port_net $name]
+        }
+        if {$net eq "NULL"} {
+            error "cone leaf $source has no net in the base"
+        }
+        dict set cone_nets $bit $net
+    }
+    foreach cell $cone_list {
+        lassign $cell type pins
+        set master [[ord::get_db] findMaster $type]
+        if {$master eq "NULL"} {
+            error "cone cell $type has no master"
+        }
+        set inst [odb::dbInst_create [block] $master eco1_cone_$cone_index]
+        incr cone_index
+        lappend new_cells $inst
+        foreach {pin bit} $pins {
+            if {![dict exists $cone_nets $bit]} {
+                dict set cone_nets $bit [odb::dbNet_create [block] eco1_cone_net_[dict size $cone_nets]]
+            }
+            [$inst findITerm $pin] connect [dict get $cone_nets $bit]
+        }
+    }
+    set data_pin [[register $register] findITerm D]
+    set old_net [$data_pin getNet]
+    $data_pin disconnect
+    $data_pin connect [dict get $cone_nets $output]
+
+    # sweep of the base's cone
+    set todo [list [$old_net getName]]
+    while {[llength $todo]} {
+        set net [[block] findNet [lindex $todo 0]]
+        set todo [lrange $todo 1 end]
+        if {$net eq "NULL" || ![unloaded $net]} continue
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            odb::dbNet_destroy $net
+            continue
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        set dead 1
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            set pin_net [$iterm getNet]
+            if {$pin_net eq "NULL"} continue
+            if {[$iterm isOutputSignal] && ![unloaded $pin_net]} {
+                set dead 0
+            } elseif {[$iterm isInputSignal]} {
+                lappend inputs [$pin_net getName]
+            }
+        }
+        if {!$dead} continue
+        lappend swept [$inst getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        lappend todo {*}$inputs
+    }
+}
+report_line "cone_cells $cone_index swept [llength $swept]"
+set out [open $eco_dir/reports/swept.txt w]
+puts $out [join [lsort $swept] \n]
+close $out
 
 # placement targets
 # Each new cell starts at the mean of the pins that it connects to, placed
@@ -185,6 +282,23 @@ foreach inst $new_cells {
 }
 place_in_fill $new_cells patch
 
+# scan chains of the base
+set chains [dict create]
+set listing [open $build_dir/scan_chains_cts.txt]
+while {[gets $listing line] >= 0} {
+    if {[regexp {^chain (\d+) clock (\S+) } $line -> number clock]} {
+        dict set chains $number {}
+        set chain_clock($number) $clock
+    } elseif {[regexp {^\d+ (\S+) inverted} $line -> name]} {
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL"} {
+            error "scan listing names $name, which is not in the base"
+        }
+        dict lappend chains $number $inst
+    }
+}
+close $listing
+
 # clock
 # Each new flop joins the nearest leaf of the core clock's register tree
 # whose drivers up to the clock port are buffers and inverters only, so
@@ -215,9 +329,51 @@ proc ungated {net} {
     }
     return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}]
 }
+
+# A leaf that clocks a chain end or a port register is left alone, because
+# both are held to a bound on their clock arrival.
+set held_flops [dict create]
+dict for {number chain} $chains {
+    dict set held_flops [lindex $chain 0] 1
+    dict set held_flops [lindex $chain end] 1
+}
+proc port_register {inst} {
+    foreach pin {D QN} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        foreach other [$net getITerms] {
+            set buffer [$other getInst]
+            if {$buffer eq $inst || ![string match BUF* [[$buffer getMaster] getName]]} continue
+            foreach buffer_pin [$buffer getITerms] {
+                set buffer_net [$buffer_pin getNet]
+                if {$buffer_net ne "NULL" && [llength [$buffer_net getBTerms]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
 set leaves [dict create]
+set leaves_held 0
 foreach net [[block] getNets] {
     if {![string match clknet_leaf_*_core_clk_regs [$net getName]] || ![ungated $net]} continue
+    set held 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ([dict exists $held_flops [$iterm getInst]] || [port_register [$iterm getInst]])} {
+            set held 1
+            break
+        }
+    }
+    if {$held} {
+        incr leaves_held
+        continue
+    }
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -229,7 +385,7 @@ foreach net [[block] getNets] {
     }
     dict set leaves $net [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] 0]
 }
-report_line "ungated_core_leaves [dict size $leaves]"
+report_line "ungated_core_leaves [dict size $leaves] left_for_chain_ends_and_ports $leaves_held"
 set clock_joins {}
 foreach flop $new_flops {
     lassign [inst_center $flop] x y
@@ -260,24 +416,6 @@ close $out
 # chains stay balanced to within one flop. Each chain takes its share as
 # one run, cut in at the hop of the chain nearest the run's flops, so that
 # both ends of every chain stay where they are.
-set chains [dict create]
-set chain_lines [dict create]
-set listing [open $build_dir/scan_chains_cts.txt]
-while {[gets $listing line] >= 0} {
-    if {[regexp {^chain (\d+) clock (\S+) } $line -> number clock]} {
-        dict set chains $number {}
-        dict set chain_lines $number $line
-        set chain_clock($number) $clock
-    } elseif {[regexp {^\d+ (\S+) inverted} $line -> name]} {
-        set inst [[block] findInst $name]
-        if {$inst eq "NULL"} {
-            error "scan listing names $name, which is not in the base"
-        }
-        dict lappend chains $number $inst
-    }
-}
-close $listing
-
 set core_chains {}
 set total [llength $new_flops]
 foreach number [dict keys $chains] {
@@ -417,17 +555,8 @@ close $listing
 # routing of the changed nets
 # A net whose pins, masters or places changed loses its wires and gets new
 # guides. Every other net keeps its wires.
-set rerouted {}
-foreach net [[block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
-    lappend rerouted $name
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+set rerouted [changed_nets $signatures]
+destroy_wires $rerouted
 global_route -end_incremental -congestion_report_file $eco_dir/reports/eco1_overflow.rpt
 set out [open $eco_dir/reports/nets_changed.txt w]
 puts $out [join [lsort $rerouted] \n]

@@ -191,3 +191,139 @@ proc open_eco {name} {
     set_dont_use $dont_use_cells
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# hold endpoints under the margin, in func and with scan_en free, at every
+# corner, among the given ones or, with the key *, among all
+proc hold_misses {endpoints margin} {
+    global eco_corners
+    set worst [dict create]
+    foreach scan_en_state {held free} {
+        if {$scan_en_state eq "free"} {
+            unset_case_analysis [get_ports scan_en]
+        }
+        foreach corner [dict keys $eco_corners] {
+            foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $margin] {
+                set pin [$path_end pin]
+                if {[$pin is_top_level_port]} continue
+                set iterm [sta::sta_to_db_pin $pin]
+                if {![dict exists $endpoints *] && ![dict exists $endpoints [$iterm getInst]/[[$iterm getMTerm] getName]]} continue
+                set slack [expr {[$path_end slack] * 1e12}]
+                if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+                    dict set worst $pin $slack
+                }
+            }
+        }
+        if {$scan_en_state eq "free"} {
+            set_case_analysis 0 [get_ports scan_en]
+        }
+    }
+    return $worst
+}
+
+proc setup_slack {pin} {
+    set path_ends [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1]
+    if {![llength $path_ends]} {
+        return 1e6
+    }
+    return [expr {[[lindex $path_ends 0] slack] * 1e12}]
+}
+
+# the input pins that the named nets load
+# A flop whose clock net changed has its data and scan inputs added, since
+# its capture clock moved.
+proc net_loads {names} {
+    set endpoints [dict create]
+    foreach name $names {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            dict set endpoints $inst/[[$iterm getMTerm] getName] 1
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                foreach pin {D SI} {
+                    if {[$inst findITerm $pin] ne "NULL"} {
+                        dict set endpoints $inst/$pin 1
+                    }
+                }
+            }
+        }
+    }
+    return $endpoints
+}
+
+# hold repair
+# As in the base's ECO stage, a delay buffer goes beside each endpoint under
+# the margin, one a round, so that the net from the driver keeps its route.
+# The buffers continue the numbering of the base's ECO stage, so that the
+# hold buffer count takes them as repair at the ECO margin. An endpoint
+# whose setup slack at SS cannot take a buffer is left and reported.
+proc repair_hold {endpoints margin label} {
+    set hold_buffer BUFx2_ASAP7_75t_L
+    set buffers {}
+    set hold_left {}
+    set hold_number 0
+    foreach inst [[block] getInsts] {
+        if {[regexp {^eco_hold_(\d+)$} [$inst getName] -> number]} {
+            set hold_number [expr {max($hold_number, $number)}]
+        }
+    }
+    for {set round 1} {$round <= 4} {incr round} {
+        set misses [hold_misses $endpoints $margin]
+        report_line "${label}_hold_round $round endpoints [dict size $misses]"
+        if {![dict size $misses]} break
+        dict for {pin slack} $misses {
+            if {[setup_slack $pin] < 40} {
+                lappend hold_left "[get_full_name $pin] [format %.1f $slack]"
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            set box [$iterm getBBox]
+            set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            incr hold_number
+            set name eco_hold_$hold_number
+            insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+                -location $location -buffer_name $name -net_name eco_hold_net_$hold_number
+            set buffer [[net_driver [$iterm getNet]] getInst]
+            lappend buffers $buffer
+            dict set endpoints $buffer/A 1
+        }
+    }
+    report_line "${label}_hold_buffers [llength $buffers]"
+    foreach item [lsort -unique $hold_left] {
+        report_line "${label}_hold_left $item"
+    }
+    return $buffers
+}
+
+# signatures of every signal net, and the nets whose signature changed
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set signatures [$net getName] [net_signature $net]
+    }
+    return $signatures
+}
+
+proc changed_nets {signatures} {
+    set changed {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+        lappend changed $name
+    }
+    return $changed
+}
+
+# A changed net loses its wires, to get new guides and routes.
+proc destroy_wires {names} {
+    foreach name $names {
+        set wire [[[block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}

@@ -6,9 +6,7 @@ module eco1_patch (
   input read_state_n,
   input [9:0] word_n,
   input [31:0] rdata_next,
-  input rresp_next,
-  output [31:0] rdata_d,
-  output rresp_d
+  output [31:0] rdata_d
 );
 
   // the base's flops have only QN, so their outputs come in inverted
@@ -33,10 +31,10 @@ module eco1_patch (
     end
   end
 
-  // read data and response
+  // read data
   // A read of word 9, 10 or 0 in the READ state loads the counters or the
-  // new ID in place of what the base loads, which is 0 with SLVERR for the
-  // two words that the base does not map.
+  // new ID in place of what the base loads, which is 0 for the two words
+  // that the base does not map.
   wire read_low = read_state & (word == 10'd9);
   wire read_high = read_state & (word == 10'd10);
   wire read_id = read_state & (word == 10'd0);
@@ -45,6 +43,5 @@ module eco1_patch (
     : read_high ? slice_failed_count[63:32]
     : read_id ? {rdata_next[31:10], 2'b10, rdata_next[7:0]}
     : rdata_next;
-  assign rresp_d = rresp_next & !(read_low | read_high);
 
 endmodule

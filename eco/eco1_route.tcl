@@ -11,6 +11,7 @@ read_db $eco_dir/$route_in.odb
 # and is routed again with the changed nets.
 set access_list $eco_dir/access_pins_$route_out.txt
 if {[file exists $access_list]} {
+    set access_nets {}
     set listing [open $access_list]
     foreach pin [split [string trim [read $listing]] \n] {
         if {$pin eq ""} continue
@@ -25,8 +26,12 @@ if {[file exists $access_list]} {
             odb::dbWire_destroy $wire
         }
         report_line "${route_out}_access_net [$net getName]"
+        lappend access_nets [$net getName]
     }
     close $listing
+    set out [open $eco_dir/reports/nets_changed.txt a]
+    puts $out [join [lsort -unique $access_nets] \n]
+    close $out
 }
 
 # The router runs on 12 threads, as in the base's stages, so that its
@@ -40,4 +45,10 @@ if {![design_is_routed]} {
 }
 global_connect
 write_db $eco_dir/$route_out.odb
+
+# The database is written before extraction, which rewrites every wire in
+# place and drops the router's patches. The repair reads this extraction.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $eco_dir/$route_out.spef
 report_line "${route_out}_seconds [expr {[clock seconds] - $start}]"
