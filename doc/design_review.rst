@@ -266,3 +266,115 @@ showed it.
        1 ps (specification, section Scan). Three ends moved. Routed, every
        port register lies within 23.8 ps at SS and 13.8 ps at FF.
      - ``make chain-ends`` and ``make check-targets`` on ``route-299b8dc``
+
+Findings of the ECO 1 review
+============================
+
+The plan of ECO 1 (specification, section ECO 1) was read in two passes
+against the requirements and the interface description only. E3 was also
+met in the layout work before the review's answer, when equivalence failed
+on the response register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - An AXI reset sampled at the edge that ends a read of 0x024: if the
+       read-data registers had a reset inside their D nets, an override
+       built from the state and address registers would load the counters
+       where the patched RTL loads the reset value.
+     - low
+     - None needed. ``s_axil_rdata`` has no reset, and the reset of
+       ``s_axil_rresp[1]`` lies in the cone that is copied whole. The
+       specification says so.
+     - ``equiv`` (every register's next state); bench run
+       ``count_resets``
+   * - E2
+     - A base flop on a clock leaf that takes new flops sees its capture
+       clock move, but its D and SI pins were not endpoints of the change,
+       so a thin hold slack could fall under 6 ps unseen; a port register
+       or chain end on such a leaf could leave its bound.
+     - medium
+     - Leaves that clock a chain end or a port register are not used. The
+       D and SI pins of every flop on a changed leaf join the repair set.
+     - ``make eco1-checks`` (``check-targets`` port-register skew,
+       ``chain-ends``); repair report of the ECO stage
+   * - E3
+     - A state with READ and WINDOW both set, which the one-hot machine
+       never reaches: an override of the base's response function gives
+       another value there than the patched RTL, and equivalence, which
+       compares next states over every register state, fails on
+       ``s_axil_rresp[1]``.
+     - medium
+     - The response register's whole fan-in cone (63 cells) is copied from
+       the synthesized patched RTL, and the 4 base cells left without load
+       are taken out.
+     - ``equiv``: 1 of 10,432 registers differed with the override, none
+       with the copied cone (run record ECO 1)
+   * - E4
+     - A new cell placed over a base decap cell removes it, and the frozen
+       placement check would count that cell.
+     - low
+     - The sign-off command's frozen placement counts neither fill nor
+       decap cells (0 changes, 355 cells added, on the first placed ECO
+       database). Fill that overlaps no new cell goes back with its name,
+       and the specification now says what is judged.
+     - ``frozen``
+   * - E5
+     - A net that the router takes back after DRT-1231 changes its wire,
+       so its loads' timing changes, but it was not in the repair set.
+     - low
+     - The routing stage adds such nets to the list of changed nets that
+       the repair reads.
+     - repair report of the ECO stage
+   * - E6
+     - The interface lets the counters step at the last beat and the
+       specification one cycle later, so a read in the cycle after the
+       last beat has no single expected value.
+     - medium
+     - The counters step at the same ``core_clk`` edge as FRAMES and
+       FAILED, which the interface description already fixes, and both
+       documents say so.
+     - bench run ``count_read_timing``
+   * - E7
+     - The specification gave one chain of 1,402 flops and six of 1,401,
+       which is 9,808 flops, not the 9,811 of the base and the ECO.
+     - medium
+     - Corrected to four chains of 1,402 and three of 1,401, with each
+       chain's share and the rule that deals out the flops.
+     - ``make eco1-checks`` (``scan-sim``, chain lengths on the ECO
+       netlist)
+   * - E8
+     - A base endpoint left at 7.9 ps by the base's ECO stage loses up to
+       3.1 ps in each routing pass beside the change and ends under the
+       6 ps that flat chip timing needs.
+     - medium
+     - After routing, every endpoint under 6 ps is repaired too, and the
+       final extraction judges all of them.
+     - final report of the ECO stage; ``slack`` (hold at every corner)
+   * - E9
+     - A leaf that takes four more clock pins can break the slew limit or
+       delay a launch with thin setup.
+     - low
+     - At most four new flops a leaf. Slew and setup are judged by
+       sign-off on the ECO's extraction.
+     - ``electrical``, ``slack``
+   * - E10
+     - The wrap from 0xFFFF to 0 needs 65,536 failing frames, which no
+       bench run reaches.
+     - low
+     - The wrap is proved on the patched key output.
+     - ``make eco1-formal`` (with its wrong-property run)
+   * - E11
+     - The patch's clear and step inputs were not named, so a clear taken
+       from the ``core_rst_n`` port would make the 64 flops port registers.
+     - low
+     - Named: the clear is the QN of ``core_ready`` and the step
+       ``u_key_output.frame_ended``, as for FRAMES.
+     - ``equiv``; ``check-targets`` port-register skew
