@@ -8,7 +8,7 @@ ECO1_PATCH := eco/eco1.patch
 ECO1_TREE := rtl model models tb tests formal constraints flow doc design.json
 ECO1_CONFIG := signoff/$(TOP)_eco1.toml
 
-.PHONY: eco1-src eco1-synth eco1-bench eco1-function eco1-place eco1-route eco1-reroute eco1
+.PHONY: eco1-src eco1-synth eco1-bench eco1-function eco1-formal eco1-formal-bad eco1-place eco1-route eco1-reroute eco1
 
 # patched copy
 # The copy is made again whenever the patch or a file that it starts from
@@ -57,6 +57,42 @@ eco1-bench: $(ECO1_BUILD)/design.json
 
 eco1-function: $(ECO1_BUILD)/design.json
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff-eco1-function
+
+# proofs on the patched copy
+# The mutant proofs of the base run again on the patched RTL, and
+# slice_counts proves the wrap of the slice counters on the patched key
+# output. eco1-formal-bad runs every task with its deliberately wrong
+# property, which slice_counts states as counters that stop at 0xFFFF, and
+# passes only when every task fails with a counterexample.
+ECO1_PROOFS = $(FORMAL_PROOFS) slice_counts
+ECO1_FORMAL := $(ECO1_BUILD)/formal
+
+eco1-formal: $(ECO1_BUILD)/design.json
+	mkdir -p $(ECO1_FORMAL)
+	@status=0; \
+	for proof in $(ECO1_PROOFS); do \
+		if (cd $(ECO1_SRC)/formal && sby -f $$proof.sby proof -d $(ECO1_FORMAL)/$$proof-proof) > $(ECO1_FORMAL)/$$proof-proof.log 2>&1; then \
+			echo "FORMAL PASS $$proof"; \
+		else \
+			echo "FORMAL FAIL $$proof: $$(grep -o 'DONE (.*' $(ECO1_FORMAL)/$$proof-proof.log | tail -1)"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+eco1-formal-bad: $(ECO1_BUILD)/design.json
+	mkdir -p $(ECO1_FORMAL)
+	@status=0; \
+	for proof in $(ECO1_PROOFS); do \
+		(cd $(ECO1_SRC)/formal && sby -f $$proof.sby bad -d $(ECO1_FORMAL)/$$proof-bad) > $(ECO1_FORMAL)/$$proof-bad.log 2>&1; \
+		if grep -q 'DONE (FAIL' $(ECO1_FORMAL)/$$proof-bad.log; then \
+			echo "FORMAL REFUTED $$proof: $$(grep -o 'failed assertion.*' $(ECO1_FORMAL)/$$proof-bad.log | head -1)"; \
+		else \
+			echo "FORMAL NOT REFUTED $$proof: $$(grep -o 'DONE (.*' $(ECO1_FORMAL)/$$proof-bad.log | tail -1)"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # gate-level patch
 # eco/eco1_patch.v gives the change in terms of the base's registers. It is
@@ -159,7 +195,7 @@ ECO1_VIEW := $(ECO1_BUILD)/view
 ECO1_OWN := final.odb final.def final.v final.spef final.gds
 ECO1_CHECKS := scan-sim xcheck check-floorplan check-targets check-unit-loop chain-ends hold-buffers
 
-.PHONY: eco1-view eco1-checks eco1-handoff
+.PHONY: eco1-view eco1-checks eco1-handoff eco1-views eco1-picture
 
 eco1-view:
 	@$(call flow_reads,$(addprefix $(ECO1_BUILD)/,$(ECO1_OWN) scan_chains.txt))
@@ -185,3 +221,11 @@ eco1-checks: eco1-view
 eco1-handoff: eco1-view
 	$(MAKE) --no-print-directory handoff BUILD=$(ECO1_VIEW) HANDOFF_DIR=$(ECO1_BUILD)/handoff \
 		-o $(ECO1_VIEW)/flow/final.odb -o $(ECO1_VIEW)/flow/final.gds
+
+eco1-views: eco1-view
+	$(MAKE) --no-print-directory views BUILD=$(ECO1_VIEW) HANDOFF_DIR=$(ECO1_BUILD)/handoff VIEWS_DIR=$(CURDIR)/views/eco1
+
+# placement picture with the ECO's cells marked
+eco1-picture:
+	@$(call flow_reads,$(ECO1_BUILD)/final.def)
+	$(PYTHON) eco/eco1_picture.py $(ECO1_BUILD)/final.def runs/pictures/eco1.png 800

@@ -282,6 +282,43 @@ foreach inst $new_cells {
 }
 place_in_fill $new_cells patch
 
+# electrical repair of the new nets
+# The patch is mapped without wires, so its nets are repaired on placement
+# estimates. Every start cell and net is marked dont_touch meanwhile, so
+# that the resizer sizes and buffers only the new cells and nets.
+foreach inst [[block] getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net [[block] getNets] {
+    if {[dict exists $signatures [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+estimate_parasitics -placement
+repair_design
+foreach inst [[block] getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [[block] getNets] {
+    $net setDoNotTouch 0
+}
+set new_cells {}
+set new_flops {}
+foreach inst [[block] getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && ![string match DECAP* [[$inst getMaster] getName]]
+        && ![string match FILLER* [[$inst getMaster] getName]]} {
+        lappend new_cells $inst
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            lappend new_flops $inst
+        }
+    }
+}
+report_line "repaired_cells [llength $new_cells] flops [llength $new_flops]"
+tee -file $eco_dir/reports/eco1_electrical.rpt -quiet {report_check_types -max_slew -max_capacitance -violators}
+place_in_fill $new_cells repair
+
 # scan chains of the base
 set chains [dict create]
 set listing [open $build_dir/scan_chains_cts.txt]

@@ -93,8 +93,8 @@ reason = "responses are only OKAY (00) and SLVERR (10), whose low bits are both 
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_key_output.slice_failed_count*"]
-reason = "the 64 counter flops of ECO 1 are new sinks of the core clock's register tree"
+except = ["u_key_output.slice_failed_count*", "_103330_", "_103331_", "_103332_", "_103333_"]
+reason = "the 64 counter flops of ECO 1 are new sinks of the core clock's register tree, and the four gates of the base's response cone are left without load once the cone copied from the patched RTL drives s_axil_rresp[1], so they are taken out"
 
 # targets of ECO 1
 [[goal]]
