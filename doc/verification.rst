@@ -494,3 +494,84 @@ lock,design,bench`` failed the bench.
        decisions
      - ``workload`` frame 1 and ``r1`` ``adversarial`` frame 1 take 257
        cycles less than the schedule
+
+ECO 1
+=====
+
+ECO 1 (specification, section ECO 1) changes the model, the cases and the
+testbench only in the patched copy that ``make eco1-src`` writes, so
+``tb/`` and ``tests/cases`` stay as release 1.2 left them. The patched
+model can flip one syndrome bit in each chosen slice, and retries seeds
+until the model fails exactly those slices. The new case
+``slice_failures`` fails no slice in frame 0, slice ``f-1`` alone in frames
+1 to 4, and all four slices in frame 5. The patched bench reads its cases
+from the tree that holds its own source, so that signoff's runs from the
+project's root take the patched cases.
+
+The bench keeps its twelve runs, the most that signoff takes, so a
+``+test`` argument may name several tests, and each test after the first
+starts from both resets. The new tests run after an existing one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - New test
+     - Work
+   * - ``iterations,slice_counts``
+     - ``slice_counts``
+     - the six frames of ``slice_failures``; after each, both counter
+       registers against the expected counts, FAILED, STATUS[7:4] and
+       ITERATIONS
+   * - ``r5,count_carry``
+     - ``count_carry``
+     - 70 frames of ``demap_table``, which fail all four slices, so that
+       every counter passes 64
+   * - ``config,count_registers``
+     - ``count_registers``
+     - ID reads ``0x4352_02`` and the lane count; writes of 0x024 and 0x028
+       with four data values and every strobe get SLVERR and change
+       nothing; 0x02C to 0x038 get SLVERR on read and write, and the
+       refused read returns 0
+   * - ``tlast,count_read_timing``
+     - ``count_read_timing``
+     - the last beat held back by 2 to 7 cycles while FRAMES, FAILED,
+       0x024 and 0x028 are read, with reads accepted from one cycle before
+       to two cycles after the last beat; a read accepted one cycle or more
+       after it shows the new count
+   * - ``axil_reset,count_resets``
+     - ``count_resets``
+     - an AXI reset alone while a key frame stalls at beat 100 keeps the
+       counters, also in the first cycle after it, and the stalled frame
+       still counts; a core reset in mid frame clears them, they read 0 in
+       the first cycle after it and count again from 0
+
+Every read of FRAMES, FAILED, 0x024 or 0x028 in every test is compared
+with the bench's own counts, which take the failed slices of each frame
+from its case. Before that comparison, an assertion checks that FAILED
+stepped exactly when at least one slice counter stepped between two
+readings. In a scratch copy in which every counter stepped on every frame,
+the count check failed first ("counter 024 reads 00010001, expected
+00000000"), and with the count checks switched off the assertion failed.
+
+The wrap from 0xFFFF to 0 needs 65,536 failing frames, so it is proved
+instead. ``formal/slice_counts.sby`` in the patched copy proves by
+k-induction, from any state, that each counter goes to 0 on a core reset
+and otherwise steps by exactly one modulo 2^16 on its own slice's last
+beat, and so from 0xFFFF to 0. ``make eco1-formal`` runs it with the base's
+six mutant proofs on the patched RTL. The base's ``window_allowed`` miter
+connects the new counter input of the register slave in both copies.
+``make eco1-formal-bad`` runs every task with a wrong property, the
+counters stopping at 0xFFFF for ``slice_counts``, and passes only when each
+is refuted.
+
+On the patched design (``make eco1-function``), coverage is 98.56% of lines
+and 98.13% of branches, and signoff's draw catches 29 of 30 mutants (96.7%)
+and 18 of 20 control mutants (90%). A first draw left one mutant in new
+code, bit 6 of a counter's adder input stuck at 0, which ``count_carry``
+now catches and the wrap proof also refutes. The three other survivors are
+those of the base, which its proofs answer and which pass again on the
+patched RTL. An extra draw with another seed, outside sign-off, caught 24
+of 30, under the bar of 26; release 1.2 with the same seed catches 25, the
+survivors lie in logic that ECO 1 does not touch, and no test was added for
+them.
