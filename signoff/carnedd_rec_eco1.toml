@@ -139,6 +139,15 @@ min = 90
 figure = "branches_percent"
 min = 90
 
+# design faults of ECO 1 that the bench must catch, planted in the patched copy
+[[fault]]
+patch = "tests/faults/eco1_counts_slice0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_counts_kept_in_reset.patch"
+fails = "bench"
+
 # hand-off views of ECO 1
 [[rebuilt]]
 committed = "views/eco1/carnedd_rec.lef"
