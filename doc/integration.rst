@@ -89,6 +89,44 @@ loaded, from a copy of the functional constraints without
 ``set_driving_cell``, because the model would otherwise count the clock
 port's driver into every arc.
 
+ECO 1 (release 1.3)
+===================
+
+Release 1.3 is ECO 1 on the final database of release 1.2. It adds the
+registers SLICE_FAILED01 and SLICE_FAILED23 and raises the version in ID
+to 2 (interface description, section Registers), and changes no port, pin,
+outline, power grid, clock tree cell or placed cell of release 1.2 apart
+from the four gates that the change replaces (specification, section
+ECO 1). ``make eco1`` builds it on top of the base's build, and
+``make eco1-handoff`` writes its views into ``build/eco1/handoff``. Its
+committed views and checksums are in ``views/eco1``.
+
+Chip integration must take again every view of release 1.3 except the LEF
+abstract, which is byte-equal to release 1.2's, since the pins, the outline
+and the blockages are unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.2
+   * - ``carnedd_rec.lef``
+     - byte-equal
+   * - ``carnedd_rec.gds``, ``carnedd_rec.v``, both SPEF files
+     - new: the ECO's cells and wires (``views/eco1/SHA256SUMS``)
+   * - ``carnedd_rec_slow.lib``, ``carnedd_rec_fast.lib``
+     - new: the area and the arcs of the AXI4-Lite read path and of the
+       ports whose timing the new wires touch
+   * - ``carnedd_rec_func.sdc``, ``carnedd_rec_scan_shift.sdc``
+     - new: the same constraints, but a port's reference register, the one
+       nearest its clock's mean arrival, is another register of the same
+       leaf level where the mean moved by a fraction of a picosecond
+
+Scan stays eight chains with the same ports, so the chip's scan set-up
+only takes the new chain lengths: chains 0, 2, 4 and 6 hold 1,402 flops
+and chains 1, 3 and 5 hold 1,401, so a shift of the core domain takes 1,402
+cycles, 9 more than in release 1.2.
+
 Outline and layers
 ==================
 

@@ -217,8 +217,11 @@ eco1-checks: eco1-view
 	exit $$status
 
 # The view's final database and GDS are marked old, so that make never
-# reaches back into the base's stages from them.
+# reaches back into the base's stages from them. Views older than the ECO's
+# final database are therefore removed first, since make would keep them.
 eco1-handoff: eco1-view
+	@mkdir -p $(ECO1_BUILD)/handoff
+	find $(ECO1_BUILD)/handoff -maxdepth 1 -type f ! -newer $(ECO1_BUILD)/final.odb -delete
 	$(MAKE) --no-print-directory handoff BUILD=$(ECO1_VIEW) HANDOFF_DIR=$(ECO1_BUILD)/handoff \
 		-o $(ECO1_VIEW)/flow/final.odb -o $(ECO1_VIEW)/flow/final.gds
 
