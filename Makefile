@@ -110,7 +110,7 @@ early: $(FLOW_BUILD)/place.odb
 # inherit -n.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_ECO1_OUT := $(BUILD)/signoff/$(TOP)_eco1
-SIGNOFF_CHECKS := xcheck scan-sim check-floorplan check-targets check-unit-loop hold-buffers formal eco1-checks
+SIGNOFF_CHECKS := xcheck scan-sim check-floorplan check-targets check-unit-loop hold-buffers formal eco1-checks eco1-formal
 
 signoff: $(FLOW_BUILD)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_SUMS) $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/synth.v
 	$(MAKE) --no-print-directory eco1-handoff
