@@ -15,3 +15,19 @@ carnedd_rec,setup_slack_ns,0.015677
 carnedd_rec,synth_cells,60926
 carnedd_rec,timed_endpoints,45133
 carnedd_rec,wire_length_um,469421
+carnedd_rec_eco1,bench_demap_lanes,2
+carnedd_rec_eco1,bench_frame_cycles,20196
+carnedd_rec_eco1,bench_writeback_cycles,14
+carnedd_rec_eco1,cell_area_um2,9032.95
+carnedd_rec_eco1,core_area_um2,35463.1
+carnedd_rec_eco1,die_area_um2,37125.6
+carnedd_rec_eco1,excepted_endpoints,0
+carnedd_rec_eco1,exceptions,2
+carnedd_rec_eco1,frame_cycle_margin,14900
+carnedd_rec_eco1,hold_slack_ns,0.009532
+carnedd_rec_eco1,period_ns,1
+carnedd_rec_eco1,power_mw,76.8358
+carnedd_rec_eco1,setup_slack_ns,0.015637
+carnedd_rec_eco1,synth_cells,61662
+carnedd_rec_eco1,timed_endpoints,45389
+carnedd_rec_eco1,wire_length_um,480714
