@@ -92,7 +92,10 @@ port's driver into every arc.
 ECO 1 (release 1.3)
 ===================
 
-Release 1.3 is ECO 1 on the final database of release 1.2. It adds the
+Release 1.3 is ECO 1 on the final database of release 1.2, commit b3bca8e
+with layout run ``eco1-5d376f1``. Its release run ended with
+``SIGNOFF PASS carnedd_rec_eco1: 32 passed; not applicable: antenna,
+levels``, beside ``SIGNOFF PASS carnedd_rec`` for the rebuilt base. It adds the
 registers SLICE_FAILED01 and SLICE_FAILED23 and raises the version in ID
 to 2 (interface description, section Registers), and changes no port, pin,
 outline, power grid, clock tree cell or placed cell of release 1.2 apart
@@ -115,12 +118,12 @@ and the blockages are unchanged:
    * - ``carnedd_rec.gds``, ``carnedd_rec.v``, both SPEF files
      - new: the ECO's cells and wires (``views/eco1/SHA256SUMS``)
    * - ``carnedd_rec_slow.lib``, ``carnedd_rec_fast.lib``
-     - new: the area and the arcs of the AXI4-Lite read path and of the
-       ports whose timing the new wires touch
+     - new: the area, and arcs that moved with the new wires and the
+       changed clock arrivals
    * - ``carnedd_rec_func.sdc``, ``carnedd_rec_scan_shift.sdc``
-     - new: the same constraints, but a port's reference register, the one
-       nearest its clock's mean arrival, is another register of the same
-       leaf level where the mean moved by a fraction of a picosecond
+     - new: the same constraints, but the reference register of each
+       clock's ports, the one whose clock arrives nearest the clock's
+       mean, is another register, since the new clock pins moved the mean
 
 Scan stays eight chains with the same ports, so the chip's scan set-up
 only takes the new chain lengths: chains 0, 2, 4 and 6 hold 1,402 flops

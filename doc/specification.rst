@@ -561,6 +561,12 @@ of the 581 ``axil_clk`` ones by at most 4.8 ps (``make chain-ends``).
 The listing of the final order (``scan_chains_cts.txt`` in the flow's build
 folder) drives the scan shift simulation.
 
+ECO 1 puts its 64 flops on the core clock's chains and keeps them balanced
+to within one flop, with four chains of 1,402 flops and three of 1,401,
+and keeps every chain's ends (section ECO 1). A shift of the core domain
+then takes 1,402 cycles, 9 more than before. Its listing is
+``scan_chains.txt`` in the ECO's build folder.
+
 Hold margins
 ------------
 

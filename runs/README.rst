@@ -177,6 +177,73 @@ worst corner. Area is standard cells plus macros.
      - none
      - none in 79 of 391 windows
      - 19,212
+   * - ``grt-c6d9b37``
+     - c6d9b37 scripts on the placement of ``route-299b8dc``; release 1.1
+       built again to trace the setup loss
+     - global route
+     - +9.9 (global route)
+     - 0.0
+     - not judged
+     - none
+     - not run
+     - not measured
+   * - ``route-dc0d165``
+     - dc0d165, one clean build with the default settings; the base of
+       ECO 1
+     - GDS and hand-off views, equal to those of ``route-299b8dc``
+     - +15.7
+     - 0.0
+     - +7.6 (FF)
+     - none
+     - as ``route-299b8dc``
+     - 19,212
+   * - ``eco1-r12-1``
+     - ECO scripts of the working copy before f1a033b, on the final database of
+       ``route-299b8dc``, response register by override
+     - ECO 1 routed once, no repair
+     - +15.7 (flow)
+     - 0.0
+     - +5.8 (FF, flow)
+     - none
+     - not run
+     - not measured
+   * - ``eco1-r12-2``
+     - f1a033b, response cone copied from the patched RTL
+     - ECO 1 placed; equivalence passed
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not measured
+   * - ``eco1-c62457c``
+     - c62457c ECO scripts on ``route-dc0d165``
+     - ECO 1 to GDS and sign-off; slew misses on new nets
+     - +15.6
+     - 0.0
+     - +9.5 (FF)
+     - none
+     - none in 79 of 391 windows
+     - 19,270
+   * - ``eco1-b316881``
+     - b316881, with the resizer's repair of the new nets
+     - ECO 1 to GDS, record run: SIGNOFF PASS ``carnedd_rec_eco1``
+     - +15.6
+     - 0.0
+     - +9.5 (FF)
+     - none
+     - none in 79 of 391 windows
+     - 19,271
+   * - ``eco1-5d376f1``
+     - 5d376f1 repair on the routed database of ``eco1-b316881``, port
+       paths judged against both reference registers; release 1.3
+     - ECO 1 to GDS, release run
+     - +15.6
+     - 0.0
+     - +9.5 (FF)
+     - none
+     - none in 79 of 391 windows
+     - 19,271
 
 Records
 =======
@@ -208,6 +275,13 @@ Records
   tapering at pins, and the 102 markers at read-back.
 * ``release-1.2.rst``: the build, record and release runs of
   ``route-299b8dc``, and the checksums.
+* ``eco1.rst``: ECO 1 on the routed database of release 1.2: the rebuilt
+  base, equivalence of the patch, routing only the changed nets, the
+  electrical and hold repairs, and the record and release runs.
+* ``check-unit-loop-eco1.txt``: the check-unit loop at SS of ECO 1's
+  database, from ``make eco1-checks``.
+* ``pictures/eco1.png``: the placement of ``eco1-5d376f1`` with ECO 1's
+  cells marked.
 * ``setup-trace.rst``: the fall of setup at SS from release 1.1 to 1.2,
   traced to the global-route estimate of one buffer net and the Vt swaps
   that its repair made or left out, with run ``grt-c6d9b37``.

@@ -19,6 +19,65 @@ south. The routed view is `runs/pictures/routed.png`.
 The RTL is frozen at commit d7df7ed, with the outline: core 217.458 x
 163.080 um (35,463 um2), die 221.778 x 167.400 um (37,126 um2).
 
+## Release 1.3
+
+Release 1.3 is ECO 1 on release 1.2: four slice failure counters, read at
+0x024 and 0x028, and version 2 in ID (interface description, section
+Registers). It is made as an ECO on the routed database of release 1.2 by
+the scripts in `eco/`, and release 1.2 stays the signed-off base. The
+RTL, bench and script changes are the patch `eco/eco1.patch`, which
+`make eco1-src` applies to a copy, and the ECO has its own sign-off
+configuration, `signoff/carnedd_rec_eco1.toml`, with a `[frozen]` table
+(specification, section ECO 1; `runs/eco1.rst`).
+
+![ECO 1 cells](runs/pictures/eco1.png)
+
+The placement of ECO 1 (run `eco1-5d376f1`), with its cells in black beside
+the key output and the register slave, south of the centre.
+
+Release 1.3 is commit b3bca8e, which completes its records. Its layout is
+run `eco1-5d376f1`, ECO 1 on run `route-dc0d165`, which is release 1.2
+built once more from an empty build folder on a clean clone. That rebuild
+gave the GDS, SPEF and netlist sums of `views/SHA256SUMS` and every
+committed view byte for byte.
+
+- `signoff run --record` for each configuration, in runs of their own:
+  `SIGNOFF PASS carnedd_rec: 30 passed; not applicable: frozen, antenna,
+  levels, record`, and `SIGNOFF PASS carnedd_rec_eco1: 31 passed; not
+  applicable: antenna, levels, record` (on run `eco1-b316881`, whose
+  routed database `eco1-5d376f1` then repaired at two input paths).
+- The release run, `make signoff JOBS=7 SIGNOFF_ARGS=--release` on commit
+  b3bca8e with the lock beside the checkout, built nothing new and ended
+  with `SIGNOFF PASS carnedd_rec: 31 passed; not applicable: frozen, antenna,
+  levels` and `SIGNOFF PASS carnedd_rec_eco1: 32 passed; not
+  applicable: antenna, levels`. Every one of the project's own checks
+  passed on both databases (`make eco1-checks` and `make eco1-formal` on
+  ECO 1), in 66 minutes (`runs/eco1.rst`).
+- Chip integration takes every view of release 1.3 again except the LEF
+  abstract, which is byte-equal to release 1.2's (`views/eco1`,
+  integration notes, section ECO 1).
+
+| Figure | Release 1.2 | ECO 1 | Target |
+|---|---|---|---|
+| Verdict | PASS (`carnedd_rec`) | SIGNOFF PASS `--release` for both configurations; pending list empty | SIGNOFF PASS `--release` for both; own checks pass on both; pending lists empty |
+| Rebuilt base sums | `views/SHA256SUMS` | equal (`route-dc0d165`) | equal |
+| `[frozen]` keep | not applicable | ports, pins, pin order, outline, placement, clock tree: pass; `except` holds the 64 new flops (clock tree) and the 4 swept gates (placement) | ports, pins, pin order, outline, placement, clock tree; `except` only the ECO's own cells and the gates that it replaces |
+| `cells_added` | not applicable | 432 (4 removed, none resized or moved) | at most 1,000 |
+| `nets_rerouted` | every net | 813 | at most 2,000 |
+| ECO stage run time | 1,940 s | about 2,620 s (placement 190, routing 1,147, repair 284, routing again 954, views 45) | reported |
+| Setup at SS, `func` | +15.7 ps | +15.6 ps | at least +10 ps |
+| Hold, every corner and mode | +7.6 ps (FF) | +9.5 ps (FF), +17.2 ps (TT), +29.8 ps (SS) | at least +6 ps |
+| Port registers from the clock mean, SS and FF | 23.8 / 13.8 ps | 23.4 / 13.4 ps (`core_clk`), 12.0 ps (`axil_clk`) | at most 30 ps |
+| Standard cells without fill, decap and taps | 63,035 | 63,463 | at most 65,000 |
+| `power_mw` | 76.7 | 76.8 | at most 77.5 |
+| Static IR drop | 2.26% / 2.20% | 2.26% (worst rail) | at most 3% |
+| Frame cycles, write-back | 20,196 / 14 | 20,196 / 14 | unchanged |
+| Check-unit loop at SS | +310.2 ps | +310.2 ps worst (unit 28), no exception (`runs/check-unit-loop-eco1.txt`) | closed in one cycle, no exception |
+| Coverage, lines and branches | 98.6% / 98.1% | 98.6% / 98.1% on the patched design | at least 90% |
+| Mutants | 29 of 30, control 18 of 20 | 29 of 30, control 18 of 20 on the patched design | signoff's draw |
+| Scan chains | 7 x 1,392 to 1,393, 621 | four of 1,402, three of 1,401, 621; shift simulation passes | balanced within one flop |
+| DRC, LVS, routing | passed | passed (DRC on 79 of 391 windows) | signoff |
+
 ## Release 1.2
 
 Release 1.2 is commit a7e931b, which completes its records. Its layout is
@@ -91,8 +150,11 @@ With the lower margins the clock tree and global route stages add 493 fewer
 buffers and the ECO stage 407 more, since it now repairs the endpoints that
 the earlier stages leave between 7 and 11 ps (`runs/hold-margins.rst`).
 Setup at SS fell from +31.4 to +15.7 ps, on a register path inside the
-demapper (`u_demapper.lane_step[1]` to a lane 1 stage 1 register). Its
-cause was not traced, and it stays above the 10 ps target.
+demapper (`u_demapper.lane_step[1]` to a lane 1 stage 1 register). It
+stays above the 10 ps target. The cause, traced later on both databases,
+is the global route estimate of one 78-load buffer net, which in release
+1.1 made the stage's repair move the launch flop and that buffer to SLVT
+and in release 1.2 did not (`runs/setup-trace.rst`).
 
 ## Targets and results
 
@@ -137,7 +199,9 @@ clock tree with one isolated branch for each SRAM, repair at global route,
 detailed routing with fill, the ECO stage, the final views and the
 hand-off views. The text views and the checksums that chip integration
 reads are committed in `views/`, and sign-off compares them with the
-rebuilt ones. The pending list is empty.
+rebuilt ones. ECO 1 is closed on top of it, with its patch, its own
+configuration and its views in `views/eco1`. The pending list is empty for
+both configurations.
 
 What is open or rests on estimates:
 
@@ -145,17 +209,25 @@ What is open or rests on estimates:
   draws it.
 - The SRAM timing and power rest on the kit's typical-only views, so paths
   through the macros, the power and the IR drop are estimates.
-- The ECO stage routes every net again rather than only the changed ones.
-  Extraction rewrites every routed wire in place, which was the cause of
-  the open connections. With the wires copied aside, the router kept them
-  but stopped on DRT-1231 at an untouched pin beside a new buffer
-  (`runs/eco-incremental.rst`). It costs 32 minutes and 30 GB.
+- The base's ECO stage routes every net again rather than only the
+  changed ones (`runs/eco-incremental.rst`), 32 minutes and 30 GB. ECO 1's
+  stage routes only its changed nets, with one free site either side of
+  each new cell, and the router stopped on no pin (`runs/eco1.rst`). The
+  base's stage was left as it is, so that `make` rebuilds release 1.2.
+- ECO 1's stage takes about 42 minutes, more than the base's ECO stage,
+  because it routes twice: once for the change and once for the few hold
+  buffers that the routed extraction asks for.
 - The clock trunks keep their double spacing except where the router
   tapers it at cell pins (194 gaps, none on a ruled wire). A router that
   reads a routed database back reports those tapered stretches
   (`runs/ndr-spacing.rst`).
 - The chain-end bound and the hold margins each rest on losses measured on
   one or two runs of the same tree.
+- On ECO 1, `make hold-buffers`, which reads the functional constraints
+  with the fast corner alone, reports +5.9 ps of hold on a port path where
+  sign-off gives +9.5 ps at FF (release 1.2: +7.6 ps in both). The two
+  readings differ in the port reference register and were not reconciled
+  (`runs/eco1.rst`).
 
 ## Use
 
@@ -166,8 +238,8 @@ SBY with z3, KLayout and Python 3.
 | Command | Work |
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
-| `make ci` | model self-test, generated cases up to date, the read-only check, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the flow to detailed placement, CI gates, floorplan check, `signoff run --early` |
-| `make signoff` | the flow from synthesis to GDS with the ECO stage, the hand-off views, then `signoff run` and the project's own checks (four-state simulation, scan shift simulation, floorplan check, target checks, check-unit loop, hold-buffer targets, mutant proofs); it fails unless all pass and the verdict is SIGNOFF PASS |
+| `make ci` | model self-test, generated cases up to date, the read-only check, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, ECO 1's patched copy with `signoff run --only lock,design,bench` on its configuration, the flow to detailed placement, CI gates, floorplan check, `signoff run --early` |
+| `make signoff` | the flow from synthesis to GDS with the ECO stage, ECO 1 on top of it, the hand-off views of both, then `signoff run` on both configurations side by side and the project's own checks on both (four-state simulation, scan shift simulation, floorplan check, target checks, check-unit loop, chain ends, hold-buffer targets, proofs); it fails unless all pass and both verdicts are SIGNOFF PASS |
 | `make handoff` | GDS, LEF abstract, Liberty at SS and FF (one corner a session, from an SDC without a driving cell), netlist, SPEF and the SDC of each mode, in `build/handoff` |
 | `make views`, `make checksums` | copy the text views and `SHA256SUMS` from `build/handoff` to `views/`; write the SHA-256 of the GDS, SPEF and netlist to `build/handoff/SHA256SUMS` |
 | `make sim` | the bench under Verilator, every run |
@@ -185,11 +257,17 @@ SBY with z3, KLayout and Python 3.
 | `make check-read-only` | checks, views and pictures on build folders without layout and with stale keys, and `make -n` of flow targets, each tool replaced by a shim that records its call |
 | `make place`, `make eco`, `make gds` | the flow to detailed placement, to the ECO stage, or to the final database and GDS, in `build/flow`; `SCAN_ORDER=place` keeps release 1.0's chain order, and `ECO_ROUTE=changed` tries routing only the changed nets (it fails, see `runs/eco-incremental.rst`) |
 | `make cases` | regenerates `tests/cases` from the model |
+| `make eco1-src`, `make eco1-synth` | the patched copy of ECO 1 in `build/eco1/src`, and its synthesis with the base's settings |
+| `make eco1` | ECO 1 on the base's final database: patch, placement, clock, scan, routing of the changed nets, repair, routing again, final views and GDS, in `build/eco1` |
+| `make eco1-bench`, `make eco1-function`, `make eco1-formal` | ECO 1's `lock,design,bench`, with coverage and mutants, and its proofs (`make eco1-formal-bad` shows them failing) |
+| `make eco1-checks`, `make eco1-handoff`, `make eco1-views`, `make eco1-picture` | the project's own checks on ECO 1's database, its hand-off views in `build/eco1/handoff`, their copy to `views/eco1`, and its placement picture |
 
 `build/` is expected to be a link to a scratch folder; every result is
 rebuilt from the committed files. A run from an empty folder through
-`make signoff` takes about two hours at 8 threads (detailed routing and
-the ECO stage's routing on 12), and 31 GB of memory. The stages are keyed
+`make signoff` takes about three and a half hours at 8 threads (detailed
+routing and both ECO stages' routing on 12), and 31 GB of memory: about
+100 minutes to the base's GDS, 45 for ECO 1 and its views, and the
+sign-off of both. The stages are keyed
 by the content of their scripts, their settings and `NUM_CORES`.
 
 Only the flow targets build (`synth` to `gds`, `handoff`, `signoff`,
