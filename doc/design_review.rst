@@ -378,3 +378,148 @@ on the response register.
      - Named: the clear is the QN of ``core_ready`` and the step
        ``u_key_output.frame_ended``, as for FRAMES.
      - ``equiv``; ``check-targets`` port-register skew
+
+Findings of the ECO 2 review
+============================
+
+The plan of ECO 2 (specification, section ECO 2) was read against the
+requirements and the interface description only, by working the cases
+below through it: a group beside a chain end or a port register, one new
+register bit of the slave and a 16-bit counter made in metal alone, the
+spares' leakage against the power target, and the sign-off checks on the
+spares. The reading used the kit's Liberty and LEF files and small
+OpenROAD, OpenSTA and Yosys runs, but not the database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A new bit of the register slave needs a clock leaf of ``axil_clk``.
+       581 of that domain's 621 flops are port registers, so nearly every
+       leaf clocks one, and the rule taken from ECO 1 (no leaf with a port
+       register) leaves no leaf for the change. The new bit, written from
+       ``s_axil_wdata``, is itself a port register.
+     - high
+     - The rule for a later change keeps the leaves of chain ends out, and
+       allows a leaf with port registers in the AXI clock's domain, where
+       ``check-targets`` must then hold that leaf's port registers and the
+       new flop within 30 ps of the clock mean.
+     - ``check-targets`` of the later change; specification, section
+       ECO 2
+   * - S2
+     - A new register word changes ``s_axil_rresp[1]`` and
+       ``s_axil_bresp[1]``. ECO 1 could not override the response function
+       and had to copy its 63-cell cone, which no group within reach can
+       build.
+     - high
+     - The specification states that the spares serve changes inside the
+       present register words, and that a new word stays an all-layer ECO.
+     - ``equiv`` of ECO 1 (1 of 10,432 registers differed with an
+       override, run record ECO 1)
+   * - S3
+     - A 16-bit counter like ECO 1's maps to 16 flops and about 100 gates
+       of the group's kinds (19 groups by the OAI21 count, 11 to 12 by
+       hand), where two to four groups lie within the reach of a point.
+       Its 16 flops would also unbalance the chains by up to 16.
+     - high
+     - Stated as an all-layer ECO. The later-change rules now carry ECO 1's
+       four flops a leaf and no clock gate on the leaf's path.
+     - specification, section ECO 2 (not run)
+   * - S4
+     - The plan had no routing section. ECO 1's router moved 276 nets
+       beside its cells, and a second routing pass moved 54 more, so
+       clock leaves, port-register and chain-end nets could be moved.
+     - medium
+     - One routing pass of the tie nets only, no repair, and no spare within
+       1 um of a port register or a chain end. Sign-off judges timing
+       on the routed extraction.
+     - run record ECO 2 (nets rerouted by class, port-register offsets,
+       hold at FF); ``make eco2-checks``
+   * - S5
+     - A keep-out of 1 um round 1,350 cells takes much of the free area in
+       the south, where the slave and the key output sit, and free sites
+       beside those cells are no use to a metal-only change.
+     - low
+     - The keep-out stays, for another reason: it keeps the router's
+       pin-access moves (173 of ECO 1's 276 neighbours lay within 2 um of
+       a new cell) off the nets of cells with small timing margins. The
+       spread that it causes is measured.
+     - ``make spare-reach`` (farthest member of the nearest group)
+   * - S6
+     - A group at an SRAM's halo may sit up to 32 um from its point, so the
+       grid alone does not prove the cover. The metric was not stated.
+     - medium
+     - Distances are Manhattan between cell centres. ``make spare-reach``
+       measures the cover on the placed database, and a miss is mended in
+       the placement.
+     - ``make spare-reach``, and its fault ``spare_groups_without_xor``
+   * - S7
+     - ``dont_touch`` on a cell or net makes the database refuse to connect
+       or disconnect its pins (ODB-0369, ODB-0370, ODB-0372), so a later
+       change could not cut a tie.
+     - high
+     - The later change clears the mark on the cells and nets it uses and
+       sets it again on the rest. The ECO 2 stage sets the mark only after
+       the ties are connected and the supplies joined, since
+       ``global_connect`` skips such cells.
+     - ECO 2 stage log (no ODB-0383); specification, section ECO 2
+   * - S8
+     - The later change's layers leave out M1, so a tie net routed on M1
+       could not be cut.
+     - low
+     - Signal routing uses M2 to M7 and M1 carries only the cells' pins,
+       so tie nets have no M1 wire.
+     - routing layers of the ECO 2 database (run record ECO 2)
+   * - S9
+     - The plan showed no ``[frozen]`` table of ECO 2 itself.
+     - low
+     - The specification states it: the eight kept items against ECO 1's
+       final database, with ``except`` on the spares and ties.
+     - ``frozen``
+   * - S10
+     - A live flop that reads a spare flop whose clock is still tied passes
+       equivalence, which takes a constant clock as a clock, and only a
+       four-state simulation would show it.
+     - medium
+     - A later change must show in its timing report that every spare flop
+       that it uses is clocked.
+     - specification, section ECO 2 (a rule for the later change)
+   * - S11
+     - The plan's leakage, 9.6 nW a group, averaged in the Liberty's zero
+       ground rows. The state average is 19.2 nW, 1.3 uW for 69 groups.
+     - low
+     - Figure corrected. It is 0.2% of the 0.7 mW left under the power
+       target.
+     - ``power``
+   * - S12
+     - NOR2x1 is not the slowest spare with a wire: NAND3x1 and XOR2x1
+       take longer, so a change at the reach costs about 80 ps, not 70.
+     - low
+     - The reach is now derived from every gate of the group; the wire
+       adds 26 to 29 ps to each ``x1`` gate at 28 um.
+     - ``make eco2-derivation``
+   * - S13
+     - The 138 spare flops are on no chain, where the Scan section says
+       every flop is a scan flop, and stitching an SDFHx1 flips the
+       inversion of every later flop in the listing.
+     - low
+     - Stated: the spare flops are scan flops off the chains, and a later
+       stitch rewrites the chain listing.
+     - ``make scan-sim`` on the ECO 2 netlist
+   * - S14
+     - The gates' tie net drives 28 pins, and TIELOx1 has no capacitance
+       limit in its Liberty.
+     - low
+     - A tie output is static, so its load only slows its first rise.
+     - ``electrical``
+   * - S15
+     - 1,173 LVT spares lower the SLVT share of the cells.
+     - low
+     - None needed; the share is a ceiling.
+     - ``check-targets``

@@ -798,3 +798,317 @@ apart from the small changes that the router makes to wires beside the
 changed nets, so any endpoint then left under the 6 ps that flat chip
 timing needs is repaired too. The final extraction and the sign-off
 timing of every endpoint judge the result.
+
+ECO 2 (release 1.4)
+===================
+
+ECO 2 adds spare cells to the final database of ECO 1, so that a later
+change of the function can be made in the metal layers alone. It changes
+no function, so its design and testbench are ECO 1's patched copy, and its
+netlist is compared with ECO 1's resynthesized patched RTL. The base's and
+ECO 1's RTL, testbench and scripts stay as they are, and the ECO is a
+stage (``make eco2``) on ECO 1's final database.
+
+Spare group
+-----------
+
+A group is placed together and holds the cells that one small change
+needs. Its mix comes from the 432 cells that ECO 1 placed, which are
+listed below by kind. ECO 1's counters and read multiplexer took one flop
+and about five gates per register bit, mostly two- and three-input
+NAND, AND-OR and OR-AND forms, with inverters for the polarity of the
+SDFHx1 flops, whose only output is QN.
+
+.. list-table:: Cells placed by ECO 1 (run ``eco1-5d376f1``)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - SDFHx1 flops
+     - 64
+   * - NAND2, NAND3, NOR2
+     - 75
+   * - AND2 to AND5, OR2 to OR5
+     - 126
+   * - AOI21, OAI21, AO21, AO22, AO221
+     - 76
+   * - OA21, OA211
+     - 46
+   * - XOR2
+     - 1
+   * - INV
+     - 18
+   * - BUF (hold, fanout and port)
+     - 26
+
+A later change is expected in the logic that is likeliest to change: the
+register slave, the frame and decoder control, the key output and the
+layer sequencer. One register bit in the slave needs a flop, a write
+enable and a term of the read multiplexer, and one bit of a counter like
+ECO 1's needs a flop and an incrementer bit. The group therefore holds two
+flops and thirteen gates, every gate at the smallest drive that the flow
+allows (the ``x1`` sizes, since the ``xp`` sizes are excluded from
+synthesis and repair).
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - SDFHx1
+     - 2
+     - register bits, the design's own scan flop
+   * - NAND2x1
+     - 3
+     - AND and OR terms with an inverter, enables
+   * - NOR2x1
+     - 2
+     - OR terms, decodes
+   * - NAND3x1
+     - 1
+     - three-input terms, address decodes
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - the AND-OR and OR-AND forms of ECO 1's patch
+   * - AOI22x1
+     - 1
+     - a two-way multiplexer term of the read data
+   * - XOR2x1
+     - 1
+     - an incrementer or comparator bit
+   * - INVx1
+     - 2
+     - polarity, since SDFHx1 has only QN
+   * - BUFx2
+     - 1
+     - a hold or drive buffer, the master of the ECO hold repair
+   * - TIELOx1
+     - 2
+     - ties, one for the flops' inputs and one for the gates'
+
+A group of 15 spares and 2 ties covers one register bit with room left,
+or two counter bits. The 69 groups of the grid below hold 1,035 spares and
+138 ties, 1,173 cells in all.
+
+Grid and reach
+--------------
+
+The reach is the longest wire from a spare to the cell that it serves,
+and distances are Manhattan, between cell centres. It is set by the delay
+that such a wire adds to the smallest spares, the ``x1`` gates, at SS. The
+table comes from the Liberty tables at SS, each gate driven by a flop of
+its own and driving the wire as a lumped load (0.173 fF and 32 ohm per
+um) and one flop input, plus the wire's own distributed delay, which grows
+as the square of its length (``make eco2-derivation``). At 28 um the wire
+adds 26 to 29 ps to every ``x1`` gate, and each further 10 um adds about
+10 ps and 18 ps of slew.
+
+.. list-table:: Spare gates at SS, worst edge, without a wire and with 28 um
+   :header-rows: 1
+
+   * - Gate
+     - Delay (ps)
+     - Delay at 28 um (ps)
+     - Slew at 28 um (ps)
+   * - INVx1
+     - 11.3
+     - 39.6
+     - 66
+   * - NOR2x1
+     - 13.2
+     - 40.5
+     - 67
+   * - AOI21x1
+     - 13.1
+     - 40.7
+     - 69
+   * - OAI21x1
+     - 16.1
+     - 42.9
+     - 72
+   * - AOI22x1
+     - 18.1
+     - 44.6
+     - 75
+   * - NAND2x1
+     - 17.3
+     - 45.1
+     - 73
+   * - NAND3x1
+     - 16.9
+     - 45.7
+     - 80
+   * - XOR2x1
+     - 24.6
+     - 51.1
+     - 72
+   * - BUFx2
+     - 20.9
+     - 36.5
+     - 36
+
+The reach is 28 um, where the wire adds about 28 ps. The changed logic can
+take it: at SS, the setup slack of the data inputs of the flops in the
+register slave, the frame control, the key output and the sequencer has a
+tenth percentile of 179 ps (sequencer) to 460 ps (register slave), on
+ECO 1's database. A change that routes a wire of the reach to a spare,
+passes the slowest spare (XOR2x1) and routes a wire of the reach back
+costs about 80 ps, well inside that. The endpoints with the least slack
+(49 ps in the frame control) cannot take such a change at the full reach.
+A change there needs a group nearer than the reach, which the weighting
+below makes likelier but does not promise.
+
+Groups are placed on a checkerboard grid whose points lie every 20 um
+from the core's lower left corner, where the row and column numbers add
+up to an even number. The Manhattan distance from any point of the core
+to the nearest grid point is then at most the pitch, 20 um, and the 8 um
+left of the reach takes the spread of a group's cells round its point. A
+point with no start standard cell within 20 um (over an SRAM or outside
+the rows) gets no group, and a point beyond the core moves onto its edge.
+The grid is weighted to the logic that is likeliest to change: a point of
+the other colour gets a group where at least 8 flops of the register
+slave, the frame control, the key output and the sequencer lie within
+20 um. Of the 69 groups, 55 are on the grid and 14 are the weighting.
+
+The cells of a group go into the free sites nearest the grid point, where
+fill and decap cells stand, with one free site left to either side so
+that the pins of the cells beside them keep their access. The ties go
+first, nearest the point, then the flops and the gates by width. A point
+over an SRAM's halo looks up to 32 um away for free sites. No spare goes
+within 1 um of a port register or a chain end (1,350 cells). ECO 1's
+router moved the wires of 173 nets within 2 um of its new cells, most of
+them for pin access (run record Nets rerouted by ECO 1), and the port
+budgets and the chain-end bound leave these cells little margin for such
+moves. Every start
+cell stays locked, the fill and decap cells under the spares are taken out
+(listed in ``reports/fill_removed.txt`` of the ECO's build folder), and
+the gaps are filled again.
+
+The grid gives the cover only where each group stays within 8 um of its
+point, which a group at an SRAM's halo need not. ``make spare-reach``
+therefore checks the placed database itself, and a failure is a fault of
+the placement, which is mended in the grid and never waived. A group is complete
+when it holds the masters and ties above, every spare input is on a tie
+net of its own group, no spare output is loaded and every member is
+``dont_touch``. Every start standard cell (fill, decap and taps aside)
+must lie within the reach of a complete group, the distance being taken
+from the cell's centre to the centre of the group's farthest member.
+
+Routing
+-------
+
+Only the tie nets are routed. Incremental global routing starts before
+the edits and gives guides to the 138 new nets, which have no wires, and
+detailed routing routes them and keeps every other net's wires. As in
+ECO 1, where the router stops at a pin without access (DRT-1231), that
+pin's net loses its wires and the router runs again, up to three times.
+The stage makes no timing repair and has one routing pass. In ECO 1 the
+second pass, after the hold repair, moved 54 nets that the repair had not
+touched, most of them clock nets with a non-default rule, which the router
+takes up again on every pass (run record Nets rerouted by ECO 1). A
+placement that would need a repair is mended in the placement.
+
+Ties and spare flops
+--------------------
+
+Every input of a spare is tied low: the flops' pins CLK, D, SE and SI to
+the first tie of the group, and the gates' inputs to the second. Outputs
+are left open. A tie cell keeps gate inputs off the supply rails, and one
+tie for the flops and one for the gates keeps each tie net short (8 and
+28 pins within a few microns). Spares, ties and tie nets are marked
+``dont_touch``, so that no later repair sizes, moves or removes them.
+The database refuses to connect or disconnect a pin of such a cell or net
+(ODB-0369, ODB-0370, ODB-0372), so a later change clears the mark on the
+cells and nets that it uses, and sets it again on the rest of the group.
+
+The spare flops join neither a scan chain nor the clock tree, because both
+are frozen by the ECO and a clocked spare flop would draw clock power for
+nothing. A later change that uses a spare flop therefore pays for it:
+
+* Its clock pin is cut from the tie and joined to the nearest leaf net of
+  the register tree within the reach that has no clock gate between it
+  and the clock port, at most four new flops to a leaf, as in ECO 1. Each
+  flop adds its pin and up to 28 um of wire (about 5 fF) to the leaf,
+  which moves the arrival at that leaf's other flops and gives the new
+  flop the leaf's arrival plus the wire's delay. A leaf that clocks a
+  chain end is not used. In the core clock's domain a leaf without port
+  registers is nearly always within reach, but in the AXI clock's domain
+  nearly every flop is a port register, so a change in the register slave
+  takes a leaf with port registers, and ``check-targets`` must then hold
+  every port register of that leaf, and the new flop if it is one, within
+  30 ps of the clock mean. The flop's hold is judged against the flop that
+  launches into it, and the group's BUFx2 is there for one hold buffer.
+* Off the chains the flop is not tested for stuck-at faults, and the
+  logic that only it observes loses coverage. The flop can be stitched
+  into a chain in metal: its SI is cut from the tie and joined to the QN
+  of a flop of the same leaf, the next flop's SI is moved to its QN, and
+  SE is joined to that chain's scan enable. SDFHx1 inverts, so the chain
+  listing changes its inversion after the new flop, and the chain gains
+  one flop against the balance of the Scan section.
+* A flop whose clock pin stays on its tie holds an unknown state. The
+  equivalence check takes a flop with a constant clock as clocked, so it
+  does not see a live flop that reads such a spare. A later change must
+  therefore show, in its timing report, that every spare flop that it
+  uses is clocked.
+
+The spares serve small changes inside the present registers and logic: a
+bit of an existing register word, a term of a decode or an enable, a
+polarity or a hold buffer. One register bit of the slave, with its write
+enable and its read term, takes one group. A new register word does not
+fit, because the response logic of the slave must change with it, which
+ECO 1 could only make equivalent by copying the whole 63-cell cone from
+the synthesized RTL. A 16-bit counter like ECO 1's takes 16 flops and
+about 100 gates of the group's kinds, 8 to 12 groups, where only two to
+four lie within the reach of any point. Both stay all-layer ECOs.
+
+Threshold voltage
+-----------------
+
+The spares are LVT, like most of the design's cells. The Vt is set by the
+implant layers, which a metal-only change cannot touch, so the choice is
+final. At TT, the corner of the power target, an LVT group leaks about
+19 nW as the Liberty's average over its input states, 1.3 uW for all 69
+groups, where an SLVT group leaks about ten times as much. Either is small against the
+power target, but SLVT spares would only pay off for a change on a path
+with less slack than the gates of the group take at LVT, and the changed
+logic has hundreds of picoseconds (above). The flops stay LVT in any case,
+since the design's scan flop is LVT.
+
+Later metal-only changes
+------------------------
+
+A later change after tape-out keeps every cell of the ECO 2 database where
+it is, fill included, and changes only wires and vias. The signal layers
+are M2 to M7 and their vias V1 to V7. M1 holds the cells' own pins and is
+not routed, and M8 and M9 carry only the power grid, so neither changes.
+
+A tie is cut by disconnecting the spare's input from its tie net and
+connecting it to the new net. The tie net keeps its other pins and is
+routed again, so the wire to the freed pin goes. The spare's output is
+joined to its loads the same way. The change destroys the wires of every
+net whose pins changed, gives them guides in an incremental global route,
+and routes them in detail, as ECO 1 does. A tie whose pins are all taken
+stays in place with its output open.
+
+The sign-off configuration of such a change reads:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/eco2/final.odb"
+   keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+   layers = ["M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6", "V7"]
+   except = ["eco2_spare_12_0"]
+   reason = "the spare flop eco2_spare_12_0 becomes a sink of the register tree"
+
+``base_layers`` holds the same cells in the same places, fill included, so
+the change is metal-only. ``netlist`` and ``logic`` cannot be kept by a
+change of function, and ``except`` names only a spare flop that joins the
+clock tree. The tie nets are routed on M2 and above like every signal net,
+so a tie is cut in those layers too.
+
+ECO 2's own sign-off configuration keeps ``ports``, ``pins``,
+``pin_order``, ``outline``, ``placement``, ``clock_tree``, ``netlist`` and
+``logic`` against ECO 1's final database, with ``except`` naming only the
+spares and ties. The frozen check counts neither fill nor decap cells.

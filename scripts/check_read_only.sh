@@ -81,6 +81,7 @@ missing clock-report "clock-report: $scratch/missing-clock-report/flow/cts.odb i
 missing views "views: $scratch/missing-views/handoff/carnedd_rec.lef is missing" views
 missing checksums "checksums: $scratch/missing-checksums/handoff/carnedd_rec.gds is missing" checksums
 missing pictures "pictures: $scratch/missing-pictures/flow/final.def is missing" pictures
+missing spare-reach "spare-reach: $scratch/missing-spare-reach/eco2/final.odb is missing" spare-reach
 
 # dry runs
 # make -n must start no tool and write nothing, flow targets included. The
