@@ -95,25 +95,54 @@ check-unit-loop-bad:
 	exit $$status
 
 # hold buffers by the endpoint that they serve, at the fast corner
-# The run searches one path for each of about 6,000 buffers, which takes
-# 10 to 25 minutes on four threads, so it gets an hour. It fails when the
-# scan input buffers, all hold buffers or the standard cells exceed their
-# release 1.1 targets, which the script holds.
+# The worst hold is read first at every corner and mode, each in a session
+# of its own. The classification then searches one path for each of about
+# 6,000 buffers, which takes 10 to 25 minutes on four threads, so the run
+# gets an hour. It fails when a reading is missing or lacks parasitics, or
+# when the scan input buffers, all hold buffers or the standard cells exceed
+# their targets, which the script holds.
 HOLD_BUILD ?= $(abspath $(BUILD))/hold-buffers
 HOLD_CORNER ?= fast
+HOLD_CELL_LIMIT ?= 64000
+HOLD_RUN = HOLD_CORNER=$(HOLD_CORNER) HOLD_MARGINS="$(CTS_HOLD_MARGIN) $(GRT_HOLD_MARGIN) $(ECO_HOLD_MARGIN)" \
+	HOLD_CELL_LIMIT=$(HOLD_CELL_LIMIT) timeout 3600 $(FLOW_CHECK) scripts/hold_buffers.tcl
 
-.PHONY: hold-buffers
+.PHONY: hold-buffers hold-buffers-bad
 
 hold-buffers:
 	@$(call flow_reads,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/cts.odb)
 	@mkdir -p $(HOLD_BUILD)
 	@status=0; \
-	HOLD_CORNER=$(HOLD_CORNER) HOLD_MARGINS="$(CTS_HOLD_MARGIN) $(GRT_HOLD_MARGIN) $(ECO_HOLD_MARGIN)" \
-		timeout 3600 $(FLOW_CHECK) scripts/hold_buffers.tcl \
-		> $(HOLD_BUILD)/hold_buffers_$(HOLD_CORNER).log 2>&1 || status=1; \
+	HOLD_OUT=$(HOLD_BUILD) $(HOLD_RUN) > $(HOLD_BUILD)/hold_buffers_$(HOLD_CORNER).log 2>&1 || status=1; \
 	sed -n '/^hold[ _]buffers/,$$p' $(HOLD_BUILD)/hold_buffers_$(HOLD_CORNER).log | grep -v '^\['; \
+	grep -q '^hold_buffers: worst hold slack ' $(HOLD_BUILD)/hold_buffers_$(HOLD_CORNER).log || status=1; \
 	grep -q '^hold_buffers: [0-9]* buffers classified' $(HOLD_BUILD)/hold_buffers_$(HOLD_CORNER).log || status=1; \
 	grep -q '^hold_buffers: 0 failed' $(HOLD_BUILD)/hold_buffers_$(HOLD_CORNER).log || status=1; \
+	exit $$status
+
+# A corner whose SPEF is missing, or leaves nets out, must fail its reading,
+# which passes on the final parasitics. These runs stop after the readings.
+HOLD_BAD := $(HOLD_BUILD)/bad-inputs
+
+hold-buffers-bad:
+	@$(call flow_reads,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/cts.odb)
+	@mkdir -p $(HOLD_BAD)/unbroken $(HOLD_BAD)/missing $(HOLD_BAD)/partial
+	@HOLD_READINGS_ONLY=1 HOLD_OUT=$(HOLD_BAD)/unbroken $(HOLD_RUN) > $(HOLD_BAD)/unbroken.log 2>&1 || \
+		{ echo "the readings did not pass on the final parasitics, see $(HOLD_BAD)/unbroken.log"; exit 1; }
+	@awk '/^\*D_NET/ && ++nets > 20000 {exit} {print}' $(FLOW_BUILD)/final.spef > $(HOLD_BAD)/partial.spef
+	@status=0; \
+	for case in "missing HOLD_SPEF_SLOW=$(HOLD_BAD)/none.spef HOLD_SPEF_SLOW" \
+		"partial HOLD_SPEF_TYPICAL=$(HOLD_BAD)/partial.spef parasitics_typical_"; do \
+		set -- $$case; \
+		env HOLD_READINGS_ONLY=1 HOLD_OUT=$(HOLD_BAD)/$$1 $$2 $(HOLD_RUN) > $(HOLD_BAD)/$$1.log 2>&1; \
+		if [ $$? -ne 1 ] || ! grep -q "FAIL $$3" $(HOLD_BAD)/$$1.log; then \
+			echo "NOT REJECTED: $$1"; status=1; \
+		elif grep -q "FAIL $$3" $(HOLD_BAD)/unbroken.log; then \
+			echo "NOT SHOWN: $$1, $$3 fails on the final parasitics too"; status=1; \
+		else \
+			echo "rejected as expected: $$1"; grep "FAIL $$3" $(HOLD_BAD)/$$1.log; \
+		fi; \
+	done; \
 	exit $$status
 
 # standard cells by unit, synthesized and routed

@@ -264,12 +264,145 @@ this release: the chains are stitched from placement before the tree is
 built, so it needs a second stitching after the tree, with a new chain
 file for the scan shift simulation and the floorplan check.
 
+Hold at every corner and mode: runs route-dc0d165 and eco1-5d376f1
+==================================================================
+
+``make hold-buffers`` now reads the worst hold first at the three corners
+that sign-off times (SS, FF and TT) in both modes, ``func`` and
+``scan_shift``, each in an OpenROAD session of its own, and only then
+classifies the buffers at the fast corner in mode ``func``. Every reading
+takes ``final.spef``. ASAP7 has one set of extraction rules, and the three
+extractions of sign-off's ECO 1 run differ from ``final.spef`` only in
+their date line. A corner can be given its own file (``HOLD_SPEF_SLOW``,
+``HOLD_SPEF_FAST``, ``HOLD_SPEF_TYPICAL``). The check fails when a reading
+is missing, when a loaded net of any reading has no parasitics, or when the
+line of the worst hold is absent.
+
+On ECO 1 the former reading gave +5.9 ps at FF, where sign-off gives
++9.5 ps. The SDC counts the port delays from the register nearest the mean
+clock arrival, which ``at_mean_arrival`` picks while the SDC is read. The
+script read the SDC before the SPEF, so the register was picked on a clock
+tree without wire parasitics (``u_decoder.g_row[19].u_check.final_min2[0]``
+for ``core_clk``, where sign-off picks
+``u_decoder.g_row[29].u_check.q_delay[7][0]``). The worst path was then the
+port path from ``s_quad_tdata[87]`` into ``u_quad_ingest.beat_data[87]`` at
++5.9 ps, which sign-off puts at +10.3 ps. The readings now take the SPEF
+before the SDC and again after it, for the SDC's port loads. On the base
+the worst path is an SRAM input, so the former reading was already right
+there (+7.6 ps).
+
+Mode ``scan_shift`` showed a second difference. The kit's ICG views give
+one of their two CLK to GCLK fall arcs the condition
+``(ENA) + (!ENA * SE)``. With ``scan_en`` at 1 that condition is true, and
+the timer of the installed OpenROAD then disables the unconditional
+CLK to GCLK arc, which is the only one with a rise table. No rising clock
+edge passes the six clock gates, so that on ECO 1 only 5,807 of 22,690
+hold endpoints were timed, the mean arrival was taken over 2,345 of 10,432
+registers, and FF gave +5.6 ps on another port reference. Sign-off reads
+copies of the SEQ views without that condition. The check writes the same
+copies into its output folder (they equal sign-off's apart from white
+space) and fails unless the condition is found on every clock gate of
+every view.
+
+From ``make hold-buffers`` on ECO 1:
+
+.. code-block:: text
+
+   corner   mode         slack_ps  endpoints  unannotated  worst_endpoint
+   slow     func            29.79      22699            0  u_pass_through.west_data[130]$_DFF_P_/D
+   slow     scan_shift      29.79      22690            0  u_pass_through.west_data[130]$_DFF_P_/D
+   fast     func             9.53      22699            0  u_msg_mem1.u_ram/wd_in[244]
+   fast     scan_shift       9.53      22690            0  u_msg_mem1.u_ram/wd_in[244]
+   typical  func            17.15      22699            0  u_demapper.next_decided[50]$_DFFE_PP_/SI
+   typical  scan_shift      17.15      22690            0  u_demapper.next_decided[50]$_DFFE_PP_/SI
+   hold_buffers: worst hold slack 9.53 ps at fast func, u_msg_mem1.u_ram/wd_in[244]
+
+.. list-table:: Worst hold slack in ps, the check against sign-off's report
+   :header-rows: 1
+
+   * - Corner
+     - Mode
+     - ``route-dc0d165``
+     - sign-off
+     - ``eco1-5d376f1``
+     - sign-off
+   * - SS
+     - ``func``
+     - +30.07
+     - +30.072
+     - +29.79
+     - +29.787
+   * - SS
+     - ``scan_shift``
+     - +30.07
+     - +30.072
+     - +29.79
+     - +29.787
+   * - FF
+     - ``func``
+     - +7.60
+     - +7.602
+     - +9.53
+     - +9.532
+   * - FF
+     - ``scan_shift``
+     - +7.60
+     - +7.602
+     - +9.53
+     - +9.532
+   * - TT
+     - ``func``
+     - +17.54
+     - +17.538
+     - +17.15
+     - +17.153
+   * - TT
+     - ``scan_shift``
+     - +17.54
+     - +17.538
+     - +17.15
+     - +17.153
+
+The two agree to the last digit that sign-off writes, on the same worst
+endpoint at every corner. The timed hold endpoints agree as well: 22,571 in
+``func`` and 22,562 in ``scan_shift`` on the base, 22,699 and 22,690 on
+ECO 1. The buffer counts and classes are as before, and so are the three
+targets (ECO 1: 145 on scan inputs, 1,541 in all, 63,463 cells). The slack
+figures moved in the port class, whose paths now count from sign-off's
+reference registers, and by one endpoint in the third shift round. On
+ECO 1 the port class's median slack rose from 12.7 to 16.9 ps, and its
+first-round endpoints that would fail without their buffers fell from 187
+to 168. The standard-cell target is now the make
+variable ``HOLD_CELL_LIMIT`` (64,000 by default).
+
+``make hold-buffers-bad`` stops each run after the readings. A missing
+SPEF for the slow corner and a SPEF for the typical corner cut after its
+first 20,000 nets are both rejected, while the readings pass on
+``final.spef``:
+
+.. code-block:: text
+
+   rejected as expected: missing
+   hold_buffers: FAIL HOLD_SPEF_SLOW: .../bad-inputs/none.spef: no such file
+   rejected as expected: partial
+   FAIL parasitics_typical_func 45367 loaded nets without parasitics
+   FAIL parasitics_typical_scan_shift 45367 loaded nets without parasitics
+
+The readings take about 1.5 minutes (five sessions on one thread each, then
+the fast ``func`` one), and the whole check 5.5 minutes on eight threads
+(328 s on ECO 1, 333 s on the base).
+
 Not checked
 ===========
 
 The slack without a round is an estimate. It keeps the final extraction,
 while the repairs worked on placement and global-route parasitics, and it
 ignores the load that a buffer puts on its driver. The SRAM figures rest
-on the kit's typical-only SRAM model and are estimates. Only the mode
-``func`` was analysed, in which the timer still checks hold at the scan
-inputs. Pairs without a hold buffer were reported on a one-in-ten sample.
+on the kit's typical-only SRAM model and are estimates. The buffers are
+classified in mode ``func`` at one corner only, in which the timer still
+checks hold at the scan inputs. The readings at every corner and mode give
+the worst slack alone. They read the port settings of the sign-off
+configurations through the SDC, since those entries are limits that the SDC
+is held to, not delays that sign-off applies. They leave out the RVT views,
+which sign-off also reads, because the layouts hold no RVT cell. Pairs
+without a hold buffer were reported on a one-in-ten sample.

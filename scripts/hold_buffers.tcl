@@ -1,32 +1,149 @@
-# Run by openroad with FLOW_BUILD set. HOLD_DB and HOLD_SPEF can name
-# another database and SPEF than the final ones, HOLD_CTS_DB another
-# database of the clock tree stage, whose hold buffers are the first round,
-# HOLD_CORNER the corner (fast or slow, fast by default) and HOLD_MARGINS
-# the margins of the three rounds in ps.
+# Run by openroad with FLOW_BUILD and HOLD_OUT set. HOLD_DB and HOLD_SPEF can
+# name another database and SPEF than the final ones, HOLD_SPEF_SLOW,
+# HOLD_SPEF_FAST and HOLD_SPEF_TYPICAL the SPEF of one corner, HOLD_CTS_DB
+# another database of the clock tree stage, whose hold buffers are the first
+# round, HOLD_CORNER the corner of the classification (fast by default),
+# HOLD_MARGINS the margins of the three rounds in ps and HOLD_CELL_LIMIT the
+# standard-cell target. HOLD_OUT takes the library copies and the logs of the
+# hold readings. With HOLD_READINGS_ONLY set, the run ends after the readings.
 
-set project_root [file normalize [file dirname [info script]]/..]
+set script [file normalize [info script]]
+set project_root [file dirname [file dirname $script]]
 set ::env(FLOW_SCRIPTS) $project_root/flow
 source $project_root/flow/common.tcl
 
+proc fail {message} {
+    puts "hold_buffers: FAIL $message"
+    exit 1
+}
+
 set database [expr {[info exists ::env(HOLD_DB)] ? $::env(HOLD_DB) : "$build_dir/final.odb"}]
-set parasitics [expr {[info exists ::env(HOLD_SPEF)] ? $::env(HOLD_SPEF) : "$build_dir/final.spef"}]
 set first_database [expr {[info exists ::env(HOLD_CTS_DB)] ? $::env(HOLD_CTS_DB) : "$build_dir/cts.odb"}]
 set corner [expr {[info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : "fast"}]
+set cell_limit [expr {[info exists ::env(HOLD_CELL_LIMIT)] ? $::env(HOLD_CELL_LIMIT) : 64000}]
 set classes {sram_input shift crossing port other}
 set rounds {1 2 3}
+set processes {slow SS fast FF typical TT}
+set modes {func scan_shift}
+
+if {![dict exists $processes $corner]} {
+    fail "HOLD_CORNER must be slow, fast or typical"
+}
+if {![string is integer -strict $cell_limit]} {
+    fail "HOLD_CELL_LIMIT must be a cell count, not \"$cell_limit\""
+}
+if {![info exists ::env(HOLD_OUT)]} {
+    fail "HOLD_OUT is not set"
+}
+set out_dir [file normalize $::env(HOLD_OUT)]
+set liberty_copies $out_dir/liberty
 
 # The margins are those of the clock tree, global route and ECO stages,
 # which make passes from the stage settings. Release 1.1 (route-aaf8137)
 # needs HOLD_MARGINS="10 12 10" and release 1.0 (route-126d9fc) "10 5 15".
 if {![info exists ::env(HOLD_MARGINS)]} {
-    puts "hold_buffers: FAIL HOLD_MARGINS is not set"
-    exit 1
+    fail "HOLD_MARGINS is not set"
 }
 set round_margins $::env(HOLD_MARGINS)
 
-proc fail {message} {
-    puts "hold_buffers: FAIL $message"
-    exit 1
+# parasitics of each corner
+# ASAP7 has one set of extraction rules, so its minimum and maximum RC
+# extractions are the same file and final.spef serves all three corners.
+set parasitics {}
+set inputs [list HOLD_DB $database HOLD_CTS_DB $first_database]
+foreach reading_corner [dict keys $processes] {
+    set variable HOLD_SPEF_[string toupper $reading_corner]
+    if {![info exists ::env($variable)]} {
+        set variable HOLD_SPEF
+    }
+    set file [expr {[info exists ::env($variable)] ? $::env($variable) : "$build_dir/final.spef"}]
+    dict set parasitics $reading_corner $file
+    lappend inputs $variable $file
+}
+foreach {variable file} $inputs {
+    if {![file isfile $file]} {
+        fail "$variable: $file: no such file"
+    }
+}
+
+# one corner and mode
+# The SDC counts the port delays from the register nearest the mean clock
+# arrival, which at_mean_arrival finds on the annotated tree. The SPEF is
+# therefore read before the SDC, and again after it for the port loads.
+proc time_corner {corner mode spef} {
+    global library_dir liberty_copies vt_flavours sram_masters project_root processes
+    set process [dict get $processes $corner]
+    set libraries {}
+    foreach vt $vt_flavours {
+        lappend libraries $library_dir/asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz \
+            $library_dir/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz \
+            $library_dir/asap7sc7p5t_OA_${vt}VT_${process}_nldm_211120.lib.gz \
+            $library_dir/asap7sc7p5t_SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz \
+            $liberty_copies/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+    }
+    foreach master $sram_masters {
+        lappend libraries $library_dir/$master.lib
+    }
+    foreach library $libraries {
+        if {![file isfile $library]} {
+            fail "$corner: $library: no such file"
+        }
+        read_liberty $library
+    }
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc $project_root/constraints/carnedd_rec_$mode.sdc
+    set ::sta_recovery_removal_checks_enabled 1
+    set ::sta_gated_clock_checks_enabled 1
+    read_spef $spef
+}
+
+proc has_load {pin} {
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    set loaded 0
+    while {[$edges has_next]} {
+        if {[[$edges next] role] eq "wire"} {
+            set loaded 1
+        }
+    }
+    $edges finish
+    return $loaded
+}
+
+# worst hold, timed endpoints and loaded nets without parasitics
+# Drivers that reach no load (unread inputs, open SRAM outputs) have no
+# parasitics in any extraction and are not counted.
+proc hold_reading {corner mode} {
+    set worst [lindex [find_timing_paths -path_delay min -sort_by_slack] 0]
+    if {$worst eq ""} {
+        fail "$corner $mode: no hold path"
+    }
+    set slack [expr {[$worst slack] * 1e12}]
+    set endpoint [get_full_name [get_property $worst endpoint]]
+    set endpoints [llength [find_timing_paths -path_delay min -group_path_count 10000000]]
+    tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
+    if {[regexp -all {Found \d+} $annotation] != 2} {
+        fail "$corner $mode: report_parasitic_annotation not read"
+    }
+    set bare 0
+    foreach line [split $annotation \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || [has_load $pin]} {
+            incr bare
+        }
+    }
+    return [format "%s %s %.3f %d %d %s" $corner $mode $slack $endpoints $bare $endpoint]
+}
+
+# a reading in a session of its own
+if {[info exists ::env(HOLD_READING)]} {
+    lassign $::env(HOLD_READING) reading_corner mode
+    read_db $database
+    time_corner $reading_corner $mode [dict get $parasitics $reading_corner]
+    puts "hold_reading: [hold_reading $reading_corner $mode]"
+    exit 0
 }
 
 proc sta_name {db_name} {
@@ -98,11 +215,6 @@ foreach round $rounds margin $round_margins {
     }
     dict set margins $round [expr {double($margin)}]
 }
-foreach {variable file} [list HOLD_DB $database HOLD_SPEF $parasitics HOLD_CTS_DB $first_database] {
-    if {![file isfile $file]} {
-        fail "$variable: $file: no such file"
-    }
-}
 read_db $database
 set buffers {}
 foreach inst [[block] getInsts] {
@@ -137,28 +249,105 @@ puts [format "hold buffers %d: round 1 %d (%d in %s, %d of them kept), round 2 %
     [dict get $round_counts 2] [dict get $round_counts 3] $masters]
 puts [format "hold margins: round 1 %.1f ps, round 2 %.1f ps, round 3 %.1f ps" {*}[dict values $margins]]
 
-# one corner
-if {$corner ni {fast slow}} {
-    fail "HOLD_CORNER must be fast or slow"
+# clock gate views
+# The kit's ICG views put the condition ENA + !ENA * SE on one of their two
+# CLK to GCLK fall arcs. With scan_en held at 1 that condition is true, and
+# the timer then turns off the unconditional CLK to GCLK arc, the only one
+# that rises, so that in scan_shift no rising clock edge passes a clock gate.
+# The readings take copies without that condition, as sign-off's timing does.
+file mkdir $liberty_copies
+foreach process [dict values $processes] {
+    foreach vt $vt_flavours {
+        set name asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+        set channel [open $library_dir/$name]
+        set text [read $channel]
+        close $channel
+        set gates [regexp -all {cell \(ICG} $text]
+        set edits [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+        if {!$gates || $edits != $gates} {
+            fail "$name: the GCLK fall condition was taken off $edits of $gates clock gates"
+        }
+        set channel [open $liberty_copies/$name w]
+        puts -nonewline $channel $text
+        close $channel
+    }
 }
-set process [dict get {fast FF slow SS} $corner]
-foreach vt $vt_flavours {
-    read_liberty $library_dir/asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz
-    read_liberty $library_dir/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz
-    read_liberty $library_dir/asap7sc7p5t_OA_${vt}VT_${process}_nldm_211120.lib.gz
-    read_liberty $library_dir/asap7sc7p5t_SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz
-    read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+
+# hold at every corner and mode
+# Each corner and mode is timed in a session of its own, as sign-off times
+# them, because at_mean_arrival picks the reference register from the
+# corners loaded. The other readings run NUM_CORES at a time on one thread
+# each before this session times its own corner in mode func.
+set readings {}
+foreach reading_corner [dict keys $processes] {
+    foreach mode $modes {
+        lappend readings [list $reading_corner $mode]
+    }
 }
-foreach master $sram_masters {
-    read_liberty $library_dir/$master.lib
+set own [list $corner func]
+set others [lsearch -all -inline -exact -not $readings $own]
+set slots $::env(NUM_CORES)
+set ::env(NUM_CORES) 1
+set results {}
+set reading_failures {}
+for {set first 0} {$first < [llength $others]} {incr first $slots} {
+    set sessions {}
+    foreach reading [lrange $others $first [expr {$first + $slots - 1}]] {
+        set ::env(HOLD_READING) $reading
+        set log $out_dir/hold_reading_[join $reading _].log
+        lappend sessions $reading [open |[list [info nameofexecutable] -no_init -exit -threads 1 $script >& $log] w]
+    }
+    foreach {reading session} $sessions {
+        set crashed [catch {close $session}]
+        set log $out_dir/hold_reading_[join $reading _].log
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        if {!$crashed && [regexp -line {^hold_reading: (\S+ \S+ -?[\d.]+ \d+ \d+ \S+)$} $text -> line]} {
+            dict set results $reading $line
+            continue
+        }
+        set cause "no reading"
+        regexp -line {^(?:hold_buffers: FAIL |\[ERROR |Error: )(.*)$} $text -> cause
+        lappend reading_failures "reading_[join $reading _] $cause, see $log"
+    }
 }
-set ::clock_tree_built 1
-read_sdc $project_root/constraints/carnedd_rec_func.sdc
-source $platform_dir/setRC.tcl
-read_spef $parasitics
-puts "corner $corner, worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+unset ::env(HOLD_READING)
+set ::env(NUM_CORES) $slots
+
+time_corner $corner func [dict get $parasitics $corner]
+dict set results $own [hold_reading $corner func]
+
+puts ""
+puts [format "%-8s %-10s %10s %10s %12s  %s" corner mode slack_ps endpoints unannotated worst_endpoint]
+set worst ""
+foreach reading $readings {
+    if {![dict exists $results $reading]} {
+        puts [format "%-8s %-10s %10s" {*}$reading -]
+        continue
+    }
+    lassign [dict get $results $reading] reading_corner mode slack endpoints bare endpoint
+    puts [format "%-8s %-10s %10.2f %10d %12d  %s" $reading_corner $mode $slack $endpoints $bare $endpoint]
+    if {$bare} {
+        lappend reading_failures "parasitics_${reading_corner}_$mode $bare loaded nets without parasitics"
+    }
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack $reading_corner $mode $endpoint]
+    }
+}
+foreach failure $reading_failures {
+    puts "FAIL $failure"
+}
+if {![llength $reading_failures]} {
+    puts [format "hold_buffers: worst hold slack %.2f ps at %s %s, %s" {*}$worst]
+}
+if {[info exists ::env(HOLD_READINGS_ONLY)]} {
+    puts "hold_buffers: readings only, [llength $reading_failures] failed"
+    exit [expr {[llength $reading_failures] > 0}]
+}
 
 # the path that each buffer serves
+# The buffers are classified at this session's corner in mode func alone.
 # The worst hold path through the buffer's output names the endpoint that
 # its chain serves, and the startpoint and clocks that launch it. The path
 # end is read before any other query, which frees it.
@@ -540,11 +729,11 @@ foreach inst [[block] getInsts] {
     incr cells
 }
 puts ""
-set failed 0
+set failed [llength $reading_failures]
 foreach {item count limit} [list \
         hold_buffers_scan_inputs [dict get $class_buffers shift] 470 \
         hold_buffers [dict size $buffers] 2400 \
-        standard_cells $cells 64000] {
+        standard_cells $cells $cell_limit] {
     if {$count > $limit} {
         puts "FAIL $item $count, above $limit"
         incr failed

@@ -1,6 +1,8 @@
 # deliberate test bug for the hold buffer targets: 250 scan inputs of the
 # final database each get a chain of two buffers, named as the ECO stage
-# names its hold buffers, so 500 more hold buffers serve scan inputs
+# names its hold buffers, so 500 more hold buffers serve scan inputs. The
+# nets that this changes are not in final.spef, so the check's hold
+# readings fail as well, and its classification still runs to the targets.
 
 read_db build/flow/final.odb
 
