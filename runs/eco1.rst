@@ -224,8 +224,10 @@ project's ``make hold-buffers`` reads one corner and, on
 reads the same constraints, put no lower than +9.5 ps. After the repair
 of input paths against both references, the same reading of
 ``eco1-5d376f1`` gives +5.9 ps, against +7.6 ps on release 1.2, while
-sign-off again gives +9.5 ps at FF. The two readings were not reconciled,
-and this is a weakness of the project's one-corner reading of the
-constraints, which the 6 ps target was not judged by. The
+sign-off again gives +9.5 ps at FF. The two readings were not reconciled
+in release 1.3. The difference lay in the project's reading, which took
+the constraints before the parasitics; read as sign-off reads it, the
+check gives +9.53 ps on ``eco1-5d376f1`` (run record Hold buffers by
+cause, section Hold at every corner and mode). The
 chain-end bound was not derived again for ECO 1; its ends are the base's,
 and ``make chain-ends`` found them within -16.8 to +7.5 ps at SS routed.

@@ -223,11 +223,12 @@ What is open or rests on estimates:
   (`runs/ndr-spacing.rst`).
 - The chain-end bound and the hold margins each rest on losses measured on
   one or two runs of the same tree.
-- On ECO 1, `make hold-buffers`, which reads the functional constraints
-  with the fast corner alone, reports +5.9 ps of hold on a port path where
-  sign-off gives +9.5 ps at FF (release 1.2: +7.6 ps in both). The two
-  readings differ in the port reference register and were not reconciled
-  (`runs/eco1.rst`).
+- Until release 1.4, `make hold-buffers` read the functional constraints
+  with the fast corner alone, before the parasitics, and so took another
+  port reference register than sign-off: on ECO 1 it reported +5.9 ps
+  where sign-off gives +9.5 ps. It now reads every corner and mode as
+  sign-off does and agrees with it to 0.01 ps on the base and ECO 1
+  (`runs/hold-buffers.rst`).
 
 ## Use
 
