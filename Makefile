@@ -26,6 +26,7 @@ include flow/ndr.mk
 include flow/offsets.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include tests/mutants/mutants.mk
 
 # model
 model-test:
@@ -113,7 +114,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_ECO1_OUT := $(BUILD)/signoff/$(TOP)_eco1
 SIGNOFF_ECO2_OUT := $(BUILD)/signoff/$(TOP)_eco2
 SIGNOFF_CHECKS := xcheck scan-sim check-floorplan check-targets check-unit-loop hold-buffers formal eco1-checks eco1-formal \
-	eco2-checks
+	eco2-checks mutant-formal eco1-mutant-formal
 
 signoff: $(FLOW_BUILD)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_SUMS) $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/synth.v \
 		$(ECO2_BUILD)/final.gds

@@ -575,3 +575,71 @@ patched RTL. An extra draw with another seed, outside sign-off, caught 24
 of 30, under the bar of 26; release 1.2 with the same seed catches 25, the
 survivors lie in logic that ECO 1 does not touch, and no test was added for
 them.
+
+That draw (``--seed 2``) is answered by a bench of its own,
+``carnedd_rec_mutants_tb`` in ``tests/mutants``, written from the interface
+description and the specification. It drives only the ports and works out
+every key bit itself. Its code gives slice 0 one valid slot in base row 0
+and leaves rows 1 to 3 empty, with an iteration limit of 1, so that each
+decision is the sign of the demapper's likelihood, or for the 32 bits of
+the slot's column the sign of the posterior after one update. Run
+``demap_bounds`` sends six frames, four with T1 to T8 below zero and two
+with thresholds spread over the whole range, with random knots and
+``DSHIFT``. Run ``writeback_phase`` sends one frame after each of 16 core
+resets, started 0 to 15 cycles later each time, and reads WRITEBACK_CYCLES
+as 0 before the frame and 14 after its one posterior write, with FRAMES,
+FAILED, DROPPED, ITERATIONS and STATUS. The two runs take about one second.
+The bench is an ``[[extra_bench]]`` of both sign-off configurations, so it
+counts for coverage and mutants but not at a release. With it the draw
+catches 27 of 30 and sets one aside, and the default draw still catches 29
+of 30 with unchanged coverage (run record Mutant draw with seed 2 on ECO 1).
+
+The other survivors of that draw change no port, and SBY miters in
+``tests/mutants`` prove it as the proofs above do. ``make mutant-formal``
+runs them on the base RTL and ``make eco1-mutant-formal`` on the patched
+copy, and each fails unless every task ends PASS. The ``-bad`` targets run
+each task with a wrong property and pass only when every one is refuted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Proof
+     - Mutant
+     - Miter and result
+   * - ``failed_log``
+     - ``frame_control.v:318``, ``phase[0]`` stuck at 1 in the slice
+       result log
+     - Frame control twice with every input free. Every output is equal,
+       because an entry that the mutant writes early is written again when
+       that slice's decode ends.
+   * - ``word_arrives``
+     - ``layer_sequencer.v:112``, slot loads outside planner phases 1 to 4
+     - ``layer_sequencer`` twice with every input free. Every output is
+       equal, because phases 1 to 4 load every slot again before phase 5
+       reads it.
+   * - ``store_bank``
+     - ``posterior_store.v:45``, bank 0 written on every store
+     - The posterior store twice, each bank modelled by one free watched
+       column. The read data of every read of that column is equal,
+       assuming one read and one write a cycle on different columns, no
+       demapper write beside them, and no second read of a column before
+       it is stored again. The last follows from the issue order and from
+       the demapper writing every column before a slice starts, and is not
+       proved.
+   * - ``layer_count``
+     - ``frame_control.v:333``, ``layer_count`` loaded in every cycle but
+       that of a slice start (control draw)
+     - Frame control and sequencer twice, with SLICE changing only while
+       CTRL.enable is 0. Every sequencer output and every frame control
+       output but ``layer_count`` is equal, because the two counts differ
+       at a slice start only after such a change, and the slice is then
+       aborted before the planner reads the count.
+   * - ``bresp``
+     - ``axil_regs.v:170``, ``s_axil_bresp`` set while a window read
+       waits (control draw)
+     - The register slave of the patched copy twice, with ``axil_clk`` at
+       half the rate of ``core_clk``. Every output is equal, and
+       ``s_axil_bresp`` wherever ``s_axil_bvalid`` is 1. It also asserts
+       that SLICE changes only while CTRL.enable is 0, which
+       ``layer_count`` assumes.

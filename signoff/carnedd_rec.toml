@@ -92,6 +92,12 @@ reason = "responses are only OKAY (00) and SLVERR (10), whose low bits are both 
 figure = "power_mw"
 max = 77.5
 
+# bench for mutants that the main bench leaves, from the specification
+[[extra_bench]]
+top = "carnedd_rec_mutants_tb"
+files = ["tests/mutants/carnedd_rec_mutants_tb.sv"]
+plusargs = ["+test=demap_bounds", "+test=writeback_phase"]
+
 # own checks
 [[fault]]
 name = "scan_sram_enabled_in_shift"

@@ -139,6 +139,12 @@ min = 90
 figure = "branches_percent"
 min = 90
 
+# bench for mutants that the main bench leaves, from the specification
+[[extra_bench]]
+top = "carnedd_rec_mutants_tb"
+files = ["tests/mutants/carnedd_rec_mutants_tb.sv"]
+plusargs = ["+test=demap_bounds", "+test=writeback_phase"]
+
 # design faults of ECO 1 that the bench must catch, planted in the patched copy
 [[fault]]
 patch = "tests/faults/eco1_counts_slice0.patch"

@@ -37,6 +37,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the placement scripts"
 
+# bench for mutants that the main bench leaves, from the specification
+[[extra_bench]]
+top = "carnedd_rec_mutants_tb"
+files = ["tests/mutants/carnedd_rec_mutants_tb.sv"]
+plusargs = ["+test=demap_bounds", "+test=writeback_phase"]
+
 # ports that the locked limits leave to the interface description
 [[timing.port]]
 name = "core_rst_n"
