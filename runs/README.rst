@@ -292,7 +292,13 @@ Records
 * ``eco-stage.rst``: the ECO stage on the routed database, why it routes
   every net again, the port-reference offset and the global route trial.
 * ``hold-buffers.rst``: the hold buffers of ``route-30cfe7b`` counted by
-  the endpoint that they serve, and their causes.
+  the endpoint that they serve, and their causes, and the worst hold at
+  every corner and mode of ``route-dc0d165`` and ``eco1-5d376f1`` read as
+  sign-off reads it.
+* ``eco1-rerouted-nets.rst``: the 813 nets that ECO 1 routed again, sorted
+  into new, changed and neighbouring nets, and what that means for ECO 2.
+* ``mutants-seed2.rst``: the seed-2 mutant draw on ECO 1, the bench and
+  the proofs that answer its survivors.
 * ``check-unit-loop.txt``: the check-unit loop at SS of ``route-299b8dc``,
   from ``make check-unit-loop`` and ``make check-unit-loop-bad``.
 * ``pictures/placement.png``: the placement of ``route-299b8dc`` by unit.
