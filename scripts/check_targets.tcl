@@ -184,6 +184,7 @@ foreach name [dict keys $unknown] {
 item slvt_share $problems [format "%.1f%% (%d SLVT of %d cells without fill, decap and taps)" $share $slvt $cells]
 
 # clock figures
+source $project_root/scripts/spare_flops.tcl
 set report_problem ""
 if {[catch {source $project_root/scripts/clock_report.tcl} message]} {
     set report_problem $message

@@ -37,6 +37,7 @@ if {$::env(OFFSETS_PARASITICS) eq "placement"} {
 
 namespace eval clock_report {variable define_only 1}
 source $project_root/scripts/clock_report.tcl
+source $project_root/scripts/spare_flops.tcl
 
 sta::worst_slack_cmd max
 set ports [clock_report::port_registers]

@@ -375,6 +375,7 @@ if {[llength $unserved]} {
 # port registers and instance names
 namespace eval clock_report {variable define_only 1}
 source $project_root/scripts/clock_report.tcl
+source $project_root/scripts/spare_flops.tcl
 set port_registers {}
 foreach name [dict keys [clock_report::port_registers]] {
     dict set port_registers [sta_name $name] 1

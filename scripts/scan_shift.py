@@ -109,6 +109,7 @@ def read_netlist(path):
     ports = {}
     instances = {}
     masters = set()
+    tie_nets = set()
     for statement in module.group(1).split(";"):
         statement = statement.strip()
         declaration = re.fullmatch(r"(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\S+)", statement)
@@ -123,14 +124,24 @@ def read_netlist(path):
             continue
         master, name, body = instance.groups()
         masters.add(master)
+        if master.startswith(("TIELO", "TIEHI")):
+            tie_nets.update(net.strip() for net in re.findall(r"\.[HL]\(([^()]*)\)", body))
+            continue
         if not (master.startswith("SDF") or master.startswith("DFF") or master.startswith("fakeram")):
             continue
         pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
         instances[unescape(name[1:] if name.startswith("\\") else name)] = (master, pins)
-    return ports, instances, masters
+    return ports, instances, masters, tie_nets
 
 
-def match_netlist(chains, ports, instances, scan_enable, sram_count):
+# A spare flop takes its clock from a tie cell. It is on no chain and is
+# left out of the shift, and every other flop must be listed.
+def spare_flops(instances, tie_nets):
+    return sorted(name for name, (master, pins) in instances.items()
+                  if not master.startswith("fakeram") and pins.get("CLK") in tie_nets)
+
+
+def match_netlist(chains, ports, instances, scan_enable, sram_count, spares):
     listed = {}
     for chain in chains:
         for index, name in enumerate(chain["flops"]):
@@ -144,7 +155,7 @@ def match_netlist(chains, ports, instances, scan_enable, sram_count):
     missing = sorted(set(listed) - flops)
     if missing:
         raise CannotRun(f"{len(missing)} listed flops are not in the netlist, first {missing[0]}")
-    unlisted = sorted(flops - set(listed))
+    unlisted = sorted(flops - set(listed) - set(spares))
     if unlisted:
         raise CannotRun(f"{len(unlisted)} scan flops of the netlist are on no chain, first {unlisted[0]}")
 
@@ -407,11 +418,12 @@ def simulate(arguments):
         raise CannotRun(f"no SRAM models in {arguments.models}")
 
     chains = read_chains(arguments.chains)
-    ports, instances, masters = read_netlist(arguments.netlist)
-    srams = match_netlist(chains, ports, instances, arguments.scan_enable, arguments.sram_count)
+    ports, instances, masters, tie_nets = read_netlist(arguments.netlist)
+    spares = spare_flops(instances, tie_nets)
+    srams = match_netlist(chains, ports, instances, arguments.scan_enable, arguments.sram_count, spares)
     longest = max(chain["length"] for chain in chains)
     report(f"netlist {arguments.netlist}: {len(chains)} chains, {sum(c['length'] for c in chains)} scan flops, "
-           f"longest {longest}, {len(srams)} SRAMs")
+           f"longest {longest}, {len(srams)} SRAMs, {len(spares)} spare flops with a tied clock off the chains")
 
     # fill the longest chain, then flush it with a second pattern
     cycles = 2 * longest + 8
