@@ -130,6 +130,45 @@ only takes the new chain lengths: chains 0, 2, 4 and 6 hold 1,402 flops
 and chains 1, 3 and 5 hold 1,401, so a shift of the core domain takes 1,402
 cycles, 9 more than in release 1.2.
 
+ECO 2 (release 1.4)
+===================
+
+Release 1.4 is ECO 2 on the final database of ECO 1: 69 groups of spare
+cells, so that a later change can be made in the metal layers alone
+(specification, section ECO 2). It changes no function, no port, pin,
+outline, power grid, clock tree cell or placed cell of release 1.3, and
+replaces only fill and decap cells under the spares. ``make eco2`` builds
+it on top of ECO 1's build, and ``make eco2-handoff`` writes its views into
+``build/eco2/handoff``. Its committed views and checksums are in
+``views/eco2``.
+
+Chip integration must take again every view of release 1.4 except the LEF
+abstract, which is byte-equal to release 1.3's and 1.2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.3
+   * - ``carnedd_rec.lef``
+     - byte-equal
+   * - ``carnedd_rec.gds``, ``carnedd_rec.v``, both SPEF files
+     - new: the spares, ties and tie nets, the new fill, and the wires that
+       the router moved (``views/eco2/SHA256SUMS``)
+   * - ``carnedd_rec_slow.lib``, ``carnedd_rec_fast.lib``
+     - new: the area, and arcs that moved with the router's changes to
+       nearby wires and clock nets
+   * - ``carnedd_rec_func.sdc``, ``carnedd_rec_scan_shift.sdc``
+     - new: the same constraints with another reference register for each
+       clock's ports, since the mean clock arrival moved
+
+The netlist holds the spares as cells with open outputs and inputs on
+``TIELOx1`` tie cells, named ``eco2_spare_G_K`` and ``eco2_tie_G_K`` for
+group ``G``. The 138 spare flops are on no scan chain and have their
+clocks tied low, so the scan set-up and the chain lengths of release 1.3
+stand. A chip-level LVS or equivalence run must accept these cells as
+unused logic.
+
 Outline and layers
 ==================
 

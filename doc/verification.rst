@@ -643,3 +643,27 @@ each task with a wrong property and pass only when every one is refuted.
        ``s_axil_bresp`` wherever ``s_axil_bvalid`` is 1. It also asserts
        that SLICE changes only while CTRL.enable is 0, which
        ``layer_count`` assumes.
+
+ECO 2
+=====
+
+ECO 2 adds spare cells and no function, so its configuration,
+``signoff/carnedd_rec_eco2.toml``, reads ECO 1's patched design, bench,
+extra bench and design faults, and equivalence compares the ECO 2
+netlist with ECO 1's resynthesized patched RTL. ``make eco2-bench`` runs
+its design and bench checks in CI, and ``make eco2-function`` its
+coverage and mutants.
+
+``make eco2-checks`` runs the project's own checks on the ECO 2 database:
+the shift simulation, the four-state check on the patched RTL, the
+floorplan, the targets, the check-unit loop, the chain ends, the hold
+buffers (with the standard-cell limit of 65,000) and ``make spare-reach``.
+The spare flops take their clock from a tie cell, so the shift simulation
+and the clock figures count a flop whose clock pin is on a tie cell as a
+spare, off the chains and without a clock, and still require every other
+flop on a chain and every other register to be clocked.
+
+``make spare-reach`` holds every start standard cell within the reach of a
+complete group (specification, section ECO 2). Sign-off's fault
+``spare_groups_without_xor`` takes the XOR gate out of every group, after
+which no group is complete and the check must fail.
