@@ -439,8 +439,9 @@ OpenROAD, OpenSTA and Yosys runs, but not the database.
      - One routing pass of the tie nets only, no repair, and no spare within
        1 um of a port register or a chain end. Sign-off judges timing
        on the routed extraction.
-     - run record ECO 2 (nets rerouted by class, port-register offsets,
-       hold at FF); ``make eco2-checks``
+     - run record ECO 2: 491 nets rerouted, port registers within 23.4 ps
+       (SS) and 13.4 ps (FF) of the mean, hold +9.5 ps at FF;
+       ``make eco2-checks``
    * - S5
      - A keep-out of 1 um round 1,350 cells takes much of the free area in
        the south, where the slave and the key output sit, and free sites
@@ -450,7 +451,8 @@ OpenROAD, OpenSTA and Yosys runs, but not the database.
        pin-access moves (173 of ECO 1's 276 neighbours lay within 2 um of
        a new cell) off the nets of cells with small timing margins. The
        spread that it causes is measured.
-     - ``make spare-reach`` (farthest member of the nearest group)
+     - ``make spare-reach``: farthest member of the nearest group at most
+       26.08 um
    * - S6
      - A group at an SRAM's halo may sit up to 32 um from its point, so the
        grid alone does not prove the cover. The metric was not stated.
@@ -475,13 +477,14 @@ OpenROAD, OpenSTA and Yosys runs, but not the database.
      - low
      - Signal routing uses M2 to M7 and M1 carries only the cells' pins,
        so tie nets have no M1 wire.
-     - routing layers of the ECO 2 database (run record ECO 2)
+     - ``check-floorplan`` on the ECO 2 database (signals on M2 to M7)
    * - S9
      - The plan showed no ``[frozen]`` table of ECO 2 itself.
      - low
      - The specification states it: the eight kept items against ECO 1's
        final database, with ``except`` on the spares and ties.
-     - ``frozen``
+     - ``frozen``: no change outside ``except``, no ``except`` name
+       unused
    * - S10
      - A live flop that reads a spare flop whose clock is still tied passes
        equivalence, which takes a constant clock as a clock, and only a
@@ -496,7 +499,7 @@ OpenROAD, OpenSTA and Yosys runs, but not the database.
      - low
      - Figure corrected. It is 0.2% of the 0.7 mW left under the power
        target.
-     - ``power``
+     - ``power``: 76.84 mW, as on ECO 1
    * - S12
      - NOR2x1 is not the slowest spare with a wire: NAND3x1 and XOR2x1
        take longer, so a change at the reach costs about 80 ps, not 70.
@@ -511,7 +514,8 @@ OpenROAD, OpenSTA and Yosys runs, but not the database.
      - low
      - Stated: the spare flops are scan flops off the chains, and a later
        stitch rewrites the chain listing.
-     - ``make scan-sim`` on the ECO 2 netlist
+     - ``make scan-sim`` on the ECO 2 netlist, which counts the 138 spare
+       flops apart and shifts every chain
    * - S14
      - The gates' tie net drives 28 pins, and TIELOx1 has no capacitance
        limit in its Liberty.
