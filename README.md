@@ -200,8 +200,8 @@ detailed routing with fill, the ECO stage, the final views and the
 hand-off views. The text views and the checksums that chip integration
 reads are committed in `views/`, and sign-off compares them with the
 rebuilt ones. ECO 1 is closed on top of it, with its patch, its own
-configuration and its views in `views/eco1`. The pending list is empty for
-both configurations.
+configuration and its views in `views/eco1`, and ECO 2, the spare cells,
+on top of ECO 1, with its configuration and its views in `views/eco2`.
 
 What is open or rests on estimates:
 
@@ -229,6 +229,21 @@ What is open or rests on estimates:
   where sign-off gives +9.5 ps. It now reads every corner and mode as
   sign-off does and agrees with it to 0.01 ps on the base and ECO 1
   (`runs/hold-buffers.rst`).
+- ECO 2 was built once, on the clean-clone build of release 1.3; it was
+  not built again from a clean clone. No later metal-only change has been
+  tried on it, so the tie cut and the `[frozen]` table with `base_layers`
+  of the specification's section on later changes have not run.
+- The 353 nets besides the tie nets that ECO 2's router moved were counted
+  by sign-off but not sorted by cause.
+- The spares serve small changes inside the present registers; a new
+  register word or a counter of ECO 1's size stays an all-layer ECO
+  (design review, S2 and S3). A spare flop that a later change uses is off
+  the scan chains unless that change stitches it in.
+- The seed-2 mutant draw is answered by a bench under `tests/mutants` and
+  five proofs. Sign-off does not count an extra bench at a release, and
+  `tb/` is locked, so by the main bench alone that draw still catches 24
+  of 30. The `store_bank` proof assumes an issue order that is not itself
+  proved (`runs/mutants-seed2.rst`).
 
 ## Use
 
@@ -239,8 +254,8 @@ SBY with z3, KLayout and Python 3.
 | Command | Work |
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
-| `make ci` | model self-test, generated cases up to date, the read-only check, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, ECO 1's patched copy with `signoff run --only lock,design,bench` on its configuration, the flow to detailed placement, CI gates, floorplan check, `signoff run --early` |
-| `make signoff` | the flow from synthesis to GDS with the ECO stage, ECO 1 on top of it, the hand-off views of both, then `signoff run` on both configurations side by side and the project's own checks on both (four-state simulation, scan shift simulation, floorplan check, target checks, check-unit loop, chain ends, hold-buffer targets, proofs); it fails unless all pass and both verdicts are SIGNOFF PASS |
+| `make ci` | model self-test, generated cases up to date, the read-only check, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, ECO 1's patched copy with `signoff run --only lock,design,bench` on the configurations of ECO 1 and ECO 2, the flow to detailed placement, CI gates, floorplan check, `signoff run --early` |
+| `make signoff` | the flow from synthesis to GDS with the ECO stage, ECO 1 on top of it and ECO 2 on top of ECO 1, the hand-off views of all three, then `signoff run` on the three configurations side by side and the project's own checks on each (four-state simulation, scan shift simulation, floorplan check, target checks, check-unit loop, chain ends, hold-buffer targets, spare reach, proofs); it fails unless all pass and every verdict is SIGNOFF PASS |
 | `make handoff` | GDS, LEF abstract, Liberty at SS and FF (one corner a session, from an SDC without a driving cell), netlist, SPEF and the SDC of each mode, in `build/handoff` |
 | `make views`, `make checksums` | copy the text views and `SHA256SUMS` from `build/handoff` to `views/`; write the SHA-256 of the GDS, SPEF and netlist to `build/handoff/SHA256SUMS` |
 | `make sim` | the bench under Verilator, every run |
@@ -249,7 +264,7 @@ SBY with z3, KLayout and Python 3.
 | `make scan-sim` | the scan shift simulation of the final netlist (`make scan-sim-bad` shows it failing) |
 | `make check-targets` | SLVT share, clock insertion and skew, port-register skew and SRAM clock lead on the final database (`make check-targets-bad` shows it failing) |
 | `make check-unit-loop` | the check units' running-state loop at SS (`make check-unit-loop-bad` shows it failing) |
-| `make hold-buffers` | hold buffers by the endpoint they serve; fails above 470 on scan inputs, 2,400 in all or 64,000 standard cells |
+| `make hold-buffers` | the worst hold at every corner and mode, read as sign-off reads it, then the hold buffers by the endpoint they serve; fails above 470 on scan inputs, 2,400 in all or `HOLD_CELL_LIMIT` standard cells (64,000; ECO 2's checks give 65,000); `make hold-buffers-bad` shows a missing or partial corner SPEF failing |
 | `make hold-margins` | the loss of hold slack from each repair stage's parasitics to the routed extraction |
 | `make chain-ends` | each chain's first and last flop against its clock's mean on the clock tree database, and, once routed, the change of every port register's offset and the bound that it gives |
 | `make ndr-spacing` | gaps under the clock roots' and trunks' double spacing in the final database, by layer and neighbour; fails on any gap on a ruled wire |
@@ -262,13 +277,17 @@ SBY with z3, KLayout and Python 3.
 | `make eco1` | ECO 1 on the base's final database: patch, placement, clock, scan, routing of the changed nets, repair, routing again, final views and GDS, in `build/eco1` |
 | `make eco1-bench`, `make eco1-function`, `make eco1-formal` | ECO 1's `lock,design,bench`, with coverage and mutants, and its proofs (`make eco1-formal-bad` shows them failing) |
 | `make eco1-checks`, `make eco1-handoff`, `make eco1-views`, `make eco1-picture` | the project's own checks on ECO 1's database, its hand-off views in `build/eco1/handoff`, their copy to `views/eco1`, and its placement picture |
+| `make mutant-formal`, `make eco1-mutant-formal` | the proofs of the seed-2 mutants that no port sees, on the base and on ECO 1's patched copy (the `-bad` targets show them failing) |
+| `make eco2` | ECO 2 on ECO 1's final database: spare groups on the grid, tie nets routed, final views and GDS, in `build/eco2` |
+| `make eco2-bench`, `make eco2-function`, `make eco2-derivation` | ECO 2's `lock,design,bench`, with coverage and mutants, and the figures that set the spares' reach |
+| `make eco2-checks`, `make spare-reach`, `make eco2-handoff`, `make eco2-views`, `make eco2-picture` | the project's own checks on ECO 2's database, the spare reach alone, its hand-off views in `build/eco2/handoff`, their copy to `views/eco2`, and its placement picture |
 
 `build/` is expected to be a link to a scratch folder; every result is
 rebuilt from the committed files. A run from an empty folder through
-`make signoff` takes about three and a half hours at 8 threads (detailed
-routing and both ECO stages' routing on 12), and 31 GB of memory: about
-100 minutes to the base's GDS, 45 for ECO 1 and its views, and the
-sign-off of both. The stages are keyed
+`make signoff` takes about four and a half hours at 8 threads (detailed
+routing and the ECO stages' routing on 12), and 31 GB of memory: about
+100 minutes to the base's GDS, 45 for ECO 1 and its views, 30 for ECO 2
+and its views, and the sign-off of all three. The stages are keyed
 by the content of their scripts, their settings and `NUM_CORES`.
 
 Only the flow targets build (`synth` to `gds`, `handoff`, `signoff`,
