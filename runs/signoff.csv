@@ -31,3 +31,19 @@ carnedd_rec_eco1,setup_slack_ns,0.015637
 carnedd_rec_eco1,synth_cells,61662
 carnedd_rec_eco1,timed_endpoints,45389
 carnedd_rec_eco1,wire_length_um,480714
+carnedd_rec_eco2,bench_demap_lanes,2
+carnedd_rec_eco2,bench_frame_cycles,20196
+carnedd_rec_eco2,bench_writeback_cycles,14
+carnedd_rec_eco2,cell_area_um2,9179.98
+carnedd_rec_eco2,core_area_um2,35463.1
+carnedd_rec_eco2,die_area_um2,37125.6
+carnedd_rec_eco2,excepted_endpoints,0
+carnedd_rec_eco2,exceptions,2
+carnedd_rec_eco2,frame_cycle_margin,14900
+carnedd_rec_eco2,hold_slack_ns,0.009541
+carnedd_rec_eco2,period_ns,1
+carnedd_rec_eco2,power_mw,76.8401
+carnedd_rec_eco2,setup_slack_ns,0.015599
+carnedd_rec_eco2,synth_cells,61662
+carnedd_rec_eco2,timed_endpoints,45389
+carnedd_rec_eco2,wire_length_um,481640
