@@ -244,6 +244,24 @@ worst corner. Area is standard cells plus macros.
      - none
      - none in 79 of 391 windows
      - 19,271
+   * - ``eco2-r13-1``
+     - 03962e6, ECO 2 on the clean-clone build of ``eco1-5d376f1``
+     - ECO 2 routing; stopped at DRT-1231 on an untouched flop's scan input
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not judged
+     - not judged
+   * - ``eco2-r13-2``
+     - 03962e6 with the access list of ``eco2-r13-1``; release 1.4
+     - ECO 2 to GDS, record and release runs
+     - +15.6
+     - 0.0
+     - +9.5 (FF)
+     - none
+     - none in 79 of 391 windows
+     - 19,418
 
 Records
 =======
@@ -278,6 +296,11 @@ Records
 * ``eco1.rst``: ECO 1 on the routed database of release 1.2: the rebuilt
   base, equivalence of the patch, routing only the changed nets, the
   electrical and hold repairs, and the record and release runs.
+* ``eco2.rst``: ECO 2, the spare groups on ECO 1's layout: the placement
+  trials that set the pitch, keep-out and reach, the two routing runs, and
+  the sign-off and own-check figures.
+* ``pictures/eco2.png``: the placement of ``eco2-r13-2`` with the spare
+  groups marked.
 * ``check-unit-loop-eco1.txt``: the check-unit loop at SS of ECO 1's
   database, from ``make eco1-checks``.
 * ``pictures/eco1.png``: the placement of ``eco1-5d376f1`` with ECO 1's

@@ -191,11 +191,79 @@ the ports, since the router moved wires of clock nets too and the mean
 arrival of each clock shifted. The GDS, netlist and SPEF are new, with the
 sums of ``views/eco2/SHA256SUMS``.
 
+Rebuilds
+========
+
+Commit 8acbf8b, release 1.3 with the base's and ECO 1's scripts as they
+still are, was cloned into an empty build folder and built with ``make
+handoff eco1 eco1-handoff JOBS=7 NUM_CORES=8``. Its stages ran from
+synthesis to ECO 1's views; the base's ECO stage and ECO 1's two routing
+passes were held or stopped for a while to leave memory to ECO 2's
+router, which changes no result at a fixed thread count. The base's views
+gave the sums of ``views/SHA256SUMS``::
+
+    64c933df84681f85db1c0f8bb0af5e2f215b337096c3fed2fe7d76da648291b4  carnedd_rec.gds
+    e4f432d12b66f383054b7106fbe4f7a57f0f1235ea58cce017968b2c2aeb4aa3  carnedd_rec_slow.spef
+    4d4d857e05cd205f5d5a0e37bc40568b75afc505cd6971e08832072a42de2fa6  carnedd_rec.v
+
+and ECO 1's those of ``views/eco1/SHA256SUMS``::
+
+    8dfc4a8d09b47fd99c68aa4195f79c139ec229a79f79433e685141116c03ecb5  carnedd_rec.gds
+    bc1d55789249a8da97c413bba59192ded468f39c2206e808c874747244b7643d  carnedd_rec_slow.spef
+    bf8286faee5544472d942da48fc813a8bed767478833411a592aa6cb16ce09a8  carnedd_rec.v
+
+The LEF, both Liberty views and both constraint files of each were
+byte-equal to the committed ones.
+
+ECO 2 was then built in the same folder at commit a35906b with ``make
+eco2 eco2-handoff``. It placed the same spares in the same sites, routed
+in one try (1,027 s, no violation), and gave the sums of
+``views/eco2/SHA256SUMS``::
+
+    565cfa5324b8e658ef68aae4a92b7e5034f9e9d65e2adba1d20f9e61dc1621b4  carnedd_rec.gds
+    ee5b9f05b64546659659f6e059f1fcf125930a316be6df20383847bf1f7130c7  carnedd_rec_slow.spef
+    e92fb7e357a9248c3c58d9f663067b6c6e76353fa80251b0861395b7dc70a191  carnedd_rec.v
+
+Its LEF and both Liberty views were byte-equal to ``views/eco2``. Both
+constraint files hold the same lines as the committed ones, but the three
+pairs of SRAM derate lines come in another order, since the writer lists
+library cells in the order in which the session holds them. The base's
+and ECO 1's files also differ from each other in that order. The
+``rebuilt`` check compares the files byte for byte, so it would fail on
+the constraints of that build; the release run judged the committed
+views against the build that wrote them.
+
+Record and release runs
+=======================
+
+The record run, ``signoff run signoff/carnedd_rec_eco2.toml --record`` on
+commit ffc314b, ended with ``SIGNOFF PASS carnedd_rec_eco2: 31 passed; not
+applicable: antenna, levels, record``, in 27 minutes. The release run,
+``make signoff JOBS=5 NUM_CORES=8 SIGNOFF_ARGS=--release`` on commit
+a35906b in the clean-clone build of release 1.3 with ECO 2 added, built
+nothing new and ended with::
+
+    SIGNOFF PASS carnedd_rec: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS carnedd_rec_eco1: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS carnedd_rec_eco2: 32 passed; not applicable: antenna, levels
+
+ECO 2's stage had run from the development checkout on the ECO 1
+database of that build, with the scripts of commit a35906b, and its
+folder was copied into the build folder with its files' dates set in
+stage order, so that make found it current. Every one of the project's own
+checks then passed in the same command: on the base the four-state check,
+the scan shift simulation, the floorplan, ``check-targets``, the
+check-unit loop, the hold buffers (+7.60 ps) and the six proofs; on ECO 1
+``make eco1-checks`` (hold +9.53 ps) and its seven proofs; on ECO 2
+``make eco2-checks`` (hold +9.54 ps, spare reach 0 failed); and the five
+mutant proofs of ``make mutant-formal`` and ``make eco1-mutant-formal``.
+The command exited with 0 after 97 minutes.
+
 Not checked
 ===========
 
 The nets that ECO 2's router moved were counted but not sorted by cause.
 No later metal-only change was tried on the database, so the procedure of
 the specification's section on later changes, the tie cut and its
-``[frozen]`` table with ``base_layers``, has not run. ECO 2 was built once;
-it was not rebuilt from a clean clone.
+``[frozen]`` table with ``base_layers``, has not run. The rebuilt ECO 2
+(above) was compared by its sums and views, and no sign-off ran on it.

@@ -19,6 +19,70 @@ south. The routed view is `runs/pictures/routed.png`.
 The RTL is frozen at commit d7df7ed, with the outline: core 217.458 x
 163.080 um (35,463 um2), die 221.778 x 167.400 um (37,126 um2).
 
+## Release 1.4
+
+Release 1.4 is ECO 2 on release 1.3: 69 groups of spare cells, 1,035
+spares and 138 tie cells, placed in free sites of ECO 1's routed database
+so that a later change can be made in the metal layers alone. It changes
+no function. The groups sit on a 20 um checkerboard over the standard-cell
+rows, weighted to the register slave, the control, the key output and the
+sequencer, so that every cell lies within 28 um of a complete group
+(specification, section ECO 2). The stage routes only the tie nets and
+makes no timing repair, and the ECO has its own sign-off configuration,
+`signoff/carnedd_rec_eco2.toml`, whose `[frozen]` table keeps ports, pins,
+pin order, outline, placement, clock tree, netlist and logic against
+ECO 1's final database (`runs/eco2.rst`).
+
+![ECO 2 spares](runs/pictures/eco2.png)
+
+The placement of ECO 2 (run `eco2-r13-2`), with the spare groups in black.
+
+Release 1.4 is commit a35906b, which completes its records. Its layout is
+run `eco2-r13-2`, ECO 2 made by `make eco2` on the clean-clone build of
+release 1.3 (base `route-dc0d165`, ECO 1 `eco1-5d376f1`) and copied into
+that build folder. A second clean clone of commit 8acbf8b, built from an
+empty folder, gave the sums of `views/SHA256SUMS` and every committed base
+view byte for byte, and ECO 1 built on it gave the sums of
+`views/eco1/SHA256SUMS` and every committed ECO 1 view byte for byte. ECO 2
+built on that at a35906b gave the sums of `views/eco2/SHA256SUMS`
+(`runs/eco2.rst`, section Rebuilds).
+
+- `signoff run --record` for `carnedd_rec_eco2` on commit ffc314b (views
+  committed): `SIGNOFF PASS carnedd_rec_eco2: 31 passed; not applicable:
+  antenna, levels, record`.
+- The release run, `make signoff JOBS=5 SIGNOFF_ARGS=--release` on commit
+  a35906b with the lock beside the checkout, built nothing new and ended
+  with `SIGNOFF PASS carnedd_rec: 31 passed; not applicable: frozen,
+  antenna, levels`, `SIGNOFF PASS carnedd_rec_eco1: 32 passed; not
+  applicable: antenna, levels` and `SIGNOFF PASS carnedd_rec_eco2: 32
+  passed; not applicable: antenna, levels`. Every one of the project's own
+  checks passed on all three databases in the same command (`make
+  eco1-checks`, `make eco2-checks` with the spare reach, and the proofs),
+  which exited with 0 after 97 minutes (`runs/eco2.rst`).
+- Chip integration takes every view of release 1.4 again except the LEF
+  abstract, which is byte-equal to release 1.3's (`views/eco2`,
+  integration notes, section ECO 2).
+
+| Figure | Release 1.3 | ECO 2 (`eco2-r13-2`) | Target |
+|---|---|---|---|
+| Verdict | PASS (`carnedd_rec`, `carnedd_rec_eco1`) | SIGNOFF PASS `--release` for all three; own checks pass on each; pending lists empty | SIGNOFF PASS `--release` for all three; own checks pass on each; pending lists empty |
+| Rebuilt sums, base and ECO 1 | `views/SHA256SUMS`, `views/eco1/SHA256SUMS` | equal, base and ECO 1, from a second clean clone of 8acbf8b; every committed view byte-equal | equal |
+| `[frozen]` keep | ports, pins, pin order, outline, placement, clock tree | those and netlist and logic: pass; `except` names only the spares and ties (1,173 netlist, 138 clock-tree and 138 logic changes) | those, and `netlist` and `logic` |
+| `cells_added` | 432 | 1,173 (1,035 spares, 138 ties) | at most 1,300 |
+| `cells_resized`, `cells_moved`, `cells_removed` | 0, 0, 4 | 0, 0, 0 (1,211 fill and decap cells replaced, not counted) | 0, 0, fill and decap only |
+| `nets_rerouted` | 813 | 491 (138 tie nets) | at most 1,500 |
+| Spare reach | none | every start cell within 26.08 um of a complete group, against a reach of 28 um | within the specification's reach, at most 40 um |
+| Setup at SS, `func` | +15.6 ps | +15.6 ps | at least +10 ps |
+| Hold, every corner and mode | +9.5 ps (FF) | +9.5 ps (FF), +17.2 ps (TT), +30.2 ps (SS) | at least +6 ps |
+| Own hold reading against sign-off | +5.9 against +9.5 ps | +9.54 against +9.541 ps | within 0.5 ps |
+| Port registers from the clock mean, SS and FF | 23.4 / 13.4 ps | 23.4 / 13.4 ps (`core_clk`), 12.0 ps (`axil_clk`) | at most 30 ps |
+| Standard cells without fill, decap and taps | 63,463 | 64,636 | at most 65,000 |
+| `power_mw` | 76.8 | 76.8 | at most 77.5 |
+| Static IR drop | 2.26% | 2.26% | at most 3% |
+| Frame cycles, write-back | 20,196 / 14 | 20,196 / 14 | unchanged |
+| Check-unit loop at SS | +310.2 ps | +310.2 ps, no exception | closed in one cycle, no exception |
+| Mutants, seed-2 draw | 24 of 30 | 27 of 30 caught with the extra bench, 1 set aside, 3 proved invisible | 30 of 30 killed or proved invisible |
+
 ## Release 1.3
 
 Release 1.3 is ECO 1 on release 1.2: four slice failure counters, read at
@@ -201,7 +265,8 @@ hand-off views. The text views and the checksums that chip integration
 reads are committed in `views/`, and sign-off compares them with the
 rebuilt ones. ECO 1 is closed on top of it, with its patch, its own
 configuration and its views in `views/eco1`, and ECO 2, the spare cells,
-on top of ECO 1, with its configuration and its views in `views/eco2`.
+on top of ECO 1, with its configuration and its views in `views/eco2`. The pending list is empty for all three
+configurations.
 
 What is open or rests on estimates:
 
@@ -229,10 +294,14 @@ What is open or rests on estimates:
   where sign-off gives +9.5 ps. It now reads every corner and mode as
   sign-off does and agrees with it to 0.01 ps on the base and ECO 1
   (`runs/hold-buffers.rst`).
-- ECO 2 was built once, on the clean-clone build of release 1.3; it was
-  not built again from a clean clone. No later metal-only change has been
-  tried on it, so the tie cut and the `[frozen]` table with `base_layers`
-  of the specification's section on later changes have not run.
+- ECO 2 built again on a second clean clone gave the sums of
+  `views/eco2/SHA256SUMS` and byte-equal LEF and Liberty views, but its two
+  constraint files list the SRAM derate lines in another order, which the
+  writer takes from the session; the `rebuilt` check would fail on those
+  files of such a build (`runs/eco2.rst`, section Rebuilds). No later
+  metal-only change has been tried on ECO 2, so the tie cut and the
+  `[frozen]` table with `base_layers` of the specification's section on
+  later changes have not run.
 - The 353 nets besides the tie nets that ECO 2's router moved were counted
   by sign-off but not sorted by cause.
 - The spares serve small changes inside the present registers; a new
