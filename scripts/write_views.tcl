@@ -74,12 +74,19 @@ switch $::env(VIEWS_KIND) {
         read_sdc $project_root/constraints/${top}_$mode.sdc
         write_sdc -no_timestamp $output
 
-        # write_sdc gives times in ps and loads in fF without naming them
+        # write_sdc gives times in ps and loads in fF without naming them,
+        # and lists the derates of library cells in the order in which the
+        # session met the cells, so they are sorted where they stand
         set file [open $output]
         set text [read $file]
         close $file
+        set lines [split [regsub -line {^current_design .*$} $text "&\nset_units -time ps -capacitance fF"] "\n"]
+        set places [lsearch -all -regexp $lines {^set_timing_derate .*get_lib_cells}]
+        foreach place $places line [lsort [lmap place $places {lindex $lines $place}]] {
+            lset lines $place $line
+        }
         set file [open $output w]
-        puts -nonewline $file [regsub -line {^current_design .*$} $text "&\nset_units -time ps -capacitance fF"]
+        puts -nonewline $file [join $lines "\n"]
         close $file
     }
 
