@@ -1,12 +1,22 @@
 import argparse
 import math
+import re
 import sys
 
 
+# The listing opens with the spare flop count and any breach of the spare
+# rule that clock_offsets.tcl found on the database.
 def read_offsets(path):
     offsets = {}
+    spares = None
+    problems = []
     with open(path) as listing:
         for number, line in enumerate(listing, 1):
+            count = re.fullmatch(r"# spare_flops found (\d+) dont_touch (\d+)", line.strip())
+            if count:
+                spares = (int(count.group(1)), int(count.group(2)))
+            elif line.startswith("# spare_problem "):
+                problems.append(line[len("# spare_problem "):].strip())
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.split()
@@ -16,7 +26,9 @@ def read_offsets(path):
             offsets[(corner, register.replace("\\", ""))] = (clock, float(offset), on_port == "1")
     if not offsets:
         raise ValueError(f"{path}: no registers")
-    return offsets
+    if spares is None:
+        raise ValueError(f"{path}: no spare flop count")
+    return offsets, spares, problems
 
 
 def read_chains(path):
@@ -48,13 +60,20 @@ def main():
 
     try:
         chains = read_chains(args.chains)
-        cts = read_offsets(args.cts)
-        routed = read_offsets(args.routed) if args.routed else None
+        cts, cts_spares, cts_problems = read_offsets(args.cts)
+        routed, routed_spares, routed_problems = read_offsets(args.routed) if args.routed else (None, None, [])
     except (OSError, ValueError) as error:
         print(f"chain_ends: FAIL {error}")
         return 1
 
     failures = 0
+    for stage, spares in (("clock tree", cts_spares), ("routed", routed_spares)):
+        if spares is not None:
+            print(f"spare flops, {stage}: {spares[0]} found, {spares[1]} eco2_spare flops dont_touch")
+    for stage, problems in (("clock tree", cts_problems), ("routed", routed_problems)):
+        for problem in problems:
+            print(f"chain_ends: FAIL {stage} spare flops: {problem}")
+            failures += 1
     print(f"chain ends, offset from the clock mean in ps (bound {args.bound:g} at the clock tree, "
           f"limit {args.limit:g} routed)")
     print(f"{'chain':>5} {'end':5} {'clock':8} {'cts SS':>7} {'cts FF':>7} "

@@ -183,8 +183,10 @@ foreach name [dict keys $unknown] {
 }
 item slvt_share $problems [format "%.1f%% (%d SLVT of %d cells without fill, decap and taps)" $share $slvt $cells]
 
-# clock figures
+# spare flops and clock figures
 source $project_root/scripts/spare_flops.tcl
+item spare_flops $spare_flops::problems \
+    "$spare_flops::found spares, $spare_flops::stored eco2_spare flops dont_touch"
 set report_problem ""
 if {[catch {source $project_root/scripts/clock_report.tcl} message]} {
     set report_problem $message

@@ -216,6 +216,11 @@ foreach round $rounds margin $round_margins {
     dict set margins $round [expr {double($margin)}]
 }
 read_db $database
+source $project_root/scripts/spare_flops.tcl
+puts "hold_buffers: $spare_flops::found spare flops, $spare_flops::stored eco2_spare flops dont_touch"
+if {[llength $spare_flops::problems]} {
+    fail "spare flops: [join $spare_flops::problems {; }]"
+}
 set buffers {}
 foreach inst [[block] getInsts] {
     if {[is_hold_buffer $inst]} {
@@ -375,7 +380,6 @@ if {[llength $unserved]} {
 # port registers and instance names
 namespace eval clock_report {variable define_only 1}
 source $project_root/scripts/clock_report.tcl
-source $project_root/scripts/spare_flops.tcl
 set port_registers {}
 foreach name [dict keys [clock_report::port_registers]] {
     dict set port_registers [sta_name $name] 1

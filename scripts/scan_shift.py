@@ -109,7 +109,7 @@ def read_netlist(path):
     ports = {}
     instances = {}
     masters = set()
-    tie_nets = set()
+    tie_nets = {}
     for statement in module.group(1).split(";"):
         statement = statement.strip()
         declaration = re.fullmatch(r"(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\S+)", statement)
@@ -125,7 +125,8 @@ def read_netlist(path):
         master, name, body = instance.groups()
         masters.add(master)
         if master.startswith(("TIELO", "TIEHI")):
-            tie_nets.update(net.strip() for net in re.findall(r"\.[HL]\(([^()]*)\)", body))
+            for net in re.findall(r"\.[HL]\(([^()]*)\)", body):
+                tie_nets[net.strip()] = unescape(name[1:] if name.startswith("\\") else name)
             continue
         if not (master.startswith("SDF") or master.startswith("DFF") or master.startswith("fakeram")):
             continue
@@ -134,11 +135,41 @@ def read_netlist(path):
     return ports, instances, masters, tie_nets
 
 
-# A spare flop takes its clock from a tie cell. It is on no chain and is
-# left out of the shift, and every other flop must be listed.
-def spare_flops(instances, tie_nets):
-    return sorted(name for name, (master, pins) in instances.items()
-                  if not master.startswith("fakeram") and pins.get("CLK") in tie_nets)
+# A spare flop is an eco2_spare_G_K flop with CLK, D, SE and SI on a tie
+# net of its own group G. It is on no chain and is left out of the shift.
+# An eco2_spare flop that a change has used has none of those pins on a
+# tie and must be listed like every other flop. The netlist carries no
+# dont_touch, so the count is held against the eco2_spare flops whose four
+# pins are all tied.
+def spare_flops(instances, tie_nets, chains):
+    listed = {name for chain in chains for name in chain["flops"]}
+    spares = []
+    problems = {}
+    tied_all = 0
+    for name, (master, pins) in sorted(instances.items()):
+        if master.startswith("fakeram"):
+            continue
+        group = re.fullmatch(r"eco2_spare_(\d+)_\d+", name)
+        if not group:
+            if pins.get("CLK") in tie_nets:
+                problems[name] = (f"{name} is no spare but its clock pin is on tie net {pins['CLK']} "
+                                  f"of {tie_nets[pins['CLK']]}")
+            continue
+        nets = [pins.get(pin, "") for pin in ("CLK", "D", "SE", "SI")]
+        ties = [tie_nets.get(net) for net in nets]
+        own = sum(1 for tie in ties if tie and re.fullmatch(rf"eco2_tie_{group.group(1)}_\d+", tie))
+        tied = sum(1 for tie in ties if tie)
+        tied_all += tied == 4
+        if own == 4:
+            spares.append(name)
+        elif tied or not all(nets):
+            connections = ", ".join(f"{pin} {net or 'open'}" for pin, net in zip(("CLK", "D", "SE", "SI"), nets))
+            problems[name] = f"{name} is neither a spare nor a working flop ({connections})"
+        elif name not in listed:
+            problems[name] = f"{name} is connected but on no chain"
+    if len(spares) != tied_all:
+        problems[""] = f"{len(spares)} spare flops found, but {tied_all} eco2_spare flops have every input tied"
+    return spares, problems, tied_all
 
 
 def match_netlist(chains, ports, instances, scan_enable, sram_count, spares):
@@ -419,11 +450,16 @@ def simulate(arguments):
 
     chains = read_chains(arguments.chains)
     ports, instances, masters, tie_nets = read_netlist(arguments.netlist)
-    spares = spare_flops(instances, tie_nets)
-    srams = match_netlist(chains, ports, instances, arguments.scan_enable, arguments.sram_count, spares)
+    spares, problems, tied_all = spare_flops(instances, tie_nets, chains)
+    srams = match_netlist(chains, ports, instances, arguments.scan_enable, arguments.sram_count,
+                          set(spares) | set(problems))
     longest = max(chain["length"] for chain in chains)
     report(f"netlist {arguments.netlist}: {len(chains)} chains, {sum(c['length'] for c in chains)} scan flops, "
-           f"longest {longest}, {len(srams)} SRAMs, {len(spares)} spare flops with a tied clock off the chains")
+           f"longest {longest}, {len(srams)} SRAMs, {len(spares)} spare flops off the chains")
+    report(f"{'FAIL' if problems else 'PASS'} spare flops: {len(spares)} found, "
+           f"{tied_all} eco2_spare flops with every input tied")
+    for problem in problems.values():
+        report(f"    {problem}")
 
     # fill the longest chain, then flush it with a second pattern
     cycles = 2 * longest + 8
@@ -448,7 +484,7 @@ def simulate(arguments):
     report(f"icarus: compile {compiled - start:.0f} s, {cycles} shift cycles {finished - compiled:.0f} s")
 
     outputs, enables, states = read_log(build / "shift.log", chains, srams, cycles)
-    return check(chains, srams, pattern, outputs, enables, states, cycles, snapshot)
+    return check(chains, srams, pattern, outputs, enables, states, cycles, snapshot) or bool(problems)
 
 
 # broken copy
