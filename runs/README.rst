@@ -266,6 +266,8 @@ worst corner. Area is standard cells plus macros.
 Records
 =======
 
+* ``releases.rst``: every release from 1.0 to 1.4 with its commit, layout
+  run, sign-off verdicts, figures and what stayed open.
 * ``synthesis-cell-count.rst``: cell counts by unit at the first synthesis,
   and the choice of ``DEMAP_LANES``.
 * ``placement.rst``: the placement runs, the counter paths that failed
