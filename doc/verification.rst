@@ -624,9 +624,16 @@ each task with a wrong property and pass only when every one is refuted.
        column. The read data of every read of that column is equal,
        assuming one read and one write a cycle on different columns, no
        demapper write beside them, and no second read of a column before
-       it is stored again. The last follows from the issue order and from
-       the demapper writing every column before a slice starts, and is not
-       proved.
+       it is stored again. ``store_bank_order_frame`` proves by
+       k-induction, on frame control, the demapper at two lanes and the
+       sequencer with a free clean flag, that a slice starts on an idle
+       decoder only after the demapper has written every column since the
+       decoder was last busy, and that the demapper writes only while the
+       decoder is idle. The order within a slice, which rests on the
+       sequencer's hazard look-up, is not proved, since a k-induction of
+       the look-up and issue timing stayed undecided. A monitor bound into
+       the posterior store checks all three assumptions in every run of
+       the bench instead.
    * - ``layer_count``
      - ``frame_control.v:333``, ``layer_count`` loaded in every cycle but
        that of a slice start (control draw)
@@ -644,6 +651,13 @@ each task with a wrong property and pass only when every one is refuted.
        that SLICE changes only while CTRL.enable is 0, which
        ``layer_count`` assumes.
 
+``make store-bank-order`` runs that proof, which ``make mutant-formal``
+also runs, and every bench run with the monitor
+(``store_bank_order_monitor`` in ``tests/mutants``), and ``make
+store-bank-order-bad`` passes only when the proof fails on a frame control
+that starts a slice without demapping and the monitor fails in run ``r1``
+on a sequencer without its start delay.
+
 ECO 2
 =====
 
@@ -658,12 +672,31 @@ coverage and mutants.
 the shift simulation, the four-state check on the patched RTL, the
 floorplan, the targets, the check-unit loop, the chain ends, the hold
 buffers (with the standard-cell limit of 65,000) and ``make spare-reach``.
-The spare flops take their clock from a tie cell, so the shift simulation
-and the clock figures count a flop whose clock pin is on a tie cell as a
-spare, off the chains and without a clock, and still require every other
-flop on a chain and every other register to be clocked.
 
 ``make spare-reach`` holds every start standard cell within the reach of a
 complete group (specification, section ECO 2). Sign-off's fault
 ``spare_groups_without_xor`` takes the XOR gate out of every group, after
 which no group is complete and the check must fail.
+
+Spare flops
+-----------
+
+A spare flop is an ``eco2_spare`` flop that is ``dont_touch`` and has CLK,
+D, SE and SI on the tie net of its own group. Spares are the only flops
+that may be off the chains and without a clock. The shift simulation, the
+target check, the chain ends and the hold buffers fail on any other
+register whose clock pin is on a tie net, and on an ``eco2_spare`` flop
+that is only partly connected, naming the flop. They also fail when the
+count of spares differs from the count of ``eco2_spare`` flops that are
+still ``dont_touch``, and print both counts (138 and 138 on ECO 2). The
+shift simulation reads a netlist, which carries no ``dont_touch``, so
+there the count is held against the ``eco2_spare`` flops with all four
+pins tied. A spare that a later change uses loses ``dont_touch`` and has
+none of the four pins on a tie, and is then checked like any other
+register, on its chain and clocked, while the rest of the spares stay
+spares.
+
+The fault ``spare_flop_clock_on_tie`` moves the clock pin of the
+functional register nearest the flop tie of group 0 onto that tie's net,
+and writes the broken database and netlist into the ECO 2 view. Each of
+the four checks must then fail and name that register.
