@@ -26,6 +26,7 @@ include flow/ndr.mk
 include flow/offsets.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include tests/mutants/mutants.mk
 
 # model

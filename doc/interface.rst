@@ -263,6 +263,14 @@ for each slice, and raises the version in ID to 2 so that software can tell
 that they are there. Every other register, every port, the frame cycle
 count and the write-back bound are unchanged.
 
+ECO 3 (release 1.5) changes the register slave of ECO 1 only. A SLICE
+write that would leave an iteration limit of 0 or a layer count outside 2
+to 64 is refused, STATUS bit 3 (``cfg_refused``) shows that the last SLICE
+write judged was refused for its value, and the version in ID is 3. A wrong
+slice setting therefore no longer decodes frames without notice. Every
+port, every other register, the frame cycle count and the write-back bound
+are unchanged.
+
 .. list-table::
    :header-rows: 1
 
@@ -274,9 +282,9 @@ count and the write-back bound are unchanged.
    * - 0x000
      - ID
      - RO
-     - 0x4352_02xx
-     - [31:16] 0x4352, [15:8] version (1 in release 1.2, 2 from ECO 1),
-       [7:0] ``DEMAP_LANES``
+     - 0x4352_03xx
+     - [31:16] 0x4352, [15:8] version (1 in release 1.2, 2 from ECO 1,
+       3 from ECO 3), [7:0] ``DEMAP_LANES``
    * - 0x004
      - CTRL
      - RW
@@ -287,7 +295,8 @@ count and the write-back bound are unchanged.
      - RO
      - 0
      - [0] core ready, [1] frame in progress, [2] key frame in progress,
-       [7:4] failed slices of the last key frame (bit ``4+s`` for slice ``s``)
+       [3] ``cfg_refused`` (ECO 3), [7:4] failed slices of the last key
+       frame (bit ``4+s`` for slice ``s``)
    * - 0x00C
      - FRAMES
      - RO
@@ -359,8 +368,8 @@ count and the write-back bound are unchanged.
      - word ``w`` (0 to 255) of ``u_base_mem``
 
 The counters and FRAME_CYCLES, WRITEBACK_CYCLES, ITERATIONS and STATUS bits
-[7:1] are kept in the core domain. They are cleared by ``core_rst_n`` and
-kept through an AXI reset alone, and the counters wrap. FRAMES and FAILED
+[2:1] and [7:4] are kept in the core domain. They are cleared by
+``core_rst_n`` and kept through an AXI reset alone, and the counters wrap. FRAMES and FAILED
 step at each key frame's last beat and can be read one cycle later.
 The four 16-bit slice failure counters of SLICE_FAILED01 and
 SLICE_FAILED23 follow the same rules. Counter ``s`` steps at each key
@@ -371,9 +380,12 @@ two last beats. ITERATIONS and STATUS bits [7:4] are updated when a key frame
 starts, so they describe that frame. WRITEBACK_CYCLES reads 14 with the
 decoder pipeline of the specification. STATUS bit 1 is 1 while a pair has
 started and is neither dropped nor handed to the key output, and bit 2 from
-that hand-over until one cycle after the key frame's last beat. A layer count outside 2 to 64 and an iteration limit of 0 are read back as
-written and taken as 2 and 1. Reset values of the CFG registers apply on ``axil_rst_n`` only; the
-base-matrix window has no reset value, since SRAM contents are never cleared.
+that hand-over until one cycle after the key frame's last beat. Up to ECO 2
+a layer count outside 2 to 64 and an iteration limit of 0 were read back as
+written and taken as 2 and 1. From ECO 3 a SLICE register can no longer
+hold such a value (Access rules). Reset values of the CFG registers apply
+on ``axil_rst_n`` only; the base-matrix window has no reset value, since
+SRAM contents are never cleared.
 
 Access rules
 ------------
@@ -386,6 +398,19 @@ Access rules
   no effect. Register writes honour ``wstrb`` byte by byte.
 * STATUS.core_ready is ``core_rst_n`` delayed by one ``core_clk`` cycle.
 * A refused read, and a window read ended by a core reset, return 0.
+* ECO 3: a SLICE write that the rules above accept is still refused with
+  SLVERR, and has no effect on any register, when a field that it writes
+  is out of range. The iteration limit is judged when ``wstrb[2]`` is 1 and
+  must not be 0, and the layer count is judged when ``wstrb[1]`` is 1 and
+  must lie in 2 to 64. Bytes that are not written keep their value, which
+  is always in range, so a field that is not written is never judged. A
+  SLICE write refused by a rule above is not judged for its value.
+* ECO 3: STATUS.cfg_refused is set to 1 by a SLICE write refused for its
+  value and cleared to 0 by a SLICE write that is accepted, wstrb 0
+  included. Every other access, and a SLICE write refused by one of the
+  rules above, leaves it as it is. It changes at the ``axil_clk`` edge that
+  raises the write's response, so every read accepted after the write
+  returns the new value.
 * Address bits 1:0 are ignored. CTRL can be written at any time, also while
   the core is in reset.
 * A window access that has been accepted always completes. If ``core_rst_n``
@@ -422,8 +447,8 @@ leaves the other domain running.
      - Empties every core pipeline, drops the pair in progress and every
        partly taken frame, lowers ``s_quad_tready``, ``s_synd_tready`` and
        ``m_key_tvalid`` (also in the middle of a key frame), clears the
-       core counters and the frame pairing, and keeps the configuration.
-       Window accesses in progress end with SLVERR.
+       core counters and the frame pairing, and keeps the configuration
+       and STATUS.cfg_refused. Window accesses in progress end with SLVERR.
    * - ``axil_rst_n``
      - 16 ``axil_clk`` cycles
      - Returns every register to its reset value, which clears
@@ -459,7 +484,16 @@ Where requests meet
 * Each memory has one user at a time, as the specification gives, so no two
   requests meet on a memory.
 * A read and a write arriving together on the AXI4-Lite slave: the write is
-  served first.
+  served first. A STATUS read beside a SLICE write therefore returns
+  cfg_refused as that write left it.
+* A SLICE write and an AXI reset: cfg_refused is 0 after the reset
+  whatever the write. When ``axil_rst_n`` is sampled low at the edge that
+  would raise the write's response, the write has no effect. A write
+  accepted at the first edge after the reset is judged like any other.
+* A SLICE write and a core reset: the write is judged with
+  STATUS.core_ready as it is at the edge at which the write is accepted. A
+  write accepted while core_ready is 0 is refused for that and leaves
+  cfg_refused, whatever its value.
 * A register write and a core update of the same register cannot meet: the
   core writes only status registers, which software cannot write.
 * Clearing CTRL.enable in the cycle in which a frame's first beat transfers:
