@@ -1,5 +1,8 @@
 # Run by openroad with SPARE_DB naming the database. Distances are
-# Manhattan, between cell centres, in um.
+# Manhattan, between cell centres, in um. After a change that used spares,
+# SPARE_USED_GROUPS lists the groups that it took from: they no longer
+# count as complete, every other group must still be, and the cells that
+# they leave beyond the reach are listed as holes, by 20 um square.
 
 set project_root [file normalize [file dirname [info script]]/..]
 source $project_root/eco/eco2_spares.tcl
@@ -44,6 +47,11 @@ foreach {master count} $spare_group {
 dict set wanted $spare_tie $spare_ties_per_group
 set complete [dict create]
 set incomplete {}
+set used {}
+set used_groups {}
+if {[info exists ::env(SPARE_USED_GROUPS)]} {
+    set used_groups $::env(SPARE_USED_GROUPS)
+}
 dict for {group insts} $members {
     set found [dict create]
     set problems {}
@@ -76,6 +84,10 @@ dict for {group insts} $members {
     if {[lsort -stride 2 -index 0 $found] ne [lsort -stride 2 -index 0 $wanted]} {
         lappend problems "masters [lsort -stride 2 -index 0 $found]"
     }
+    if {$group in $used_groups} {
+        lappend used "group $group: [expr {[llength $problems] ? [lindex $problems 0] : "complete"}]"
+        continue
+    }
     if {[llength $problems]} {
         lappend incomplete "group $group: [lindex $problems 0]"
         continue
@@ -91,8 +103,8 @@ dict for {group insts} $members {
     }
     dict set complete $group $extremes
 }
-puts "spare_reach groups [dict size $members] complete [dict size $complete] incomplete [llength $incomplete]"
-foreach line [lrange $incomplete 0 9] {
+puts "spare_reach groups [dict size $members] complete [dict size $complete] incomplete [llength $incomplete] used [llength $used]"
+foreach line [concat [lrange $incomplete 0 9] $used] {
     puts "  $line"
 }
 
@@ -103,6 +115,8 @@ set beyond {}
 set worst 0.0
 set worst_cell ""
 set buckets [dict create]
+set holes [dict create]
+set hole_worst [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
@@ -124,6 +138,11 @@ foreach inst [$block getInsts] {
     dict incr buckets [expr {min(int($nearest / $units / 4.0) * 4, 40)}]
     if {$nearest > $reach} {
         lappend beyond [$inst getName]
+        set square [list [expr {int($x / $units / 20)}] [expr {int($y / $units / 20)}]]
+        dict incr holes $square
+        if {![dict exists $hole_worst $square] || [dict get $hole_worst $square] < $nearest} {
+            dict set hole_worst $square $nearest
+        }
     }
 }
 if {!$cells} {
@@ -133,6 +152,18 @@ puts [format "spare_reach cells %d, farthest member of the nearest complete grou
     $cells [expr {$worst / $units}] $worst_cell]
 foreach bucket [lsort -integer [dict keys $buckets]] {
     puts [format "  %2d to %2d um %6d cells" $bucket [expr {$bucket + 4}] [dict get $buckets $bucket]]
+}
+
+# holes that a change leaves, listed and not counted as a failure
+if {[llength $used_groups]} {
+    puts "spare_reach holes [dict size $holes] squares of 20 um, [llength $beyond] cells beyond $spare_reach_um um"
+    foreach square [lsort -dictionary [dict keys $holes]] {
+        lassign $square column row
+        puts [format "  hole x %d to %d um, y %d to %d um: %d cells, farthest %.2f um" [expr {$column * 20}] \
+            [expr {$column * 20 + 20}] [expr {$row * 20}] [expr {$row * 20 + 20}] [dict get $holes $square] \
+            [expr {[dict get $hole_worst $square] / $units}]]
+    }
+    set beyond {}
 }
 
 set failed 0

@@ -134,3 +134,80 @@ patch = "tests/faults/eco3_refused_core_reset.patch"
 fails = "bench"
 
 # layout, frozen and targets of ECO 3
+# The frozen table holds every layer above M4 and M1, and the cells in
+# their places with fill, so that only the V1 to M4 masks change.
+[frozen]
+start = "build/eco2/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = ["eco2_spare_16_0"]
+reason = "ECO 3 is a metal-only change on ECO 2's spares. The spare flop eco2_spare_16_0 becomes the cfg_refused register and a sink of the axil_clk register tree at leaf clknet_4_2__leaf_axil_clk_regs, so the clock tree gains that one sink"
+
+[[goal]]
+figure = "power_mw"
+max = 77.5
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "placed_cells"
+min = 64636
+max = 64636
+
+# own checks
+[[fault]]
+name = "spare_flop_clock_on_tie"
+build = "env SPARE_FAULT_VIEW=build/eco3/view openroad -no_init -exit -threads 1 tests/faults/check_spare_flops_clock_tie.tcl"
+command = "make check-targets BUILD=build/eco3/view"
+says = "FAIL spare_flops"
+needs = ["build/eco3/final.odb", "build/eco3/final.spef", "build/eco3/final.v"]
+
+[[fault]]
+name = "mask_list_with_m5"
+build = "make eco3-masks-bad-input"
+command = "make eco3-masks"
+says = "FAIL mask_diff"
+needs = ["build/eco2/final.gds", "build/eco3/final.gds"]
+
+# hand-off views of ECO 3
+[[rebuilt]]
+committed = "views/eco3/carnedd_rec.lef"
+built = "build/eco3/handoff/carnedd_rec.lef"
+
+[[rebuilt]]
+committed = "views/eco3/carnedd_rec_*.lib"
+built = "build/eco3/handoff/carnedd_rec_*.lib"
+
+[[rebuilt]]
+committed = "views/eco3/carnedd_rec_*.sdc"
+built = "build/eco3/handoff/carnedd_rec_*.sdc"
+
+[[rebuilt]]
+committed = "views/eco3/SHA256SUMS"
+built = "build/eco3/handoff/SHA256SUMS"
