@@ -527,3 +527,135 @@ OpenROAD, OpenSTA and Yosys runs, but not the database.
      - low
      - None needed; the share is a ceiling.
      - ``check-targets``
+
+Findings of the ECO 3 review
+============================
+
+The plan of ECO 3 (specification, section ECO 3) was read against the
+requirements and the interface description only, without the database or
+the stage's scripts. The cases below cover the scratch session's routing,
+the prune of held layers and vias, equivalence of the spare flop and the
+response register, the outcome tables, the timing cover and the choice of
+spares. Where the covering run is the run record ECO 3, its result is
+still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Two tapped nets routed in one scratch session: each loses its old
+       wires there, so the other's new branch can be laid over them
+       (``_004897_``'s branch over the old M3 of ``_004898_``), a short
+       that only sign-off would find.
+     - high
+     - Fixed. Each routed net's kept wires are copied into the scratch
+       session as the special wires of a net of their own (the net's name
+       with ``__kept``), so every routed net, that net included, takes them
+       as obstacles. Only the shapes within 60 nm of the tap pin are left
+       out, so that the new branch can reach the tap.
+     - the stage's routing, which fails on a violation left; ``drc``,
+       ``lvs`` and ``routing`` on ECO 3 (run record ECO 3)
+   * - T2
+     - Equivalence may not pair the spare flop ``eco2_spare_16_0`` with
+       the RTL's ``cfg_refused``.
+     - high
+     - None in the layout. Sign-off's equivalence pairs renamed registers
+       itself. The flop keeps its name, since renaming an instance is not
+       a metal change. A failure goes on the pending list.
+     - ``equiv`` on ECO 3 (run record ECO 3)
+   * - T3
+     - The D0 | R form of the next state of ``s_axil_bresp[1]`` may differ
+       from the resynthesized netlist in one-hot state combinations that
+       are never reached, as ECO 1's ``s_axil_rresp[1]`` did (E3).
+     - medium
+     - None possible, since a metal-only change cannot copy a cone. R holds
+       only in the WRITE state with a slice word, where the patched RTL
+       also sets SLVERR. Whether equivalence judges the unreachable
+       combinations is decided by its run on ECO 3, and a failure goes on
+       the pending list.
+     - ``equiv`` on ECO 3 (run record ECO 3)
+   * - T4
+     - A routing statement that holds a wire and a via
+       (``NEW M4 ( x y ) ( x y2 ) VIA45``) would enter the prune's graph as
+       one element, so a held via could be cut.
+     - medium
+     - None needed in the prune. The database's DEF writer puts a via in a
+       statement of its own, and every routing statement of ECO 2's DEF is
+       one segment, one via or one patch. The prune classes a via by its
+       cut, so VIA45 is held, and the step fails if a held statement would
+       be cut. The specification now says so and gives the VIA12 exception
+       in the prune's step.
+     - the prune's failure on a held statement; specification, section
+       ECO 3
+   * - T5
+     - M1 is held, but every new VIA12 has an M1 shape, so the frozen
+       layers could fail on M1.
+     - medium
+     - None needed. Sign-off's ``layers`` names metal and cut layers apart
+       (V1 to V8 on their own), and the cut of a VIA12 lies on V1, which
+       is not held. Its M1 shape lies within the pin. The specification
+       now says so.
+     - ``frozen`` on ECO 3; ``make eco3-masks``, which must not list M1
+       (run record ECO 3)
+   * - T6
+     - Wires made special in the scratch session could take other widths
+       than drawn, so the router would see the wrong obstacles.
+     - medium
+     - None needed. The scratch session copies each shape as drawn, from
+       the database's own boxes, non-default widths and patches included.
+       Stated in the specification.
+     - ``routing`` and ``drc`` on ECO 3 (run record ECO 3)
+   * - T7
+     - The outcome for ``axil_rst_n`` sampled low at A said that no write
+       is accepted, where the interface description has the ready outputs
+       keep their old value at the first reset edge.
+     - low
+     - Corrected: a write whose handshake completes at A is lost.
+     - specification, section ECO 3 (text only)
+   * - T8
+     - The timing text left out the leaf's 12 other flops, whose capture
+       clock moves with the new sink, and the paths through group 15.
+       ``_004898_`` gains two pins, not one.
+     - low
+     - The new-paths table now holds group 15's paths, and the text names
+       the 12 endpoints and the two pins of ``_004898_``. The run record
+       reads those endpoints.
+     - ``slack`` on ECO 3; the stage's new-paths report (run record ECO 3)
+   * - T9
+     - The place of the spare flop in chain 7 did not say where places
+       count from.
+     - low
+     - Stated: places count from 0 at the flop that ``scan_in[7]`` feeds.
+     - ``make scan-sim`` on the ECO 3 listing (run record ECO 3)
+   * - T10
+     - The tap was not defined for a net that also loses pins, where a
+       removed pin could be taken as the tap.
+     - low
+     - Stated: the tap is the kept pin nearest the middle of the new pins.
+       A removed pin has left the net in the netlist session and is never
+       a tap.
+     - the scratch session's tap list (run record ECO 3)
+   * - T11
+     - "The last SLICE write judged" did not say whether a write refused by
+       the access rules counts.
+     - low
+     - Reworded: the last SLICE write that the access rules accepted.
+     - specification, section ECO 3 (text only)
+   * - T12
+     - The functions of ``eco1_cell_100`` and ``eco1_cell_85``, the reason
+       for 16_3 and 8_3 rather than 7_3, and the order of the
+       ``dont_touch`` steps were not given.
+     - low
+     - Stated. Both cells are AOI21 (Y = !(A1 & A2 | B)), so a B term that
+       is held low sets the bit when A1 & A2 is 0. The A input of 7_3 lies
+       under its tie net's M2 trunk, which stays for the tie's other
+       spares, so a new via there shorts the trunk. The stage's first
+       routing run showed that short. The netlist session clears the mark,
+       connects the pins and then sets the mark again.
+     - ``equiv``, ``routing`` and ``lvs`` on ECO 3 (run record ECO 3)

@@ -169,6 +169,48 @@ clocks tied low, so the scan set-up and the chain lengths of release 1.3
 stand. A chip-level LVS or equivalence run must accept these cells as
 unused logic.
 
+ECO 3 (release 1.5)
+===================
+
+Release 1.5 is ECO 3 on the final database of ECO 2: SLICE writes with an
+iteration limit of 0 or a layer count outside 2 to 64 are refused, STATUS
+bit 3 reports it and the ID reads version 3 (interface description,
+section Registers). It is a metal-only change made from ECO 2's spares
+(specification, section ECO 3). No cell is added, removed, moved or
+resized, fill included, and only the masks of the lower metal and via
+layers change. ``make eco3`` builds it on top of ECO 2's build, and
+``make eco3-handoff`` writes its views into ``build/eco3/handoff``. Its
+committed views and checksums are in ``views/eco3``.
+
+Only these masks must be cut again, as the layer-by-layer XOR of ECO 2's
+and ECO 3's GDS lists them (``make eco3-masks``): V1, M2, V2, M3, V3 and
+M4. Every other layer of release 1.4, M1 and V4 to M9 included, is
+unchanged.
+
+Chip integration must take again every view of release 1.5 except the LEF
+abstract, which is byte-equal to release 1.4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.4
+   * - ``carnedd_rec.lef``
+     - byte-equal
+   * - ``carnedd_rec.gds``, ``carnedd_rec.v``, both SPEF files
+     - new: the connections and wires of the change (``views/eco3/SHA256SUMS``)
+   * - ``carnedd_rec_slow.lib``, ``carnedd_rec_fast.lib``
+     - new: the arcs through the changed register slave
+   * - ``carnedd_rec_func.sdc``, ``carnedd_rec_scan_shift.sdc``
+     - new: the same constraints, with the derates of library cells in a
+       fixed order
+
+The spare flop ``eco2_spare_16_0`` is the ``cfg_refused`` register and the
+24 spare gates used keep their ``eco2_spare_G_K`` names. The flop is on
+the AXI clock's chain, after ``s_axil_bresp[1]``, so chain 7
+(``scan_in[7]`` to ``scan_out[7]``) holds 622 flops and no longer inverts
+from input to output. The core clock's chains are unchanged.
+
 Outline and layers
 ==================
 

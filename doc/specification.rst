@@ -1079,17 +1079,22 @@ Later metal-only changes
 ------------------------
 
 A later change after tape-out keeps every cell of the ECO 2 database where
-it is, fill included, and changes only wires and vias. The signal layers
-are M2 to M7 and their vias V1 to V7. M1 holds the cells' own pins and is
-not routed, and M8 and M9 carry only the power grid, so neither changes.
+it is, fill included, and changes only wires and vias of the lower layers,
+so that only their masks are cut again. The changeable layers are V1, M2,
+V2, M3, V3 and M4. The held layers are M1, which carries the cells' pins
+and the rails, and V4 to V8 and M5 to M9, which carry the upper signal
+wires, the straps and the mesh. Section ECO 3 gives the method.
 
 A tie is cut by disconnecting the spare's input from its tie net and
-connecting it to the new net. The tie net keeps its other pins and is
-routed again, so the wire to the freed pin goes. The spare's output is
-joined to its loads the same way. The change destroys the wires of every
-net whose pins changed, gives them guides in an incremental global route,
-and routes them in detail, as ECO 1 does. A tie whose pins are all taken
-stays in place with its output open.
+connecting it to the new net. The tie net keeps its other pins and their
+wires, and only its branch to the freed pin is cut back, on the changeable
+layers. The spare's output is joined to its loads the same way. A tie whose
+pins are all taken stays in place with its output open. Destroying the
+wires of every net whose pins changed and routing those nets again by
+incremental global and detailed routing, as ECO 1 does, lets the router
+move wires on every layer, those of untouched neighbours included. Section
+ECO 3 replaces that method with one that routes only the new branches, on
+M2 to M4, and keeps every other wire.
 
 The sign-off configuration of such a change reads:
 
@@ -1098,17 +1103,604 @@ The sign-off configuration of such a change reads:
    [frozen]
    start = "build/eco2/final.odb"
    keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-   layers = ["M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6", "V7"]
+   layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
    except = ["eco2_spare_12_0"]
    reason = "the spare flop eco2_spare_12_0 becomes a sink of the register tree"
 
 ``base_layers`` holds the same cells in the same places, fill included, so
-the change is metal-only. ``netlist`` and ``logic`` cannot be kept by a
-change of function, and ``except`` names only a spare flop that joins the
-clock tree. The tie nets are routed on M2 and above like every signal net,
-so a tie is cut in those layers too.
+the change is metal-only. ``layers`` holds the wires, vias and fill of the
+layers that it lists, so it lists the held layers. A list of the signal
+layers (M2 to M7 and V1 to V7) would fail on any change of wiring.
+``netlist`` and ``logic`` cannot be kept by a change of function, and
+``except`` names only a spare flop that joins the clock tree. The tie nets
+are routed on M2 and above like every signal net, and a tie net's wires on
+M5 and M6 stay when its tie is cut.
 
 ECO 2's own sign-off configuration keeps ``ports``, ``pins``,
 ``pin_order``, ``outline``, ``placement``, ``clock_tree``, ``netlist`` and
 ``logic`` against ECO 1's final database, with ``except`` naming only the
 spares and ties. The frozen check counts neither fill nor decap cells.
+
+ECO 3 (release 1.5)
+===================
+
+ECO 3 changes the register slave as the interface description gives
+(sections Registers and Access rules). A SLICE write that would leave an
+iteration limit of 0 or a layer count outside 2 to 64 is refused with
+SLVERR, STATUS bit 3 (``cfg_refused``) shows that the last SLICE write
+that the access rules accepted was refused for its value, and ID reads
+version 3. The change is built from the spares of ECO 2 in the metal
+layers alone. No cell is added, removed, resized or moved, fill included,
+and only the masks of V1, M2, V2, M3, V3 and M4 change. The RTL, model,
+testbench and proof changes are the patch ``eco/eco3.patch`` on ECO 1's
+patched copy (``make eco3-src``). The base's, ECO 1's and ECO 2's RTL,
+testbench and scripts stay as they are, and the ECO is a stage
+(``make eco3``) on ECO 2's final database.
+
+Outcomes
+--------
+
+The slave captures a write's address, data and strobes, and the refusal of
+the access rules (CTRL.enable 1 or STATUS.core_ready 0), at the edge at
+which AW and W are accepted. The write is judged in the WRITE state, in the
+next cycle. The edge that ends the WRITE state sets ``bresp`` and
+``bvalid``, writes the SLICE register through the slice clock gate and
+gives ``cfg_refused`` its new value, so ``bvalid`` is high from the cycle
+after the WRITE state. A write to words 16 to 19 that the access rules
+accept is refused for its value when ``wstrb[2]`` is 1 and the limit field
+(``wdata[20:16]``) is 0, or when ``wstrb[1]`` is 1 and the count field
+(``wdata[14:8]``) is below 2 or above 64. The AXI reset of ``cfg_refused``
+is synchronous and wins over every write. A core reset alone does not reach
+it.
+
+In the tables below, edge A is the ``axil_clk`` edge at which the write is
+accepted and edge D the next one, which ends the WRITE state.
+
+.. list-table:: Outcome of a SLICE write
+   :header-rows: 1
+
+   * - Write
+     - Response
+     - SLICE register at D
+     - ``cfg_refused`` from D
+   * - Accepted by the access rules, every written field in range
+     - OKAY
+     - written bytes updated
+     - 0
+   * - Accepted by the access rules, neither ``wstrb[1]`` nor ``wstrb[2]``
+       set (``wstrb`` 0 included), so no field is judged
+     - OKAY
+     - written bytes updated
+     - 0
+   * - Accepted by the access rules, a written limit of 0 or a written
+       count outside 2 to 64
+     - SLVERR
+     - unchanged
+     - 1
+   * - Refused by the access rules at A
+     - SLVERR
+     - unchanged
+     - unchanged, whatever the value
+
+.. list-table:: Where a SLICE write meets a read or a reset
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A STATUS read and a SLICE write both waiting as the slave falls idle
+     - The write is served first. The read is accepted only after the
+       write's response has been taken, and returns ``cfg_refused`` as the
+       write left it at D.
+   * - A STATUS read accepted before the write
+     - The read is served first and returns the value from before the
+       write.
+   * - A STATUS read accepted after A
+     - The slave serves one access at a time, so the read is accepted after
+       the write's response and returns the value from D.
+   * - A write refused for its value, then an accepted SLICE write
+     - ``cfg_refused`` is 1 from the first write's D and 0 from the
+       second's. A STATUS read between the two returns 1.
+   * - Any other access, read or write
+     - ``cfg_refused`` is unchanged.
+   * - ``axil_rst_n`` sampled low at A
+     - The ready outputs still show their value from before the reset at
+       A, so a write whose handshake completes at A is lost. It has no
+       effect and gets no response. ``cfg_refused`` is 0 from A.
+   * - ``axil_rst_n`` sampled low at D
+     - The reset wins. The write has no effect and gets no response, the
+       slave is idle, the SLICE registers hold their reset values and
+       ``cfg_refused`` is 0, whatever the write.
+   * - ``axil_rst_n`` sampled low at an edge after D, with the response
+       pending
+     - ``bvalid`` is low while ``axil_rst_n`` is low, so the response can
+       be lost. The SLICE registers return to their reset values and
+       ``cfg_refused`` to 0, whatever D left.
+   * - A write accepted after an AXI reset
+     - Judged like any other, from ``cfg_refused`` 0.
+   * - STATUS.core_ready 0 at A
+     - Refused with SLVERR by the access rules and not judged for its
+       value. ``cfg_refused`` is unchanged.
+   * - ``core_rst_n`` asserted after A
+     - The write is judged with STATUS.core_ready as captured at A, so the
+       table above applies at D. ``cfg_refused`` then keeps its value
+       through the core reset.
+   * - A core reset with no write
+     - ``cfg_refused`` is unchanged. A STATUS read returns it with
+       core_ready 0, since STATUS is not refused for core_ready.
+   * - Both resets together
+     - As an AXI reset.
+
+Netlist change
+--------------
+
+In ECO 2's netlist the enable of the slice clock gate
+(``u_axil_regs.u_slice_gate.enable``) is NAND2 ``_103324_`` of ``net5737``,
+which is ``axil_rst_n`` buffered, and ``_053556_``, the output of OR5
+``_103323_``. ``_053556_`` is low exactly for a SLICE write in the WRITE
+state that the access rules accept. With W for that term, the enable is
+``axil_rst | W``. W already holds the decode of words 16 to 19 and the
+refusal of the access rules, so the change needs no address decode of its
+own. It builds the value test V (the patched RTL's ``value_bad`` without
+its word decode) from the inverted field and strobe bits, and the refusal
+R = ``axil_rst_n & W & V``.
+
+.. list-table:: Functions changed
+   :header-rows: 1
+
+   * - Signal
+     - ECO 2
+     - ECO 3
+   * - Slice clock gate enable
+     - ``axil_rst | W``
+     - ``axil_rst | (W & !V)``
+   * - ``s_axil_bresp[1]`` next state
+     - D0 (net ``_014439_``)
+     - ``D0 | R``
+   * - ``cfg_refused`` next state
+     - none
+     - ``(cfg_refused & !enable) | R``
+   * - B input of ``eco1_cell_100`` (read data bit 3)
+     - ``eco1_net_211``
+     - ``eco1_net_211 & !(STATUS read & cfg_refused)``
+   * - B input of ``eco1_cell_85`` (read data bit 8)
+     - ``eco1_net_191``
+     - ``eco1_net_191 & !(ID read)``
+
+An AXI reset raises the enable and holds R at 0, so ``cfg_refused`` loads
+0. An accepted SLICE write raises the enable with R at 0 and loads 0, a
+write refused for its value holds the enable low and loads 1, and in every
+other cycle the enable is low and R is 0, so the flop keeps its value.
+Bit 8 of the read data carries the version change from 2 to 3. Bit 3 was
+0 for every STATUS read before ECO 3.
+
+``eco1_cell_100`` and ``eco1_cell_85`` are AOI21 cells, Y = !(A1 & A2 | B).
+A B term that is held low therefore sets the bit when A1 & A2 is 0. The new
+B term of bit 3 is low in a STATUS read with ``cfg_refused`` 1, and that of
+bit 8 in an ID read.
+
+.. list-table:: ECO 2 nets tapped
+   :header-rows: 1
+
+   * - Net
+     - Signal
+     - Change
+   * - ``_004892_`` to ``_004898_``
+     - QN of ``write_data[8]`` to ``write_data[14]``, the count field
+       inverted
+     - read by the value test
+   * - ``_004900_`` to ``_004904_``
+     - QN of ``write_data[16]`` to ``write_data[20]``, the limit field
+       inverted
+     - read by the value test
+   * - ``_004916_``, ``_004917_``
+     - QN of ``write_strobe[1]`` and ``write_strobe[2]``
+     - read by the value test
+   * - ``_053556_``
+     - W inverted, output of ``_103323_``
+     - read, and moved off ``_103324_/B``
+   * - ``net5737``
+     - ``axil_rst_n`` buffered
+     - read
+   * - ``u_axil_regs.u_slice_gate.enable``
+     - slice clock gate enable, output of ``_103324_``
+     - read
+   * - ``_014439_``
+     - D0, the former D of ``s_axil_bresp[1]``
+     - read, and moved off the flop's D
+   * - ``eco1_net_92``, ``eco1_net_87``, ``eco1_net_86``, ``_000008_``
+     - ECO 1's read decodes (READ state with ``word[9:4]`` 0 and
+       ``word[2]`` 0, ``word[1]``, ``word[0]``) and the QN of ``word[3]``
+     - read by the STATUS decode
+   * - ``eco1_net_183``
+     - ECO 1's ID read decode (READ state with ``word`` 0)
+     - read
+   * - ``eco1_net_211``, ``eco1_net_191``
+     - B inputs of ECO 1's read data cells ``eco1_cell_100`` (bit 3) and
+       ``eco1_cell_85`` (bit 8)
+     - read, and moved off those pins
+   * - ``clknet_4_2__leaf_axil_clk_regs``
+     - ``axil_clk`` leaf
+     - one new sink, the spare flop
+   * - ``net5975``
+     - scan enable of ``s_axil_bresp[1]`` and ``rvalid_held``
+     - one new sink, the spare flop
+   * - ``_001859_``
+     - QN of ``s_axil_bresp[1]``
+     - moved from ``rvalid_held/SI`` to the spare flop's SI
+
+The pins of five ECO 2 cells move to new nets: ``_103324_/B``,
+``s_axil_bresp[1]/D``, ``rvalid_held/SI``, ``eco1_cell_100/B`` and
+``eco1_cell_85/B``. The change is the table ``eco/eco3_change.tcl``, one
+pin and one net to a line.
+
+The terms are listed below by group. Distances are Manhattan, between cell
+centres, from the placement of ECO 2's final database, and go to the cell
+that drives each ECO 2 net that a term reads and to each ECO 2 cell that
+it drives. In the table, c is the count field ``write_data[14:8]`` and l
+the limit field ``write_data[20:16]``, and a spare is named by its group
+and index (7_7 for ``eco2_spare_7_7``).
+
+.. list-table:: Terms by group
+   :header-rows: 1
+
+   * - Spare
+     - Output and function
+     - ECO 2 cells (um)
+     - Spares (um)
+   * - 7_7, NAND2x1
+     - ``eco3_count_middle`` = c[4] | c[5]
+     - ``write_data[12]`` 7.8, ``write_data[13]`` 11.2
+     - 7_10 3.1
+   * - 7_10, NOR2x1
+     - ``eco3_count_small`` = (c[5:1] == 0)
+     - none
+     - 16_3 16.6, 7_7 3.1, 7_2 0.6
+   * - 7_2, XOR2x1
+     - ``eco3_count_parity`` = !c[6] ^ ``eco3_count_small``
+     - ``write_data[14]`` 9.8
+     - 7_10 0.6, 7_6 3.9
+   * - 7_6, OAI21x1
+     - ``eco3_count_bad`` = (c < 2) | (c > 64)
+     - ``write_data[14]`` 9.7, ``write_data[8]`` 15.4
+     - 7_2 3.9, 7_4 1.2
+   * - 7_8, NAND2x1
+     - ``eco3_limit_high`` = l[3] | l[4]
+     - ``write_data[19]`` 7.3, ``write_data[20]`` 3.6
+     - 7_11 1.4
+   * - 7_11, NOR2x1
+     - ``eco3_limit_zero`` = (l == 0)
+     - none
+     - 8_3 22.2, 7_8 1.4, 7_4 1.8
+   * - 7_13, INVx1
+     - ``eco3_strobe_limit`` = ``write_strobe[2]``
+     - ``write_strobe[2]`` 8.5
+     - 7_4 1.9
+   * - 7_14, INVx1
+     - ``eco3_strobe_count`` = ``write_strobe[1]``
+     - ``write_strobe[1]`` 12.9
+     - 7_4 1.3
+   * - 7_4, AOI22x1
+     - ``eco3_value_ok`` = !V
+     - none
+     - 7_13 1.9, 7_11 1.8, 7_14 1.3, 7_6 1.2, 24_9 36.7
+   * - 8_3, NAND3x1
+     - ``eco3_limit_low`` = l[0] | l[1] | l[2]
+     - ``write_data[16]`` 14.5, ``write_data[17]`` 12.2,
+       ``write_data[18]`` 9.8
+     - 7_11 22.2
+   * - 16_3, NAND3x1
+     - ``eco3_count_low`` = c[1] | c[2] | c[3]
+     - ``write_data[9]`` 21.2, ``write_data[10]`` 21.9,
+       ``write_data[11]`` 23.4
+     - 7_10 16.6
+   * - 16_13, INVx1
+     - ``eco3_bresp_next_n`` = !D0
+     - ``_100640_`` 4.5
+     - 16_8 1.6
+   * - 16_8, NAND2x1
+     - ``eco3_bresp_next`` = D0 | R, to ``s_axil_bresp[1]/D``
+     - ``s_axil_bresp[1]`` 3.8
+     - 16_13 1.6, 24_3 21.5
+   * - 16_0, SDFHx1
+     - ``cfg_refused``, QN ``eco3_cfg_refused_n``
+     - leaf buffer 4.1, ``s_axil_bresp[1]`` 3.4, ``rvalid_held`` 4.4,
+       scan enable buffer 16.2
+     - 16_6 1.8, 16_14 2.2
+   * - 16_6, OAI21x1
+     - ``eco3_cfg_refused_next`` = (``cfg_refused`` & !enable) | R
+     - ``_103324_`` 26.3
+     - 16_0 1.8, 24_3 21.0
+   * - 16_14, INVx1
+     - ``eco3_cfg_refused``
+     - none
+     - 16_0 2.2, 16_5 3.9
+   * - 16_5, AOI21x1
+     - ``eco3_rdata3_term`` = ``eco1_net_211`` & !(STATUS read &
+       ``cfg_refused``), to ``eco1_cell_100/B``
+     - ``eco1_cell_100`` 14.9
+     - 6_10 30.8, 16_14 3.9, 15_13 14.0
+   * - 16_10, NOR2x1
+     - ``eco3_rdata8_term`` = ``eco1_net_191`` & !(ID read), to
+       ``eco1_cell_85/B``
+     - ``eco1_cell_78`` 16.8, ``eco1_cell_85`` 13.3
+     - 15_14 14.2
+   * - 24_13, INVx1
+     - ``eco3_slice_write`` = W
+     - ``_103323_`` 14.7
+     - 24_9 1.3, 24_3 1.3
+   * - 24_9, NAND2x1
+     - ``eco3_slice_hold`` = !(W & !V), to ``_103324_/B``
+     - ``_103324_`` 14.6
+     - 24_13 1.3, 7_4 36.7, 24_3 2.6
+   * - 24_3, NAND3x1
+     - ``eco3_refused_n`` = !R
+     - ``place5738`` (``net5737``) 11.4
+     - 24_13 1.3, 24_9 2.6, 16_6 21.0, 16_8 21.5
+   * - 6_3, NAND3x1
+     - ``eco3_status_word_n`` = !(``eco1_net_92`` & !``word[3]`` &
+       ``eco1_net_87``)
+     - ``eco1_cell_8`` 20.0, ``word[3]`` 11.1, ``eco1_cell_3`` 14.4
+     - 6_10 2.3
+   * - 6_10, NOR2x1
+     - ``eco3_status_read`` = STATUS read (READ state with ``word`` 2)
+     - ``eco1_cell_2`` 12.9
+     - 6_3 2.3, 16_5 30.8
+   * - 15_13, INVx1
+     - ``eco3_rdata3_term_n`` = !``eco1_net_211``
+     - ``eco1_cell_99`` 6.5
+     - 16_5 14.0
+   * - 15_14, INVx1
+     - ``eco3_rdata8_term_n`` = !``eco1_net_191``
+     - ``eco1_cell_84`` 10.6
+     - 16_10 14.2
+
+Group 7 lies beside the data and strobe registers, group 8 beside the
+lower limit bits, group 16 beside the response registers, group 24 beside
+the slice clock gate's NAND2, and groups 6 and 15 beside ECO 1's read
+decodes and read data cells. The NAND3s of the count and limit fields are
+taken from groups 16 and 8 rather than 7_3, the NAND3 of group 7. The A
+input of 7_3 lies under the M2 trunk of its tie net, which stays for the
+tie's other spares, so a new VIA12 on that pin would short the trunk to the
+new net. Every spare lies within the reach of 28 um (section ECO 2) of
+the ECO 2 cells that it taps or drives, the farthest being
+``_103324_`` at 26.3 um from 16_6. Two new nets run longer than the reach
+between groups: ``eco3_value_ok`` (36.7 um, group 7 to group 24) and
+``eco3_status_read`` (30.8 um, group 6 to group 16). A tapped net is joined
+at its tap (Metal-only method, step 3), which can lie nearer than its
+driver (the scan enable at 3.4 um, on ``s_axil_bresp[1]/SE``).
+
+The change takes 25 spares from six groups, 24 gates and one flop: four
+each of NAND2x1, NAND3x1 and NOR2x1, seven INVx1, two OAI21x1, one each of
+AOI21x1, AOI22x1 and XOR2x1, and one SDFHx1. No BUFx2 is used. ECO 3's
+resynthesized patched RTL (``make eco3-synth``) has 61,038 cells and
+10,433 flops, 633 cells fewer than ECO 1's resynthesized netlist and one
+flop more, which is ``cfg_refused``. The difference in cells is ABC's
+variance over the whole netlist and hides the few gates of the change, so
+the resynthesis gives no gate count of its own to set against the 24.
+Equivalence of the final netlist against ECO 3's resynthesized netlist is
+the sign-off check of the change.
+
+Spare flop
+----------
+
+``cfg_refused`` is the spare flop ``eco2_spare_16_0``. Its clock pin joins
+``clknet_4_2__leaf_axil_clk_regs``, the leaf of the ``axil_clk`` register
+tree driven by ``clkbuf_4_2__f_axil_clk_regs``, 4.1 um away. The path from
+the ``axil_clk`` port to the leaf holds the root delay buffers and the tree
+buffers and no clock gate. The leaf clocks 12 flops of the register slave
+(``bvalid_held``, ``request_data[21]``, ``request_data[22]``,
+``request_data[27]`` to ``request_data[31]``, ``rvalid_held``,
+``s_axil_bresp[1]``, ``s_axil_rresp[1]`` and ``state[3]``), none of them a
+chain end, and the spare flop is its only new sink. The leaf therefore
+meets the rule of section ECO 2, which allows at most four new sinks.
+
+Five of the leaf's flops are port registers (``bvalid_held``,
+``rvalid_held``, ``s_axil_bresp[1]``, ``s_axil_rresp[1]`` and
+``state[3]``). The spare flop is one too, because ``axil_rst_n`` reaches
+its D through ``net5737``. ``check-targets`` must hold each of the six
+within 30 ps of the ``axil_clk`` mean at SS and at FF. The arrival at the
+spare flop and the offsets of the leaf's port registers are given in the
+run record ECO 3.
+
+The flop is stitched into chain 7 in metal, between ``s_axil_bresp[1]``
+and ``rvalid_held``, which share its leaf. Its SI takes ``_001859_``, the
+QN of ``s_axil_bresp[1]``, 3.4 um away, its QN drives the SI of
+``rvalid_held``, and its SE joins ``net5975``, the scan enable of both. Both
+shift paths of the flop stay on one leaf, where the launch and capture
+clocks share everything but the leaf's wire (section Scan). The hold of
+the SI path against ``s_axil_bresp[1]``, which launches into it, is read
+in the stage's report (Timing, below).
+
+``eco/eco3_chains.py`` writes the listing (``scan_chains.txt`` in ECO 3's
+build folder) from ECO 2's. Places count from 0 at the flop that
+``scan_in[7]`` feeds. The spare flop takes place 123 of chain 7, and
+``rvalid_held`` and the 497 flops after it each move one place on. Chain 7
+then holds 622 flops. SDFHx1 inverts, so the inversion of each of those 498
+flops flips, and the chain no longer inverts from ``scan_in[7]`` to
+``scan_out[7]``, since its length is even. Chain 7 is the only chain of
+``axil_clk``, so its domain stays balanced. The core clock's chains keep
+1,402 flops (chains 0, 2, 4 and 6) and 1,401 (chains 1, 3 and 5), and every
+chain keeps both of its ends. The scan shift simulation runs on the new
+listing. Every other spare flop keeps its clock pin on its tie, and the
+stage's timing report must show ``eco2_spare_16_0`` clocked.
+
+Timing
+------
+
+Every new path must meet setup at SS and hold at FF and every other
+corner, in both modes, with the uncertainty of the sign-off configuration.
+Its hold slack must be at least 6 ps, which flat chip timing needs (section
+Hold margins), and the whole design must keep at least 10 ps of setup
+slack at SS. No cell is added or resized to meet them. A hold miss may
+take the BUFx2 of a group within reach as a delay buffer, and a setup miss
+is mended in the choice of spares.
+
+.. list-table:: New paths
+   :header-rows: 1
+
+   * - From
+     - Through
+     - To
+   * - ``write_data`` and ``write_strobe`` registers
+     - the value test (groups 7, 8 and 16), ``eco3_value_ok``
+     - slice clock gate enable, ``cfg_refused``, ``s_axil_bresp[1]``
+   * - state, word and refusal registers, ``axil_rst_n``
+     - ``_103323_``, ``net5737``, group 24, ``eco3_refused_n``
+     - slice clock gate enable, ``cfg_refused``, ``s_axil_bresp[1]``
+   * - ``cfg_refused``
+     - 16_6, or 16_14 and 16_5
+     - ``cfg_refused``, ``s_axil_rdata[3]``
+   * - word registers
+     - ECO 1's read decodes, groups 6 and 16
+     - ``s_axil_rdata[3]``, ``s_axil_rdata[8]``
+   * - ECO 1's read data terms (``eco1_net_211``, ``eco1_net_191``)
+     - 15_13 and 16_5, 15_14 and 16_10
+     - ``s_axil_rdata[3]``, ``s_axil_rdata[8]``
+   * - ``s_axil_bresp[1]`` (scan)
+     - ``_001859_``
+     - SI of ``cfg_refused``
+   * - ``cfg_refused`` (scan)
+     - ``eco3_cfg_refused_n``
+     - SI of ``rvalid_held``
+
+The final step of the stage (``eco/eco3_final.tcl``) extracts the database
+and writes ``reports/new_paths.rpt`` in ECO 3's build folder: setup at SS
+and hold at FF of the worst paths through the ``eco3_*`` nets, and the
+paths into the spare flop with the clock expanded. The setup and hold
+slack of every new path at SS and FF are read there and in sign-off's
+timing, which also judges every path through the 28 tapped nets. Each of
+them gains one pin, and ``_004898_`` two (7_2 and 7_6).
+
+The spare flop's clock pin loads ``clknet_4_2__leaf_axil_clk_regs``, so the
+capture clock of the leaf's 12 other flops moves, and the paths into them
+change although none of them is in the table above. Their setup and hold
+slack are read in sign-off's timing. The figures of the new paths, of those
+12 endpoints and of the tapped nets are given in the run record ECO 3.
+
+Metal-only method
+-----------------
+
+The held layers are M1, V4, M5, V5, M6, V6, M7, V7, M8, V8 and M9, with
+everything below M1 (the cells, fill and decap). The changeable layers are
+V1, M2, V2, M3, V3 and M4, and every new wire is routed on M2 to M4. Only
+the nets whose pins change get new wires, and the wires of every other net
+are never rewritten. The change is made in the five steps below, each of
+which fails on the faults named, and the chain listing, the final views
+and the GDS follow.
+
+1. The netlist session (``eco/eco3.tcl``) reads ECO 2's final database
+   and clears ``dont_touch`` on the 25 spares used and on their tie nets,
+   because the database refuses to connect or disconnect a pin of a marked
+   cell or net (section ECO 2). It then connects the pins of
+   ``eco/eco3_change.tcl``, and only after that sets ``dont_touch`` again
+   on every spare not used, every tie and every tie net. The used spares
+   stay unmarked. It writes the database, its DEF and the list of changed
+   nets with the pins that each lost and gained, and touches no wire.
+   Twelve nets lose pins (seven tie nets and ``_053556_``, ``_001859_``,
+   ``_014439_``, ``eco1_net_211`` and ``eco1_net_191``), and 28 ECO 2 nets
+   and the 25 new ``eco3_*`` nets gain pins.
+2. The prune (``eco/eco3_wires.py prune``) works on the DEF text, with the
+   M1 and M2 shapes of the changed nets' pins, which
+   ``eco/eco3_session.py pins`` reads from the DEF. The database's DEF
+   writer puts every via in a statement of its own, so each routing
+   statement is one segment, one via or one patch, and a via is held or
+   changeable by its cut (VIA45 is held). The statements of each net that
+   lost pins form a graph of touching wires and vias. A VIA12 on no kept
+   pin goes, and then every statement on a changeable layer with at most
+   one neighbour left and no kept pin goes, until none is left. A patch
+   goes with the wire or via that it sits on. A VIA12 on a removed pin
+   whose M1 shape (18 by 22 nm) reaches past that pin leaves the net but
+   stays where it is, because removing it would change the M1 mask. It
+   goes, with an M2 patch, to the net that takes over the pin. A statement
+   on a held layer is never cut, and the step fails if one would have to
+   be, or if any statement left still touches a removed pin. Kept
+   statements stay exactly as written.
+3. The scratch session (``eco/eco3_session.py route``) reads the pruned
+   DEF. The routed nets are those that gained pins. A new net is routed to
+   all its pins, and a VIA12 that the prune gave it is its first wire. An
+   existing net keeps in the scratch session only one old pin, the tap,
+   which is its kept pin nearest the middle of the new pins. A removed pin
+   has left the net in step 1 and is never a tap. The net's kept wires are
+   copied into the special wires of a net of their own (the net's name
+   with ``__kept``), so every routed net, that net included, takes them as
+   obstacles, and the router builds only the new branch. The shapes within
+   60 nm of the tap pin are left out, so that the branch can reach the tap.
+   Every net that is not routed becomes special, with each shape of its
+   wire copied as drawn (the database's own boxes, non-default widths and
+   patches included), so the router takes them as obstacles too. The
+   scratch die is cut to the changed pins and 15 um round them. Global and
+   detailed routing run on M2 to M4 alone, with via-in-pin access on M1, in
+   the rounds given below.
+4. The splice (``eco/eco3_wires.py splice``) gives each changed net its
+   kept statements from the pruned DEF and its new statements from the
+   scratch session, and adds back a VIA12 from the prune that the router
+   left out. It fails if a new statement lies on a held layer, a via being
+   judged by its cut and its upper layer.
+5. The wires are applied (``eco/eco3_session.py apply``) in the netlist
+   session's database. Each changed net's wire is written anew from its
+   statements, with its non-default rule, and no other net is touched.
+
+OpenROAD's detailed router moves the wires of neighbouring nets and clock
+trunks whatever their wire type or ``dont_touch``, and it crashed in a
+session that opened the database, rather than the DEF, and made nets
+special (the notes of ``signoff help closing``, section ECOs). The scratch
+session therefore starts from the DEF, and only the changed nets' wiring
+returns to the database. Since every other net, and the kept wires of
+every routed net, are special there, the router cannot move a neighbour,
+and since the apply step writes only the changed nets, every unchanged net
+keeps its wires exactly.
+
+A tie is cut by disconnecting the spare's input from the tie net and
+connecting it to the new net. The prune then cuts the tie net's branch to
+the freed pin back on V1 to M4 only, so the tie keeps its other spares and
+their wires, those on M5 and M6 included (``eco2_tie_6_1_net`` and
+``eco2_tie_15_1_net`` have such wires).
+
+A tapped net keeps its existing wires. A net that only gains pins is never
+pruned, and its new branch starts from a pin, so its old statements are
+written back as they stood, on M5 and M6 too. Of the 35 ECO 2 nets that
+the change touches, 16 have wires on M5 or M6 (``_004898_`` and the slice
+clock gate's enable, for example). A net that also loses a pin (``_053556_``,
+``_001859_``, ``_014439_``, ``eco1_net_211`` and ``eco1_net_191``) is
+pruned first on the changeable layers, as a tie net is, and then tapped
+the same way.
+
+The M1 mask does not change. The router's via-in-pin setting on M1 places
+a new VIA12 so that its M1 shape lies within the pin, but the rule does not
+hold at a cell's side boundary. The routing therefore runs in rounds, each
+from the pruned DEF. After a round, every new VIA12 whose M1 shape reaches
+past its pin, and every new VIA12 within 60 nm of a violation that the
+router left, is listed. The next round closes each listed point to V1 cuts
+with an obstruction on V1, and the points of earlier rounds stay closed.
+At most four rounds run, and the stage fails if a violation or such a via
+is left after the fourth.
+
+The GDS is then written from the final DEF, and a layer-by-layer XOR in
+KLayout of ECO 2's and ECO 3's GDS (``make eco3-masks``) lists the masks
+that must be cut again. It must name only V1, M2, V2, M3, V3 and M4, and
+``make eco3-masks-bad``, which adds one M5 shape to a copy of ECO 3's GDS,
+must see it fail. The list is a hand-off item of the integration notes.
+
+Frozen table
+------------
+
+ECO 3's sign-off configuration holds the layout to ECO 2's final database:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/eco2/final.odb"
+   keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+   layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+   except = ["eco2_spare_16_0"]
+   reason = "the spare flop eco2_spare_16_0 becomes cfg_refused and joins the axil_clk register tree at leaf clknet_4_2__leaf_axil_clk_regs"
+
+``base_layers`` holds every cell in its place, fill included, and
+``layers`` the wires, vias and fill of the held layers, so the check fails
+on any change of a cell or of a held layer. ``layers`` names metal and cut
+layers apart. The cut of a new VIA12 lies on V1, which is not held, and its
+M1 shape lies within the pin (Metal-only method), so the mask XOR must show
+M1 unchanged. The result of the frozen check on ECO 3 is given in the run
+record ECO 3. ``netlist`` and ``logic``
+cannot be kept by a change of function. ``except`` names only the spare
+flop, because a new sink of the clock tree is a change of ``clock_tree``.
