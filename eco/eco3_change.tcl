@@ -1,6 +1,11 @@
 # ECO 3's netlist change on ECO 2's final database: every line connects
 # one pin to one net. A net named eco3_* is new; any other net exists in
 # ECO 2. Spare inputs not listed here stay on their tie nets.
+#
+# The refusal reaches s_axil_bresp[1] only where state[3] and state[5] are
+# not both set. The two are never set together, but the resynthesized
+# netlist keeps the base's response there, and equivalence compares every
+# combination of register values.
 
 set eco3_connections {
     {eco2_spare_16_3 A _004893_}
@@ -61,9 +66,13 @@ set eco3_connections {
     {eco2_spare_16_6 Y eco3_cfg_refused_next}
     {eco2_spare_16_13 A _014439_}
     {eco2_spare_16_13 Y eco3_bresp_next_n}
-    {eco2_spare_16_8 A eco3_bresp_next_n}
-    {eco2_spare_16_8 B eco3_refused_n}
-    {eco2_spare_16_8 Y eco3_bresp_next}
+    {eco2_spare_16_11 A _009007_}
+    {eco2_spare_16_11 B _001344_}
+    {eco2_spare_16_11 Y eco3_state_pair}
+    {eco2_spare_17_6 A1 eco3_refused_n}
+    {eco2_spare_17_6 A2 eco3_state_pair}
+    {eco2_spare_17_6 B eco3_bresp_next_n}
+    {eco2_spare_17_6 Y eco3_bresp_next}
     {u_axil_regs.s_axil_bresp[1]$_SDFFE_PN0P_ D eco3_bresp_next}
     {eco2_spare_16_14 A eco3_cfg_refused_n}
     {eco2_spare_16_14 Y eco3_cfg_refused}
