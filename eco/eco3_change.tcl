@@ -8,10 +8,10 @@
 # combination of register values.
 
 set eco3_connections {
-    {eco2_spare_16_3 A _004893_}
-    {eco2_spare_16_3 B _004894_}
-    {eco2_spare_16_3 C _004895_}
-    {eco2_spare_16_3 Y eco3_count_low}
+    {eco2_spare_8_3 A _004893_}
+    {eco2_spare_8_3 B _004894_}
+    {eco2_spare_8_3 C _004895_}
+    {eco2_spare_8_3 Y eco3_count_low}
     {eco2_spare_7_7 A _004896_}
     {eco2_spare_7_7 B _004897_}
     {eco2_spare_7_7 Y eco3_count_middle}
@@ -25,16 +25,22 @@ set eco3_connections {
     {eco2_spare_7_6 A2 _004892_}
     {eco2_spare_7_6 B eco3_count_parity}
     {eco2_spare_7_6 Y eco3_count_bad}
-    {eco2_spare_8_3 A _004900_}
-    {eco2_spare_8_3 B _004901_}
-    {eco2_spare_8_3 C _004902_}
-    {eco2_spare_8_3 Y eco3_limit_low}
-    {eco2_spare_7_8 A _004903_}
-    {eco2_spare_7_8 B _004904_}
-    {eco2_spare_7_8 Y eco3_limit_high}
-    {eco2_spare_7_11 A eco3_limit_low}
-    {eco2_spare_7_11 B eco3_limit_high}
-    {eco2_spare_7_11 Y eco3_limit_zero}
+    {eco2_spare_8_7 A _004900_}
+    {eco2_spare_8_7 B _004901_}
+    {eco2_spare_8_7 Y eco3_limit_low}
+    {eco2_spare_8_8 A _004902_}
+    {eco2_spare_8_8 B _004903_}
+    {eco2_spare_8_8 Y eco3_limit_high}
+    {eco2_spare_8_10 A eco3_limit_low}
+    {eco2_spare_8_10 B eco3_limit_high}
+    {eco2_spare_8_10 Y eco3_limit_low_zero}
+    {eco2_spare_8_13 A eco3_limit_low_zero}
+    {eco2_spare_8_13 Y eco3_limit_low_zero_n}
+    {eco2_spare_8_14 A _004904_}
+    {eco2_spare_8_14 Y eco3_limit_top}
+    {eco2_spare_8_11 A eco3_limit_low_zero_n}
+    {eco2_spare_8_11 B eco3_limit_top}
+    {eco2_spare_8_11 Y eco3_limit_zero}
     {eco2_spare_7_13 A _004917_}
     {eco2_spare_7_13 Y eco3_strobe_limit}
     {eco2_spare_7_14 A _004916_}
