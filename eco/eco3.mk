@@ -143,7 +143,7 @@ $(ECO3_BUILD)/eco3_routed.odb: $(ECO3_BUILD)/eco3_netlist.odb eco/eco3_session.p
 			fi; \
 			if [ $$past -eq 0 ]; then break; fi; \
 		fi; \
-		cut -d' ' -f1,2 scratch_routed.def.close.txt >> blocked_vias.txt; \
+		cut -d' ' -f1-3 scratch_routed.def.close.txt >> blocked_vias.txt; \
 	done; \
 	if [ -z "$$best" ]; then echo "ECO 3 routing left violations in every round, see $(ECO3_BUILD)/logs"; exit 1; fi; \
 	echo "ECO 3 routing takes round $$best"; \

@@ -196,10 +196,9 @@ def route(def_path, changes_path, out_path, threads):
     # stood beside a violation that the router left, are closed to V1 cuts
     blocked = []
     if os.path.exists('blocked_vias.txt'):
-        blocked = [tuple(int(value) for value in line.split()) for line in open('blocked_vias.txt') if line.strip()]
-    cut = block.getTech().findLayer('V1')
-    for x, y in blocked:
-        odb.dbObstruction_create(block, cut, x - 9, y - 9, x + 9, y + 9)
+        blocked = [line.split() for line in open('blocked_vias.txt') if line.strip()]
+    for x, y, cut in blocked:
+        odb.dbObstruction_create(block, block.getTech().findLayer(cut), int(x) - 9, int(y) - 9, int(x) + 9, int(y) + 9)
     log(f'{len(blocked)} via points closed')
 
     for command in ['set_routing_layers -signal M2-M4 -clock M2-M4',
@@ -213,7 +212,8 @@ def route(def_path, changes_path, out_path, threads):
     with open(out_path + '.taps.txt', 'w') as out:
         out.write('\n'.join(report) + '\n')
 
-    # new vias on M1 that reach past their pins, and those next to a violation
+    # new vias on M1 that reach past their pins, and any new via next to a
+    # violation, whose point is closed to its cut in the next round
     rects = json.load(open('pins.json'))
     kept = {tuple(int(v) for v in statement.split('(')[1].split(')')[0].split()[:2])
             for statements in moved.values() for statement in statements if 'VIA12' in statement}
@@ -235,20 +235,23 @@ def route(def_path, changes_path, out_path, threads):
         while paths.getNextPath(path):
             while paths.getNextShape(shape):
                 box = shape.shape
-                if not box.isVia() or box.getTechVia() is None or box.getTechVia().getName() != 'VIA12':
+                if not box.isVia() or box.getTechVia() is None:
                     continue
+                via = box.getTechVia().getName()
                 x = (box.xMin() + box.xMax()) // 2
                 y = (box.yMin() + box.yMax()) // 2
                 if (x, y) in kept:
                     continue
-                inside = all(any(rect[0] == 'M1' and rect[1] <= x + dx <= rect[3] and rect[2] <= y + dy <= rect[4]
-                                 for rect in pins) for dx in range(-9, 10) for dy in range(-11, 12))
+                inside = via != 'VIA12' or all(
+                    any(rect[0] == 'M1' and rect[1] <= x + dx <= rect[3] and rect[2] <= y + dy <= rect[4] for rect in pins)
+                    for dx in range(-9, 10) for dy in range(-11, 12))
                 near = any(x1 - 60 <= x <= x2 + 60 and y1 - 60 <= y <= y2 + 60 for x1, y1, x2, y2 in violations)
                 if not inside or near:
-                    closing.append((x, y, name, 'reaches past its pin' if not inside else 'beside a violation'))
+                    cut = 'V' + via[3]
+                    closing.append((x, y, cut, name, 'reaches past its pin' if not inside else 'beside a violation'))
     with open(out_path + '.close.txt', 'w') as out:
-        for x, y, name, why in closing:
-            out.write(f'{x} {y} {name} {why}\n')
+        for x, y, cut, name, why in closing:
+            out.write(f'{x} {y} {cut} {name} {why}\n')
     log(f'written; {len(violations)} violations, {len(closing)} via points to close')
 
 
