@@ -141,7 +141,7 @@ $(ECO3_BUILD)/eco3_routed.odb: $(ECO3_BUILD)/eco3_netlist.odb eco/eco3_session.p
 				best=$$round; echo $$past > best_round.past; cp scratch_routed.def scratch_best.def; \
 				cp scratch_routed.def.close.txt scratch_best.close.txt; \
 			fi; \
-			if [ $$past -eq 0 ]; then break; fi; \
+			break; \
 		fi; \
 		cut -d' ' -f1-3 scratch_routed.def.close.txt >> blocked_vias.txt; \
 	done; \

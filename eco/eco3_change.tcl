@@ -12,9 +12,9 @@ set eco3_connections {
     {eco2_spare_8_3 B _004894_}
     {eco2_spare_8_3 C _004895_}
     {eco2_spare_8_3 Y eco3_count_low}
-    {eco2_spare_7_7 A _004896_}
-    {eco2_spare_7_7 B _004897_}
-    {eco2_spare_7_7 Y eco3_count_middle}
+    {eco2_spare_7_9 A _004896_}
+    {eco2_spare_7_9 B _004897_}
+    {eco2_spare_7_9 Y eco3_count_middle}
     {eco2_spare_7_10 A eco3_count_low}
     {eco2_spare_7_10 B eco3_count_middle}
     {eco2_spare_7_10 Y eco3_count_small}
