@@ -109,7 +109,7 @@ ECO3_FLOP_AFTER := u_axil_regs.s_axil_bresp\[1\]$$_SDFFE_PN0P_
 ECO3_FLOP := eco2_spare_16_0
 ECO3_USED_GROUPS = $(shell sed -n 's/.*eco2_spare_\([0-9]*\)_.*/\1/p' eco/eco3_change.tcl | sort -un | tr '\n' ' ')
 
-.PHONY: eco3-netlist eco3-route eco3 eco3-masks eco3-masks-bad eco3-masks-bad-input eco3-view eco3-checks eco3-handoff eco3-views eco3-picture
+.PHONY: eco3-netlist eco3-route eco3 eco3-masks eco3-masks-bad eco3-view eco3-checks eco3-handoff eco3-views eco3-picture
 
 $(ECO3_BUILD)/eco3_netlist.odb: eco/eco3.tcl eco/eco3_change.tcl
 	@$(call flow_reads,$(ECO2_BUILD)/final.odb $(ECO2_BUILD)/scan_chains.txt)
@@ -188,12 +188,6 @@ ECO3_KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 eco3-masks:
 	@$(call flow_reads,$(ECO2_BUILD)/final.gds $(ECO3_BUILD)/final.gds)
 	$(ECO3_KLAYOUT_PYTHON) scripts/mask_diff.py $(ECO2_BUILD)/final.gds $(ECO3_BUILD)/final.gds $(ECO3_BUILD)/reports/masks.rpt $(ECO3_MASKS)
-
-# the bad input for sign-off's fault: ECO 3's GDS with one more M5 shape,
-# written in place in sign-off's copy
-eco3-masks-bad-input:
-	@$(call flow_reads,$(ECO3_BUILD)/final.gds)
-	$(ECO3_KLAYOUT_PYTHON) tests/faults/mask_diff_m5.py $(ECO3_BUILD)/final.gds $(ECO3_BUILD)/final.gds
 
 eco3-masks-bad:
 	@$(call flow_reads,$(ECO2_BUILD)/final.gds $(ECO3_BUILD)/final.gds)

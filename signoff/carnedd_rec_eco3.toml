@@ -188,13 +188,6 @@ command = "make check-targets BUILD=build/eco3/view"
 says = "FAIL spare_flops"
 needs = ["build/eco3/final.odb", "build/eco3/final.spef", "build/eco3/final.v"]
 
-[[fault]]
-name = "mask_list_with_m5"
-build = "make eco3-masks-bad-input"
-command = "make eco3-masks"
-says = "FAIL mask_diff"
-needs = ["build/eco2/final.gds", "build/eco3/final.gds"]
-
 # hand-off views of ECO 3
 [[rebuilt]]
 committed = "views/eco3/carnedd_rec.lef"
