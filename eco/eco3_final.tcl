@@ -34,7 +34,11 @@ set new_endpoints {
 file delete $eco_dir/reports/new_paths.rpt
 foreach pin $new_endpoints {
     foreach {delay scene} {max slow min fast} {
-        tee -file $eco_dir/reports/new_paths.rpt -append -quiet \
-            {report_checks -path_delay $delay -scenes $scene -to [get_pins $pin] -format full_clock_expanded}
+        if {[catch {tee -file $eco_dir/reports/new_paths.rpt -append -quiet \
+                {report_checks -path_delay $delay -scenes $scene -to [get_pins $pin] -format full_clock_expanded}} error]} {
+            set out [open $eco_dir/reports/new_paths.rpt a]
+            puts $out "no $delay path report at $scene for $pin: $error"
+            close $out
+        }
     }
 }
