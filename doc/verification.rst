@@ -700,3 +700,53 @@ The fault ``spare_flop_clock_on_tie`` moves the clock pin of the
 functional register nearest the flop tie of group 0 onto that tie's net,
 and writes the broken database and netlist into the ECO 2 view. Each of
 the four checks must then fail and name that register.
+
+ECO 3
+=====
+
+ECO 3's configuration, ``signoff/carnedd_rec_eco3.toml``, reads the ECO 3
+copy of the design (``make eco3-src``: ECO 1's patch and then
+``eco/eco3.patch``), and equivalence compares the layout with that copy's
+resynthesis (``make eco3-synth``). The patch adds three bench tests to
+the copy, each a named run of the copy's ``design.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it checks
+   * - ``slice_refusals``
+     - each refused field (limit 0, count 0, 1, 65 and 127) answered
+       SLVERR with no effect on read-back, the bounds 2 and 64 and a limit
+       of 1 accepted, partial writes judged by their written bytes only,
+       and STATUS bit 3 set by a refusal and cleared by the next accepted
+       SLICE write
+   * - ``refusal_traffic``
+     - a decode after refused writes equal to the model's, the bit kept
+       through other accesses and a core reset, and a write refused for
+       CTRL.enable with a bad value leaving the bit
+   * - ``refusal_resets``
+     - an AXI reset at every edge round a refused SLICE write, the bit 0
+       after it
+
+The bench's response monitor applies the value rule, and its model of
+``cfg_refused`` is compared on every STATUS read. Two design faults of
+ECO 3 (an upper count bound of 65, and ``cfg_refused`` cleared by a core
+reset) and ECO 1's two faults, moved to the ECO 3 copy, must fail the
+bench. ECO 1's proofs and the mutant proofs run again on the copy
+(``make eco3-formal``, ``make eco3-mutant-formal`` and their ``-bad``
+runs), since the register slave that several of them read has changed.
+
+In a run of ``make eco3-function`` on the copy, lines and branches reached
+98.6% and 98.1%, and sign-off's draw caught 29 of 30 mutants, with one set
+aside, and 18 of 20 in the control draw. All four faults failed the bench,
+and the seven proofs and six mutant proofs passed, each refuted by its bad
+task.
+
+``make eco3-checks`` runs the project's own checks on the ECO 3 database:
+the shift simulation with the new chain listing, the four-state check on
+the copy's RTL, the floorplan, the targets, the check-unit loop, the chain
+ends, the hold buffers, ``make spare-reach`` with the groups that ECO 3
+used left out (the cells that they no longer cover are listed as holes)
+and the mask list (``make eco3-masks``, whose bad run ``make
+eco3-masks-bad`` adds one M5 shape and must fail).

@@ -109,7 +109,7 @@ ECO3_FLOP_AFTER := u_axil_regs.s_axil_bresp\[1\]$$_SDFFE_PN0P_
 ECO3_FLOP := eco2_spare_16_0
 ECO3_USED_GROUPS = $(shell sed -n 's/.*eco2_spare_\([0-9]*\)_.*/\1/p' eco/eco3_change.tcl | sort -un | tr '\n' ' ')
 
-.PHONY: eco3-netlist eco3-route eco3 eco3-masks eco3-masks-bad eco3-view eco3-checks eco3-handoff eco3-views eco3-picture
+.PHONY: eco3-netlist eco3-route eco3 eco3-paths eco3-masks eco3-masks-bad eco3-view eco3-checks eco3-handoff eco3-views eco3-picture
 
 $(ECO3_BUILD)/eco3_netlist.odb: eco/eco3.tcl eco/eco3_change.tcl
 	@$(call flow_reads,$(ECO2_BUILD)/final.odb $(ECO2_BUILD)/scan_chains.txt)
@@ -177,6 +177,13 @@ $(ECO3_BUILD)/final.gds: $(ECO3_BUILD)/final.odb scripts/gds_strip_timestamps.py
 	mv $(ECO3_BUILD)/final_new.gds $@
 
 eco3: $(ECO3_BUILD)/final.gds
+
+# setup and hold of every new path, with the spare flop's clock
+eco3-paths:
+	@$(call flow_reads,$(ECO3_BUILD)/final.odb $(ECO3_BUILD)/final.spef)
+	$(ECO3_ENV) $(FLOW_OPENROAD) -no_init -exit -threads $(NUM_CORES) eco/eco3_paths.tcl > $(ECO3_BUILD)/logs/paths.log 2>&1 || \
+		{ echo "ECO 3 path report failed, see $(ECO3_BUILD)/logs/paths.log"; exit 1; }
+	@grep -c 'slack' $(ECO3_BUILD)/reports/new_paths_final.rpt
 
 # masks to cut again
 # A layer-by-layer XOR of ECO 2's and ECO 3's GDS must name only the lower
