@@ -558,9 +558,13 @@ still to come.
        session as the special wires of a net of their own (the net's name
        with ``__kept``), so every routed net, that net included, takes them
        as obstacles. Only the shapes within 60 nm of the tap pin are left
-       out, so that the new branch can reach the tap.
+       out, so that the new branch can reach the tap. Open: the branch
+       still starts from the tap pin, and sign-off's LVS and the
+       extraction do not join it to the old wires through the pin, so 23
+       nets are open; the branch must end on the net's own old metal.
      - the stage's routing, which fails on a violation left; ``drc``,
-       ``lvs`` and ``routing`` on ECO 3 (run record ECO 3)
+       ``lvs`` and ``routing`` on ECO 3 (run record ECO 3: ``lvs`` failed
+       with 5 shorts and 23 opens)
    * - T2
      - Equivalence may not pair the spare flop ``eco2_spare_16_0`` with
        the RTL's ``cfg_refused``.
@@ -574,11 +578,19 @@ still to come.
        from the resynthesized netlist in one-hot state combinations that
        are never reached, as ECO 1's ``s_axil_rresp[1]`` did (E3).
      - medium
-     - None possible, since a metal-only change cannot copy a cone. R holds
-       only in the WRITE state with a slice word, where the patched RTL
-       also sets SLVERR. Whether equivalence judges the unreachable
-       combinations is decided by its run on ECO 3, and a failure goes on
-       the pending list.
+     - Fixed. The case occurs. A sign-off equivalence run on the D0 | R
+       form failed on this register alone (``1 of 10,433 registers' next
+       states differ: u_axil_regs.s_axil_bresp[1]``). Equivalence
+       compares every combination of register values, and where
+       ``state[3]`` and ``state[5]`` are both set the resynthesized
+       netlist keeps the base's response. The refusal now reaches the
+       response only where the two bits are not both set. NOR2 16_11 of
+       their QN (``_009007_``, ``_001344_``) gives ``eco3_state_pair``,
+       and OAI21 17_6 (A1 ``eco3_refused_n``, A2 ``eco3_state_pair``, B
+       ``eco3_bresp_next_n``) gives ``eco3_bresp_next`` in place of NAND2
+       16_8. A random comparison of the two cones, which is no proof,
+       found 11 differences in 200,000 samples before the change and none
+       in 400,000 after.
      - ``equiv`` on ECO 3 (run record ECO 3)
    * - T4
      - A routing statement that holds a wire and a via
@@ -597,11 +609,12 @@ still to come.
      - M1 is held, but every new VIA12 has an M1 shape, so the frozen
        layers could fail on M1.
      - medium
-     - None needed. Sign-off's ``layers`` names metal and cut layers apart
-       (V1 to V8 on their own), and the cut of a VIA12 lies on V1, which
-       is not held. Its M1 shape lies within the pin. The specification
-       now says so.
-     - ``frozen`` on ECO 3; ``make eco3-masks``, which must not list M1
+     - None possible. The finding holds: sign-off counts every new or
+       removed VIA12 as an M1 change, and every spare output needs one, so
+       ``layer/M1`` fails for any change made from spare gates. The item
+       stands on the pending list, and the M1 mask changes at 16 VIA12s
+       that reach past their pins.
+     - ``frozen`` and ``make eco3-masks`` on ECO 3, both failing on M1
        (run record ECO 3)
    * - T6
      - Wires made special in the scratch session could take other widths
@@ -649,13 +662,17 @@ still to come.
      - specification, section ECO 3 (text only)
    * - T12
      - The functions of ``eco1_cell_100`` and ``eco1_cell_85``, the reason
-       for 16_3 and 8_3 rather than 7_3, and the order of the
-       ``dont_touch`` steps were not given.
+       for the NAND3 spares chosen, and the order of the ``dont_touch``
+       steps were not given.
      - low
      - Stated. Both cells are AOI21 (Y = !(A1 & A2 | B)), so a B term that
-       is held low sets the bit when A1 & A2 is 0. The A input of 7_3 lies
-       under its tie net's M2 trunk, which stays for the tie's other
-       spares, so a new via there shorts the trunk. The stage's first
-       routing run showed that short. The netlist session clears the mark,
-       connects the pins and then sets the mark again.
+       is held low sets the bit when A1 & A2 is 0. The NAND3s of groups 7
+       and 16 are left unused, since their tie nets' M2 trunks, which stay
+       for the ties' other spares, run over their input pins and the
+       router's new accesses short them (7_3 in the first development
+       run, 16_3 in rounds 1 and 2 of the release clone's run, 5
+       violations in each round). The count's three-input OR is 8_3, and
+       the limit's zero test is built from group 8's NAND2, NOR2 and INV
+       cells (8_7, 8_8, 8_10, 8_11, 8_13 and 8_14). The netlist session
+       clears the mark, connects the pins and then sets the mark again.
      - ``equiv``, ``routing`` and ``lvs`` on ECO 3 (run record ECO 3)

@@ -182,10 +182,12 @@ layers change. ``make eco3`` builds it on top of ECO 2's build, and
 ``make eco3-handoff`` writes its views into ``build/eco3/handoff``. Its
 committed views and checksums are in ``views/eco3``.
 
-Only these masks must be cut again, as the layer-by-layer XOR of ECO 2's
-and ECO 3's GDS lists them (``make eco3-masks``): V1, M2, V2, M3, V3 and
-M4. Every other layer of release 1.4, M1 and V4 to M9 included, is
-unchanged.
+The layer-by-layer XOR of ECO 2's and ECO 3's GDS (``make eco3-masks``)
+lists the masks that must be cut again: V1, M2, V2, M3, V3 and M4, and M1
+where 16 new VIA12s reach past their pins (run record ECO 3). V4 to M9 and
+every layer below M1 are unchanged. Release 1.5 is not signed off: its new
+wiring has shorts and opens in sign-off's LVS, so its views are not for
+tape-out (run record ECO 3, Sign-off).
 
 Chip integration must take again every view of release 1.5 except the LEF
 abstract, which is byte-equal to release 1.4's:

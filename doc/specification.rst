@@ -1131,7 +1131,8 @@ SLVERR, STATUS bit 3 (``cfg_refused``) shows that the last SLICE write
 that the access rules accepted was refused for its value, and ID reads
 version 3. The change is built from the spares of ECO 2 in the metal
 layers alone. No cell is added, removed, resized or moved, fill included,
-and only the masks of V1, M2, V2, M3, V3 and M4 change. The RTL, model,
+and only the masks of V1, M2, V2, M3, V3 and M4 change, unless a new VIA12
+reaches past its pin on M1 (Metal-only method). The RTL, model,
 testbench and proof changes are the patch ``eco/eco3.patch`` on ECO 1's
 patched copy (``make eco3-src``). The base's, ECO 1's and ECO 2's RTL,
 testbench and scripts stay as they are, and the ECO is a stage
@@ -1242,7 +1243,11 @@ state that the access rules accept. With W for that term, the enable is
 refusal of the access rules, so the change needs no address decode of its
 own. It builds the value test V (the patched RTL's ``value_bad`` without
 its word decode) from the inverted field and strobe bits, and the refusal
-R = ``axil_rst_n & W & V``.
+R = ``axil_rst_n & W & V``. The refusal reaches the response only where
+``state[3]`` and ``state[5]`` are not both set. The two bits are never set
+together, but equivalence compares every combination of register values,
+and where both are set the resynthesized netlist keeps the base's
+response.
 
 .. list-table:: Functions changed
    :header-rows: 1
@@ -1255,7 +1260,7 @@ R = ``axil_rst_n & W & V``.
      - ``axil_rst | (W & !V)``
    * - ``s_axil_bresp[1]`` next state
      - D0 (net ``_014439_``)
-     - ``D0 | R``
+     - ``D0 | (R & !(state[3] & state[5]))``
    * - ``cfg_refused`` next state
      - none
      - ``(cfg_refused & !enable) | R``
@@ -1307,6 +1312,9 @@ bit 8 in an ID read.
    * - ``_014439_``
      - D0, the former D of ``s_axil_bresp[1]``
      - read, and moved off the flop's D
+   * - ``_009007_``, ``_001344_``
+     - QN of ``state[3]`` and ``state[5]``
+     - read by the response's gate
    * - ``eco1_net_92``, ``eco1_net_87``, ``eco1_net_86``, ``_000008_``
      - ECO 1's read decodes (READ state with ``word[9:4]`` 0 and
        ``word[2]`` 0, ``word[1]``, ``word[0]``) and the QN of ``word[3]``
@@ -1354,7 +1362,7 @@ and index (7_7 for ``eco2_spare_7_7``).
    * - 7_10, NOR2x1
      - ``eco3_count_small`` = (c[5:1] == 0)
      - none
-     - 16_3 16.6, 7_7 3.1, 7_2 0.6
+     - 8_3 25.4, 7_7 3.1, 7_2 0.6
    * - 7_2, XOR2x1
      - ``eco3_count_parity`` = !c[6] ^ ``eco3_count_small``
      - ``write_data[14]`` 9.8
@@ -1363,14 +1371,6 @@ and index (7_7 for ``eco2_spare_7_7``).
      - ``eco3_count_bad`` = (c < 2) | (c > 64)
      - ``write_data[14]`` 9.7, ``write_data[8]`` 15.4
      - 7_2 3.9, 7_4 1.2
-   * - 7_8, NAND2x1
-     - ``eco3_limit_high`` = l[3] | l[4]
-     - ``write_data[19]`` 7.3, ``write_data[20]`` 3.6
-     - 7_11 1.4
-   * - 7_11, NOR2x1
-     - ``eco3_limit_zero`` = (l == 0)
-     - none
-     - 8_3 22.2, 7_8 1.4, 7_4 1.8
    * - 7_13, INVx1
      - ``eco3_strobe_limit`` = ``write_strobe[2]``
      - ``write_strobe[2]`` 8.5
@@ -1382,25 +1382,49 @@ and index (7_7 for ``eco2_spare_7_7``).
    * - 7_4, AOI22x1
      - ``eco3_value_ok`` = !V
      - none
-     - 7_13 1.9, 7_11 1.8, 7_14 1.3, 7_6 1.2, 24_9 36.7
+     - 7_13 1.9, 8_11 26.3, 7_14 1.3, 7_6 1.2, 24_9 36.7
    * - 8_3, NAND3x1
-     - ``eco3_limit_low`` = l[0] | l[1] | l[2]
-     - ``write_data[16]`` 14.5, ``write_data[17]`` 12.2,
-       ``write_data[18]`` 9.8
-     - 7_11 22.2
-   * - 16_3, NAND3x1
      - ``eco3_count_low`` = c[1] | c[2] | c[3]
-     - ``write_data[9]`` 21.2, ``write_data[10]`` 21.9,
-       ``write_data[11]`` 23.4
-     - 7_10 16.6
+     - ``write_data[9]`` 16.8, ``write_data[10]`` 16.1,
+       ``write_data[11]`` 14.6
+     - 7_10 25.4
+   * - 8_7, NAND2x1
+     - ``eco3_limit_low`` = l[0] | l[1]
+     - ``write_data[16]`` 15.4, ``write_data[17]`` 13.1
+     - 8_10 1.3
+   * - 8_8, NAND2x1
+     - ``eco3_limit_high`` = l[2] | l[3]
+     - ``write_data[18]`` 10.8, ``write_data[19]`` 17.3
+     - 8_10 0.9
+   * - 8_10, NOR2x1
+     - ``eco3_limit_low_zero`` = (l[3:0] == 0)
+     - none
+     - 8_7 1.3, 8_8 0.9, 8_13 2.6
+   * - 8_13, INVx1
+     - ``eco3_limit_low_zero_n`` = (l[3:0] != 0)
+     - none
+     - 8_10 2.6, 8_11 3.1
+   * - 8_14, INVx1
+     - ``eco3_limit_top`` = l[4]
+     - ``write_data[20]`` 19.0
+     - 8_11 3.2
+   * - 8_11, NOR2x1
+     - ``eco3_limit_zero`` = (l == 0)
+     - none
+     - 8_13 3.1, 8_14 3.2, 7_4 26.3
    * - 16_13, INVx1
      - ``eco3_bresp_next_n`` = !D0
      - ``_100640_`` 4.5
-     - 16_8 1.6
-   * - 16_8, NAND2x1
-     - ``eco3_bresp_next`` = D0 | R, to ``s_axil_bresp[1]/D``
-     - ``s_axil_bresp[1]`` 3.8
-     - 16_13 1.6, 24_3 21.5
+     - 17_6 21.5
+   * - 16_11, NOR2x1
+     - ``eco3_state_pair`` = ``state[3]`` & ``state[5]``
+     - ``state[3]`` 6.0, ``state[5]`` 8.8
+     - 17_6 23.5
+   * - 17_6, OAI21x1
+     - ``eco3_bresp_next`` = D0 | (R & !(``state[3]`` & ``state[5]``)),
+       to ``s_axil_bresp[1]/D``
+     - ``s_axil_bresp[1]`` 20.4
+     - 24_3 38.4, 16_11 23.5, 16_13 21.5
    * - 16_0, SDFHx1
      - ``cfg_refused``, QN ``eco3_cfg_refused_n``
      - leaf buffer 4.1, ``s_axil_bresp[1]`` 3.4, ``rvalid_held`` 4.4,
@@ -1435,7 +1459,7 @@ and index (7_7 for ``eco2_spare_7_7``).
    * - 24_3, NAND3x1
      - ``eco3_refused_n`` = !R
      - ``place5738`` (``net5737``) 11.4
-     - 24_13 1.3, 24_9 2.6, 16_6 21.0, 16_8 21.5
+     - 24_13 1.3, 24_9 2.6, 16_6 21.0, 17_6 38.4
    * - 6_3, NAND3x1
      - ``eco3_status_word_n`` = !(``eco1_net_92`` & !``word[3]`` &
        ``eco1_net_87``)
@@ -1454,29 +1478,41 @@ and index (7_7 for ``eco2_spare_7_7``).
      - ``eco1_cell_84`` 10.6
      - 16_10 14.2
 
-Group 7 lies beside the data and strobe registers, group 8 beside the
-lower limit bits, group 16 beside the response registers, group 24 beside
-the slice clock gate's NAND2, and groups 6 and 15 beside ECO 1's read
-decodes and read data cells. The NAND3s of the count and limit fields are
-taken from groups 16 and 8 rather than 7_3, the NAND3 of group 7. The A
-input of 7_3 lies under the M2 trunk of its tie net, which stays for the
-tie's other spares, so a new VIA12 on that pin would short the trunk to the
-new net. Every spare lies within the reach of 28 um (section ECO 2) of
-the ECO 2 cells that it taps or drives, the farthest being
-``_103324_`` at 26.3 um from 16_6. Two new nets run longer than the reach
-between groups: ``eco3_value_ok`` (36.7 um, group 7 to group 24) and
-``eco3_status_read`` (30.8 um, group 6 to group 16). A tapped net is joined
-at its tap (Metal-only method, step 3), which can lie nearer than its
-driver (the scan enable at 3.4 um, on ``s_axil_bresp[1]/SE``).
+Groups 7 and 8 lie west and east of the data and strobe registers, group
+16 beside the response registers and group 17 about 20 um east of it,
+group 24 beside the slice clock gate's NAND2, and groups 6 and 15 beside
+ECO 1's read decodes and read data cells. The response's OAI21 is taken
+from group 17, because 16_6, the OAI21 of group 16, gives the next state
+of ``cfg_refused``.
 
-The change takes 25 spares from six groups, 24 gates and one flop: four
-each of NAND2x1, NAND3x1 and NOR2x1, seven INVx1, two OAI21x1, one each of
-AOI21x1, AOI22x1 and XOR2x1, and one SDFHx1. No BUFx2 is used. ECO 3's
-resynthesized patched RTL (``make eco3-synth``) has 61,038 cells and
-10,433 flops, 633 cells fewer than ECO 1's resynthesized netlist and one
-flop more, which is ``cfg_refused``. The difference in cells is ABC's
-variance over the whole netlist and hides the few gates of the change, so
-the resynthesis gives no gate count of its own to set against the 24.
+The NAND3s of groups 7 and 16 (7_3 and 16_3) are left unused. The M2
+trunk of each one's tie net, which stays for the tie's other spares, runs
+over its input pins, so the router's new access on such a pin shorts the
+trunk to the new net. The stage's routing showed the short at 7_3 in the
+first development run, and at 16_3 in rounds 1 and 2 of the release
+clone's run, with 5 violations in each round (run record ECO 3). The count's
+three-input OR is therefore 8_3, and the limit's zero test is built in
+group 8 from two NAND2s (8_7, 8_8), two NOR2s (8_10, 8_11) and two INVs
+(8_13, 8_14).
+
+Every spare lies within the reach of 28 um (section ECO 2) of the ECO 2
+cells that it taps or drives, the farthest being ``_103324_`` at 26.3 um
+from 16_6. Three new nets run longer than the reach between groups:
+``eco3_refused_n`` (38.4 um, group 24 to group 17), ``eco3_value_ok``
+(36.7 um, group 7 to group 24) and ``eco3_status_read`` (30.8 um, group 6
+to group 16). A tapped net is joined at its tap (Metal-only method, step
+3), which can lie nearer than its driver (the scan enable at 3.4 um, on
+``s_axil_bresp[1]/SE``).
+
+The change takes 29 spares from seven groups, 28 gates and one flop:
+nine INVx1, six NOR2x1, four NAND2x1, three each of NAND3x1 and OAI21x1,
+one each of AOI21x1, AOI22x1 and XOR2x1, and one SDFHx1. No BUFx2 is
+used. ECO 3's resynthesized patched RTL (``make eco3-synth``) has 61,038
+cells and 10,433 flops, 633 cells fewer than ECO 1's resynthesized netlist
+and one flop more, which is ``cfg_refused``. The difference in cells is
+ABC's variance over the whole netlist and hides the few gates of the
+change, so the resynthesis gives no gate count of its own to set against
+the 28.
 Equivalence of the final netlist against ECO 3's resynthesized netlist is
 the sign-off check of the change.
 
@@ -1542,11 +1578,14 @@ is mended in the choice of spares.
      - Through
      - To
    * - ``write_data`` and ``write_strobe`` registers
-     - the value test (groups 7, 8 and 16), ``eco3_value_ok``
+     - the value test (groups 7 and 8), ``eco3_value_ok``
      - slice clock gate enable, ``cfg_refused``, ``s_axil_bresp[1]``
    * - state, word and refusal registers, ``axil_rst_n``
      - ``_103323_``, ``net5737``, group 24, ``eco3_refused_n``
      - slice clock gate enable, ``cfg_refused``, ``s_axil_bresp[1]``
+   * - ``state[3]``, ``state[5]`` and the logic of D0 (``_100640_``)
+     - 16_11 or 16_13, and 17_6
+     - ``s_axil_bresp[1]``
    * - ``cfg_refused``
      - 16_6, or 16_14 and 16_5
      - ``cfg_refused``, ``s_axil_rdata[3]``
@@ -1568,7 +1607,7 @@ and writes ``reports/new_paths.rpt`` in ECO 3's build folder: setup at SS
 and hold at FF of the worst paths through the ``eco3_*`` nets, and the
 paths into the spare flop with the clock expanded. The setup and hold
 slack of every new path at SS and FF are read there and in sign-off's
-timing, which also judges every path through the 28 tapped nets. Each of
+timing, which also judges every path through the 30 tapped nets. Each of
 them gains one pin, and ``_004898_`` two (7_2 and 7_6).
 
 The spare flop's clock pin loads ``clknet_4_2__leaf_axil_clk_regs``, so the
@@ -1589,16 +1628,16 @@ which fails on the faults named, and the chain listing, the final views
 and the GDS follow.
 
 1. The netlist session (``eco/eco3.tcl``) reads ECO 2's final database
-   and clears ``dont_touch`` on the 25 spares used and on their tie nets,
+   and clears ``dont_touch`` on the 29 spares used and on their tie nets,
    because the database refuses to connect or disconnect a pin of a marked
    cell or net (section ECO 2). It then connects the pins of
    ``eco/eco3_change.tcl``, and only after that sets ``dont_touch`` again
    on every spare not used, every tie and every tie net. The used spares
    stay unmarked. It writes the database, its DEF and the list of changed
    nets with the pins that each lost and gained, and touches no wire.
-   Twelve nets lose pins (seven tie nets and ``_053556_``, ``_001859_``,
-   ``_014439_``, ``eco1_net_211`` and ``eco1_net_191``), and 28 ECO 2 nets
-   and the 25 new ``eco3_*`` nets gain pins.
+   Thirteen nets lose pins (eight tie nets and ``_053556_``, ``_001859_``,
+   ``_014439_``, ``eco1_net_211`` and ``eco1_net_191``), and 30 ECO 2 nets
+   and the 29 new ``eco3_*`` nets gain pins.
 2. The prune (``eco/eco3_wires.py prune``) works on the DEF text, with the
    M1 and M2 shapes of the changed nets' pins, which
    ``eco/eco3_session.py pins`` reads from the DEF. The database's DEF
@@ -1658,28 +1697,33 @@ their wires, those on M5 and M6 included (``eco2_tie_6_1_net`` and
 
 A tapped net keeps its existing wires. A net that only gains pins is never
 pruned, and its new branch starts from a pin, so its old statements are
-written back as they stood, on M5 and M6 too. Of the 35 ECO 2 nets that
+written back as they stood, on M5 and M6 too. Of the 38 ECO 2 nets that
 the change touches, 16 have wires on M5 or M6 (``_004898_`` and the slice
 clock gate's enable, for example). A net that also loses a pin (``_053556_``,
 ``_001859_``, ``_014439_``, ``eco1_net_211`` and ``eco1_net_191``) is
 pruned first on the changeable layers, as a tie net is, and then tapped
 the same way.
 
-The M1 mask does not change. The router's via-in-pin setting on M1 places
-a new VIA12 so that its M1 shape lies within the pin, but the rule does not
-hold at a cell's side boundary. The routing therefore runs in rounds, each
-from the pruned DEF. After a round, every new VIA12 whose M1 shape reaches
-past its pin, and every new VIA12 within 60 nm of a violation that the
-router left, is listed. The next round closes each listed point to V1 cuts
-with an obstruction on V1, and the points of earlier rounds stay closed.
-At most four rounds run, and the stage fails if a violation or such a via
-is left after the fourth.
+The router's via-in-pin setting on M1 places a new VIA12 so that its M1
+shape lies within the pin, but the rule does not hold at a cell's side
+boundary, and a via whose M1 shape reaches past its pin changes the M1
+mask. The routing therefore runs in up to three rounds, each from the
+pruned DEF. After each round, every new VIA12 whose M1 shape reaches past
+its pin, and every new VIA12 within 60 nm of a violation that the router
+left, is closed to V1 cuts in the later rounds by an obstruction on V1
+(18 by 18 nm at the via's centre). The rounds stop at the first one with
+no violation and no via past its pin. The stage takes the round with no
+violation and the fewest vias past their pins, the earlier on a tie, and
+lists those vias in ``reports/vias_past_pins.rpt`` of its build folder.
+It fails if every round left a violation.
 
 The GDS is then written from the final DEF, and a layer-by-layer XOR in
 KLayout of ECO 2's and ECO 3's GDS (``make eco3-masks``) lists the masks
 that must be cut again. It must name only V1, M2, V2, M3, V3 and M4, and
 ``make eco3-masks-bad``, which adds one M5 shape to a copy of ECO 3's GDS,
-must see it fail. The list is a hand-off item of the integration notes.
+must see it fail. A via of ``reports/vias_past_pins.rpt`` shows as an M1
+difference, so the check fails unless that report is empty. The list is a
+hand-off item of the integration notes.
 
 Frozen table
 ------------
@@ -1697,10 +1741,17 @@ ECO 3's sign-off configuration holds the layout to ECO 2's final database:
 
 ``base_layers`` holds every cell in its place, fill included, and
 ``layers`` the wires, vias and fill of the held layers, so the check fails
-on any change of a cell or of a held layer. ``layers`` names metal and cut
-layers apart. The cut of a new VIA12 lies on V1, which is not held, and its
-M1 shape lies within the pin (Metal-only method), so the mask XOR must show
-M1 unchanged. The result of the frozen check on ECO 3 is given in the run
-record ECO 3. ``netlist`` and ``logic``
+on any change of a cell or of a held layer. ``netlist`` and ``logic``
 cannot be kept by a change of function. ``except`` names only the spare
 flop, because a new sink of the clock tree is a change of ``clock_tree``.
+
+The item ``layer/M1`` is expected to fail. Sign-off counts every new or
+removed VIA12 as a change of M1, although its cut lies on V1, which is
+not held. A development run listed 36 such changes, for example
+``_004892_ (VIA12 new at 161.613 7.713)``. The output of every spare gate
+needs a new VIA12 on its M1 pin, so no metal-only change that uses a spare
+gate can keep ``layer/M1`` on ASAP7. The M1 mask itself changes only where
+a VIA12's M1 shape reaches past its pin, which the stage lists and the
+mask XOR shows (Metal-only method). M1 stays in ``layers`` as a held
+layer, and the item stands on the pending list with its figures from the
+run record ECO 3.
