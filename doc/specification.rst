@@ -1725,6 +1725,16 @@ must see it fail. A via of ``reports/vias_past_pins.rpt`` shows as an M1
 difference, so the check fails unless that report is empty. The list is a
 hand-off item of the integration notes.
 
+Two faults of this method stand, which sign-off's LVS found on the first
+layout built with it (run record ECO 3, Sign-off). A VIA12 that the prune
+keeps for a pin's new net still touches the tie net where the tie's M2
+trunk runs through the via point, which shorts the new net to the tie. A
+tapped net's new branch starts from a pin of the net, and sign-off's
+tracing and the extraction do not join it to the old wires through the
+cell's pin, so the net is open for them. The next change must end each
+new branch on its net's own old metal, and cut a tie's trunk away from a
+kept via or give the via up.
+
 Frozen table
 ------------
 

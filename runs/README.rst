@@ -262,11 +262,21 @@ worst corner. Area is standard cells plus macros.
      - none
      - none in 79 of 391 windows
      - 19,418
+   * - ``eco3-r15-4``
+     - d99ef53 and 9336862 on ``r15``'s rebuild of ECO 2; release 1.5,
+       not signed off
+     - ECO 3 to GDS, record run
+     - +15.6
+     - 0.0
+     - +9.5 (FF)
+     - none
+     - routing: 23 opens and 61 rule violations in the new wiring
+     - 19,418
 
 Records
 =======
 
-* ``releases.rst``: every release from 1.0 to 1.4 with its commit, layout
+* ``releases.rst``: every release from 1.0 to 1.5 with its commit, layout
   run, sign-off verdicts, figures and what stayed open.
 * ``synthesis-cell-count.rst``: cell counts by unit at the first synthesis,
   and the choice of ``DEMAP_LANES``.
@@ -301,6 +311,9 @@ Records
 * ``eco2.rst``: ECO 2, the spare groups on ECO 1's layout: the placement
   trials that set the pitch, keep-out and reach, the two routing runs, and
   the sign-off and own-check figures.
+* ``eco3.rst``: ECO 3, the metal-only change on ECO 2's spares, its
+  attempts, sign-off and own checks.
+* ``pictures/eco3.png``: the placement of ``eco3-r15-4``.
 * ``pictures/eco2.png``: the placement of ``eco2-r13-2`` with the spare
   groups marked.
 * ``check-unit-loop-eco1.txt``: the check-unit loop at SS of ECO 1's

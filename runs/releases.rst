@@ -18,6 +18,12 @@ its own, and the release run judges every configuration side by side.
      - Layout run
      - Verdict
      - Run record
+   * - 1.5 (not signed off)
+     - the commit that adds this row
+     - ``eco3-r15-4`` on ``eco2-r13-2``'s rebuild
+     - not signed off: ``lvs``, ``routing``, ``parasitics`` and
+       ``frozen`` fail on ``carnedd_rec_eco3``
+     - `ECO 3, a metal-only change on ECO 2's spare cells <eco3.rst>`__
    * - 1.4
      - a35906b
      - ``eco2-r13-2``
@@ -45,6 +51,21 @@ its own, and the release run judges every configuration side by side.
      - ``route-126d9fc``
      - SIGNOFF PASS ``--release`` for ``carnedd_rec``
      - `Release 1.0 <release-1.0.rst>`__
+
+Release 1.5 (not signed off)
+============================
+
+Release 1.5 is ECO 3 on release 1.4: SLICE writes with an iteration limit
+of 0 or a layer count outside 2 to 64 are refused with SLVERR, STATUS bit
+3 reports the refusal, and the ID reads version 3 (specification, section
+ECO 3). It is made from 29 of ECO 2's spares with no cell added, moved or
+resized, and its wiring is limited to V1 to M4 by a scratch session in
+which every other net is special. The release clone ``r15`` built the
+base, ECO 1 and ECO 2 from an empty folder to their committed sums, and
+then ECO 3. ECO 3's record run passed equivalence and timing, but LVS
+found 5 shorts and 23 open nets in the new wiring, and the frozen item
+``layer/M1`` cannot hold, so release 1.5 is not signed off and its misses
+stand on the pending list. No full ``make signoff`` ran.
 
 Release 1.4
 ===========

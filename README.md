@@ -6,46 +6,49 @@ demaps four slices with conditioned max-log likelihoods, decodes each slice
 with a 32-row layered offset min-sum QC-LDPC decoder, and returns the
 corrected slice bits on an AXI4-Stream, with AXI4-Lite configuration and a
 257-bit pass-through of the frame bus. It is hardened flat on ASAP7 at
-1.0 GHz with nine SRAM macros. The block is flat, so there is no hierarchy
-and no flat-versus-hierarchical timing comparison. The RTL is frozen at
+1.0 GHz with nine SRAM macros. The RTL is frozen at
 commit d7df7ed with the outline: core 217.458 x 163.080 um (35,463 um2),
 die 221.778 x 167.400 um (37,126 um2).
 
-![release 1.4 placement](runs/pictures/eco2.png)
+![ECO 3 placement](runs/pictures/eco3.png)
 
-The placement of release 1.4 (run `eco2-r13-2`) by unit, with ECO 2's spare
-groups in black. The message memories sit on the west edge and the
-posterior banks on the east.
+The placement of ECO 3 (run `eco3-r15-4`) by unit, spare groups in black.
 
-The current release is 1.4, commit a35906b, layout run `eco2-r13-2`, and it
-is signed off. It is ECO 2, 69 groups of spare cells, on ECO 1's routed
-database (release 1.3, run `eco1-5d376f1`), which is ECO 1 on the base
-(release 1.2, rebuilt as run `route-dc0d165`). The run record Releases
-keeps every release from 1.0 with its commit, layout run, verdicts, figures
-and open items.
+The current signed-off release is 1.4, commit a35906b, layout run
+`eco2-r13-2`: ECO 2, 69 groups of spare cells, on ECO 1's routed database
+(release 1.3), which is ECO 1 on the base (release 1.2). Release 1.5 is
+ECO 3, a metal-only change made from ECO 2's spares: SLICE writes with an
+iteration limit of 0 or a layer count outside 2 to 64 are refused, STATUS
+bit 3 reports it, and the ID reads version 3. Its database is built in a
+release clone from an empty folder, but it is not signed off, because its
+new branches are shorted or open in sign-off's LVS (run record ECO 3).
+The run record Releases keeps every release with its commit, layout run,
+verdicts, figures and open items.
 
 ## Targets and results
 
-Figures come from run `eco2-r13-2`, from the sign-off report of its release
-run and from `make eco2-checks`, unless the row names another run.
+Release 1.4's figures come from run `eco2-r13-2`, its release run and
+`make eco2-checks`; ECO 3's from run `eco3-r15-4`, its record run
+(`signoff run --record`) and `make eco3-checks` in the release clone.
 
-| Figure | Target | Release 1.4 | Check |
+| Figure | Target | Release 1.4 | ECO 3 |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS `--release` at every level, own checks pass, pending lists empty | SIGNOFF PASS for `carnedd_rec` (31 passed), `carnedd_rec_eco1` (32) and `carnedd_rec_eco2` (32); every own check passes; pending lists empty | `make signoff SIGNOFF_ARGS=--release` on a35906b |
-| Setup at SS, `func` | 1.0 GHz, at least +10 ps | +15.6 ps | signoff `slack` |
-| Hold, every corner and mode | at least +6 ps | +9.5 ps (FF), +17.2 ps (TT), +30.2 ps (SS) | signoff `slack` |
-| Own hold reading against sign-off | within 0.5 ps | +9.54 against +9.541 ps | `make hold-buffers` |
-| Port registers from the clock mean, SS and FF | at most 30 ps | 23.4 / 13.4 ps (`core_clk`), 12.0 ps (`axil_clk`) | `make check-targets` |
-| Standard cells without fill, decap and taps | at most 65,000 | 64,636 | `make hold-buffers` |
-| `power_mw`, TT workload | at most 77.5 | 76.84 | signoff `power` |
-| Static IR drop, worst rail | at most 3% | 2.26% | signoff `ir` |
-| Frame cycles, write-back | at most 35,096 and 15 | 20,196 / 14 | signoff `bench`, bench `workload` |
-| Check-unit loop at SS | one cycle, no exception | +310.2 ps, no exception | `make check-unit-loop` |
-| Coverage, lines and branches | at least 90% | 98.6% / 98.1% on ECO 1's patched design, which ECO 2 reads | `make eco1-function`, release 1.3 |
-| Mutants | signoff's draw | 29 of 30, control 18 of 20; seed-2 draw 27 of 30 with the extra bench, 1 set aside, 3 proved | signoff `mutants`, `make mutant-formal` |
-| Spare reach | the specification's 28 um, at most 40 um | 26.08 um | `make spare-reach` |
-| ECO 2 changes | at most 1,300 cells added, 1,500 nets rerouted | 1,173 added, none removed, resized or moved; 491 nets | signoff `frozen` |
-| DRC, LVS, routing | signoff | passed (DRC on 79 of 391 windows) | signoff `drc`, `lvs`, `routing` |
+| Verdict | SIGNOFF PASS `--release` at every level, own checks pass | PASS for all three (31, 32, 32 passed) | not signed off: `lvs`, `routing`, `parasitics`, `frozen` (M1) fail; `equiv`, `slack`, `power`, `ir`, `bench` pass |
+| Setup at SS, `func` | at least +10 ps | +15.6 ps | +15.6 ps; new paths +20.0 ps or more |
+| Hold, every corner and mode | at least +6 ps | +9.5 ps (FF) | +9.5 ps (FF); new paths +21.0 ps or more |
+| Own hold reading against sign-off | within 0.5 ps | +9.54 / +9.541 ps | not read, 26 nets lack parasitics |
+| Port registers from the clock mean, SS / FF | at most 30 ps | 23.4 / 13.4 ps | 23.4 / 13.4 ps, AXI clock 11.8 / 7.4 ps with the new flop |
+| Standard cells without fill, decap, taps | unchanged | 64,636 | 64,636 |
+| Cells added, removed, resized, moved | 0 in ECO 3 | 1,173 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
+| Nets rerouted | at most 150 | 491 | 67 nets rewritten by the stage |
+| Masks changed, ECO 2 to ECO 3 | V1, M2, V2, M3, V3, M4 only | | V1 to M4, and M1 in 14 places (VIA12 shapes past their pins); V4 to M9 unchanged |
+| `power_mw`, static IR drop | at most 77.5, 3% | 76.84, 2.26% | `power` and `ir` pass, drop 2.26% |
+| Frame cycles, write-back | 20,196 / 14 | 20,196 / 14 | 20,196 / 14 (ECO 3's bench) |
+| Check-unit loop at SS | one cycle, no exception | +310.2 ps | +310.2 ps |
+| Coverage, lines / branches | at least 90% | 98.6% / 98.1% | 98.6% / 98.1% (`make eco3-function`) |
+| Mutants, sign-off's draw | 29 of 30 | 29 of 30 | 29 of 30, 1 set aside |
+| Spare cover | measured, holes listed | 26.08 um | 5 holes round the register slave, up to 51.00 um |
+| Spare flop used | clocked, on a chain | | clocked, chain 7 of 622 flops, scan-sim passes |
 
 ## State
 
@@ -56,37 +59,41 @@ Closed:
 - The testbench (12 runs pass bit-exact), coverage and the mutant proofs.
 - Constraints for `func` and `scan_shift`, and the flow from synthesis to
   GDS and the hand-off views, committed in `views/`.
-- ECO 1 and ECO 2, each with its own configuration and views, pending
-  lists empty.
-- `make hold-buffers` reads hold as sign-off does, to 0.01 ps (run record
-  Hold buffers by cause).
+- ECO 1 and ECO 2, each with its own configuration and views.
+- ECO 3's function in its patched copy (bench, faults, proofs, coverage,
+  mutants), its equivalence and timing, and its views; the base's, ECO 1's
+  and ECO 2's databases rebuilt from an empty folder to their sums, with
+  the constraint writer's derates in a fixed order.
+- Spare flops in the own checks only by the ECO's spare list, with a
+  planted fault.
 
 Open or estimated:
 
 - DRC ran on 79 of 391 windows (integration notes, What was not judged).
 - SRAM timing, power and IR drop rest on typical-only views (integration
   notes, Estimates).
-- The base's ECO stage routes every net again, 32 minutes and 30 GB (run
-  record ECO stage routing only the changed nets).
-- ECO 1's stage routes twice, about 42 minutes (run record ECO 1 on the
-  routed database of 1.2).
+- The base's ECO stage routes every net again (32 minutes, 30 GB), and
+  ECO 1's routes twice (run records ECO stage routing only the changed
+  nets, ECO 1 on the routed database of 1.2).
 - The router tapers the clock trunks' double spacing at 194 pin gaps, none
   ruled (run record Clock spacing rule at read-back).
 - The chain-end bound and hold margins rest on one or two runs (run records
   Chain ends at the clock tree, Hold margins against the routed extraction).
-- A rebuilt ECO 2 orders the SRAM derate lines differently, so `rebuilt`
-  would fail (run record ECO 2, spare cells on ECO 1's layout, Rebuilds).
-- Release 1.4's run judged an ECO 2 folder copied from the development
-  checkout (same record, Record and release runs).
-- No metal-only change has run on ECO 2 (specification, Later metal-only
-  changes).
-- The 353 nets that ECO 2's router moved are not sorted by cause (same
-  record, Routing).
-- A new register word stays an all-layer ECO, and a used spare flop is off
-  the chains unless stitched in (design review, S2 and S3).
-- The seed-2 draw catches 24 of 30 by the main bench alone, and the
-  `store_bank` proof assumes an unproved issue order (run record Mutant draw
-  with seed 2 on ECO 1).
+- ECO 3's new wiring: LVS shorts at kept VIA12s on tie trunks, 23 nets
+  open since a branch meets its net's old wires only through a cell pin,
+  and 61 rule violations (run record ECO 3, Sign-off; pending list).
+- ECO 3's `frozen` item `layer/M1`: every spare output needs a VIA12, which
+  sign-off counts as an M1 change; the M1 mask changes at 16 vias that
+  reach past their pins (same record; pending list).
+- No full `make signoff` of the four configurations ran on release 1.5's
+  commits (same record, Not done).
+- The 353 nets that ECO 2's router moved are not sorted by cause (run
+  record ECO 2, Routing), and a new register word stays an all-layer ECO
+  (design review, S2).
+- The seed-2 draw catches 24 of 30 by the main bench alone (run record
+  Mutant draw with seed 2 on ECO 1). The `store_bank` proof's read order is
+  proved for frame control and asserted in the bench within a slice
+  (verification, mutant proofs).
 
 ## Tools
 
@@ -115,8 +122,8 @@ The thread count is left out of that comparison. `make -n` starts no tool.
 
 | Command | Work |
 |---|---|
-| `.ci/run`, `make ci` | CI: model test, cases, read-only check, `xcheck` and its bad run, `function`, `eco1-bench`, `eco2-bench`, `place`, CI gates, floorplan, `early` |
-| `make signoff` | base, ECO 1 and ECO 2 to GDS and views, `signoff run` on all three, then every own check; fails unless all pass and every verdict is SIGNOFF PASS |
+| `.ci/run`, `make ci` | CI: model test, cases, read-only check, `xcheck` and its bad run, `function`, `eco1-bench` to `eco3-bench`, `place`, CI gates, floorplan, `early` |
+| `make signoff` | base and ECO 1 to 3 to GDS and views, `signoff run` on all four, then every own check; fails unless all pass and every verdict is SIGNOFF PASS |
 | `make synth floorplan place cts global-route route eco final gds` | flow stages in `build/flow` (`make` stops at `place`) |
 | `make handoff views checksums` | hand-off views in `build/handoff`, their copy to `views/`, sums |
 | `make model-test cases cases-check clean` | model self-test, `tests/cases` from the model or compared, empty `build/` |
@@ -130,21 +137,25 @@ The thread count is left out of that comparison. `make -n` starts no tool.
 | `make eco1-bench eco1-function eco1-formal eco1-view eco1-checks eco1-handoff eco1-views eco1-picture` | ECO 1 sign-off groups, proofs, own checks, views, picture |
 | `make eco2-place eco2-route eco2 eco2-derivation` | ECO 2 stage in `build/eco2`, reach figures |
 | `make eco2-bench eco2-function eco2-view eco2-checks spare-reach eco2-handoff eco2-views eco2-picture` | ECO 2 sign-off groups, own checks, reach, views, picture |
+| `make eco3-src eco3-synth eco3-bench eco3-function eco3-formal eco3-mutant-formal` | ECO 3 copy, resynthesis, sign-off groups, proofs |
+| `make eco3 eco3-paths eco3-masks eco3-checks eco3-handoff eco3-views eco3-picture` | ECO 3 stage in `build/eco3`, new paths, mask list, own checks, views, picture |
 
 The `-bad` forms (`xcheck-bad`, `FORMAL_TASK=bad`, `scan-sim-bad`,
 `check-targets-bad`, `check-unit-loop-bad`, `hold-buffers-bad`,
-`eco1-formal-bad`, `mutant-formal-bad`, `eco1-mutant-formal-bad`) show each
+`eco1-formal-bad`, `mutant-formal-bad`, `eco1-mutant-formal-bad`,
+`eco3-formal-bad`, `eco3-mutant-formal-bad`, `eco3-masks-bad`,
+`store-bank-order-bad`) show each
 check failing on a bad input.
 
 ## Documents
 
 | File | Content |
 |---|---|
-| `doc/specification.rst` | function, micro-architecture, budgets, clocks, scan, floorplan, ECO 1, ECO 2 |
+| `doc/specification.rst` | function, micro-architecture, budgets, clocks, scan, floorplan, ECO 1 to 3 |
 | `doc/interface.rst` | ports, streams, registers, access rules, resets |
 | `doc/integration.rst` | integration notes: hand-off views, layers, pins, clocks, scan, power, estimates |
 | `doc/verification.rst` | testbench, runs, mutants, proofs, design faults |
 | `doc/design_review.rst` | the review findings |
 | `runs/README.rst` | the table of runs and the run records |
-| `runs/releases.rst` | releases 1.0 to 1.4 |
+| `runs/releases.rst` | releases 1.0 to 1.5 |
 | `views/` | committed hand-off text views and sums |
