@@ -1709,13 +1709,14 @@ shape lies within the pin, but the rule does not hold at a cell's side
 boundary, and a via whose M1 shape reaches past its pin changes the M1
 mask. The routing therefore runs in up to three rounds, each from the
 pruned DEF. After each round, every new VIA12 whose M1 shape reaches past
-its pin, and every new VIA12 within 60 nm of a violation that the router
-left, is closed to V1 cuts in the later rounds by an obstruction on V1
-(18 by 18 nm at the via's centre). The rounds stop at the first one with
-no violation and no via past its pin. The stage takes the round with no
-violation and the fewest vias past their pins, the earlier on a tie, and
-lists those vias in ``reports/vias_past_pins.rpt`` of its build folder.
-It fails if every round left a violation.
+its pin, and every new via within 60 nm of a violation that the router
+left, is closed to its cut in the later rounds by an obstruction (18 by
+18 nm at the via's centre). The rounds stop at the first one with no
+violation, which the stage takes, and its vias past their pins are listed
+in ``reports/vias_past_pins.rpt`` of its build folder. The stage fails if
+every round left a violation. The router's pin access does not see the
+obstructions, so a closed point can still be taken, which the next round
+then reports as a cut short.
 
 The GDS is then written from the final DEF, and a layer-by-layer XOR in
 KLayout of ECO 2's and ECO 3's GDS (``make eco3-masks``) lists the masks
