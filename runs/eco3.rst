@@ -135,13 +135,22 @@ eco3-views`` wrote them (committed at 70f02c3), gave:
     PASS  coverage     3 of 3 items passed, 1489 s
     FAIL  routing      3 of 18 items passed, 1730 s
     PASS  gatesim      24 of 24 items passed, 1794 s
+    FAIL  drc          3 of 6 items passed, 2027 s
+    PASS  rtl          6 of 6 items passed, 2040 s
+    PASS  mutants      2 of 2 items passed, 2165 s
+    PASS  goals        19 of 19 items passed, 0 s
 
 Every other group that had reported by then passed (lock, rebuilt,
 placement, size, structure, crossings, design, grid, electrical, corners,
-clocks, constrained, sdc, macros). The run was still in its later groups
-(drc, mutants, faults, rtl, frozen, goals, record) when these files were
-committed, so its verdict line and its row of ``runs/signoff.csv`` are
-not part of this record. The static drop was 2.26%.
+exceptions, clocks, constrained, sdc, macros), and ``levels`` and
+``antenna`` had nothing to judge. ``goals`` held the cell counts at 0
+added, removed, resized and moved, the nets rerouted within 150, setup at
+SS within +10 ps, hold within +6 ps, the power within 77.5 mW and the
+standard cells at 64,636. ``drc`` found 7 markers of the new wiring on
+the deck's 79 windows (M2.S.6 and M3.S.6 corner spacing, 3 each, and
+V1.M2.EN.2 once). The run was still in its last groups (frozen, faults,
+record) when this record was committed, so its verdict line and its row
+of ``runs/signoff.csv`` are not part of it. The static drop was 2.26%.
 
 The failures that matter are in the wiring of the change, and each is on
 the pending list with its cause:
