@@ -33,7 +33,7 @@ Release 1.4's figures come from run `eco2-r13-2`, its release run and
 
 | Figure | Target | Release 1.4 | ECO 3 |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS `--release` at every level, own checks pass | PASS for all three (31, 32, 32 passed) | not signed off: `lvs`, `routing`, `parasitics`, `frozen` (M1) fail; `equiv`, `slack`, `power`, `ir`, `bench` pass |
+| Verdict | SIGNOFF PASS `--release` at every level, own checks pass | PASS for all three (31, 32, 32 passed) | not signed off: `lvs`, `routing`, `drc`, `parasitics`, `frozen` (M1) fail; `equiv`, `rtl`, `slack`, `power`, `ir`, `bench`, `mutants` pass |
 | Setup at SS, `func` | at least +10 ps | +15.6 ps | +15.6 ps; new paths +20.0 ps or more |
 | Hold, every corner and mode | at least +6 ps | +9.5 ps (FF) | +9.5 ps (FF); new paths +21.0 ps or more |
 | Own hold reading against sign-off | within 0.5 ps | +9.54 / +9.541 ps | not read, 26 nets lack parasitics |
@@ -81,7 +81,8 @@ Open or estimated:
   Chain ends at the clock tree, Hold margins against the routed extraction).
 - ECO 3's new wiring: LVS shorts at kept VIA12s on tie trunks, 23 nets
   open since a branch meets its net's old wires only through a cell pin,
-  and 61 rule violations (run record ECO 3, Sign-off; pending list).
+  61 rule violations and 7 DRC markers (run record ECO 3, Sign-off;
+  pending list).
 - ECO 3's `frozen` item `layer/M1`: every spare output needs a VIA12, which
   sign-off counts as an M1 change; the M1 mask changes at 16 vias that
   reach past their pins (same record; pending list).
