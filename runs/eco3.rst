@@ -139,6 +139,9 @@ eco3-views`` wrote them (committed at 70f02c3), gave:
     PASS  rtl          6 of 6 items passed, 2040 s
     PASS  mutants      2 of 2 items passed, 2165 s
     PASS  goals        19 of 19 items passed, 0 s
+    OPEN  frozen       18 of 19 items passed, 181 s
+    ERROR faults       4 of 5 items passed, 343 s
+    SIGNOFF FAIL carnedd_rec_eco3 (not signed off): 25 passed; failed: routing, drc, lvs, parasitics, faults; open: frozen; not applicable: antenna, levels, record
 
 Every other group that had reported by then passed (lock, rebuilt,
 placement, size, structure, crossings, design, grid, electrical, corners,
@@ -148,9 +151,15 @@ added, removed, resized and moved, the nets rerouted within 150, setup at
 SS within +10 ps, hold within +6 ps, the power within 77.5 mW and the
 standard cells at 64,636. ``drc`` found 7 markers of the new wiring on
 the deck's 79 windows (M2.S.6 and M3.S.6 corner spacing, 3 each, and
-V1.M2.EN.2 once). The run was still in its last groups (frozen, faults,
-record) when this record was committed, so its verdict line and its row
-of ``runs/signoff.csv`` are not part of it. The static drop was 2.26%.
+V1.M2.EN.2 once). ``frozen`` failed only ``layer/M1``, with 40 VIA12s
+counted as M1 changes, which the pending list held open. The fault
+``spare_flop_clock_on_tie`` could not be judged, since its clean copy
+fails ``make check-targets`` on the open leaf net's parasitics. The run's
+figures went to ``runs/signoff.csv``: 67 nets rerouted, 0 cells added,
+64,636 standard cells, setup +15.6 ps, hold +9.54 ps, power 76.84 mW;
+the static drop was 2.26%. The lvs, routing, drc, parasitics and faults
+rows of the pending list were written after this run, so its verdict is
+FAIL; with them it would be OPEN, not PASS.
 
 The failures that matter are in the wiring of the change, and each is on
 the pending list with its cause:

@@ -47,3 +47,19 @@ carnedd_rec_eco2,setup_slack_ns,0.015599
 carnedd_rec_eco2,synth_cells,61662
 carnedd_rec_eco2,timed_endpoints,45389
 carnedd_rec_eco2,wire_length_um,481640
+carnedd_rec_eco3,bench_demap_lanes,2
+carnedd_rec_eco3,bench_frame_cycles,20196
+carnedd_rec_eco3,bench_writeback_cycles,14
+carnedd_rec_eco3,cell_area_um2,9179.98
+carnedd_rec_eco3,core_area_um2,35463.1
+carnedd_rec_eco3,die_area_um2,37125.6
+carnedd_rec_eco3,excepted_endpoints,0
+carnedd_rec_eco3,exceptions,2
+carnedd_rec_eco3,frame_cycle_margin,14900
+carnedd_rec_eco3,hold_slack_ns,0.009538
+carnedd_rec_eco3,period_ns,1
+carnedd_rec_eco3,power_mw,76.8413
+carnedd_rec_eco3,setup_slack_ns,0.015599
+carnedd_rec_eco3,synth_cells,61029
+carnedd_rec_eco3,timed_endpoints,45393
+carnedd_rec_eco3,wire_length_um,482100

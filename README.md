@@ -40,9 +40,9 @@ Release 1.4's figures come from run `eco2-r13-2`, its release run and
 | Port registers from the clock mean, SS / FF | at most 30 ps | 23.4 / 13.4 ps | 23.4 / 13.4 ps, AXI clock 11.8 / 7.4 ps with the new flop |
 | Standard cells without fill, decap, taps | unchanged | 64,636 | 64,636 |
 | Cells added, removed, resized, moved | 0 in ECO 3 | 1,173 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
-| Nets rerouted | at most 150 | 491 | 67 nets rewritten by the stage |
+| Nets rerouted | at most 150 | 491 | 67 |
 | Masks changed, ECO 2 to ECO 3 | V1, M2, V2, M3, V3, M4 only | | V1 to M4, and M1 in 14 places (VIA12 shapes past their pins); V4 to M9 unchanged |
-| `power_mw`, static IR drop | at most 77.5, 3% | 76.84, 2.26% | `power` and `ir` pass, drop 2.26% |
+| `power_mw`, static IR drop | at most 77.5, 3% | 76.84, 2.26% | 76.84, 2.26% |
 | Frame cycles, write-back | 20,196 / 14 | 20,196 / 14 | 20,196 / 14 (ECO 3's bench) |
 | Check-unit loop at SS | one cycle, no exception | +310.2 ps | +310.2 ps |
 | Coverage, lines / branches | at least 90% | 98.6% / 98.1% | 98.6% / 98.1% (`make eco3-function`) |
