@@ -109,15 +109,14 @@ missing tool or on a missing ASAP7 platform (`FLOW_HOME` defaults to
 `/opt/orfs/flow`), installs `patch` with apt-get if it is absent, and runs
 `make ci JOBS=8 NUM_CORES=8`.
 
-`build/` is expected to be a link to a scratch folder. A run from an empty
-folder through `make signoff` takes about four and a half hours at 8
-threads (routing on 12) and 31 GB. Stages are keyed by their scripts,
-settings and `NUM_CORES`. Only the flow targets build (`synth` to `gds`,
-the ECO stages, `handoff`, `signoff`, `early` and the place step of `make
-ci`). The checks, views and pictures read the build as it is, and each
-fails, naming the file or the stage, when a file is missing or older than a
-stage key, or a key no longer matches the committed scripts and settings.
-The thread count is left out of that comparison. `make -n` starts no tool.
+`build/` is expected to be a link to a scratch folder. The base, ECO 1 and
+ECO 2 build from an empty folder in under three hours at 8 threads (run
+record ECO 3, Release clone). Stages are keyed by their scripts, settings
+and `NUM_CORES`, so every flow target (`synth` to `gds`, the ECO stages,
+`handoff`, `signoff`, `early`) must run with the build's thread count;
+another rewrites the keys and starts the flow again. The checks, views and
+pictures read the build as it is and fail, naming the file or the stage,
+when a file is missing or stale. `make -n` starts no tool.
 
 ## Commands
 
