@@ -27,6 +27,7 @@ include flow/offsets.mk
 include eco/eco1.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include eco/eco4.mk
 include tests/mutants/mutants.mk
 
 # model
