@@ -105,51 +105,32 @@ early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out $(BUILD)/signoff-early
 
 # whole sign-off
-# The layout is rebuilt to GDS with its hand-off views, and so are ECO 1 on
-# top of it, ECO 2 on top of ECO 1 and ECO 3 on top of ECO 2. Then signoff
-# runs on all four side by side, and the project's own checks after it, each even when an earlier
-# one failed. Only SIGNOFF PASS counts as passed, since SIGNOFF OPEN still
-# has misses on the pending list. signoff compares the views in views/ with
-# the ones just built. The line that calls $(MAKE) runs even under make -n,
-# so it holds only the sub-makes, which inherit -n.
-SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
-SIGNOFF_ECO1_OUT := $(BUILD)/signoff/$(TOP)_eco1
-SIGNOFF_ECO2_OUT := $(BUILD)/signoff/$(TOP)_eco2
-SIGNOFF_ECO3_OUT := $(BUILD)/signoff/$(TOP)_eco3
-SIGNOFF_CHECKS := xcheck scan-sim check-floorplan check-targets check-unit-loop hold-buffers formal eco1-checks eco1-formal \
-	eco2-checks mutant-formal eco1-mutant-formal eco3-checks eco3-formal eco3-mutant-formal
+# ECO 4's layout is rebuilt to GDS with its hand-off views, signoff runs on
+# it, and the project's own checks after it, each even when an earlier one
+# failed. Only SIGNOFF PASS counts as passed, since SIGNOFF OPEN still has
+# misses on the pending list. signoff compares the views in views/eco4 with
+# the ones just built. The base's and ECO 1 to ECO 3's layouts are not
+# remade here. The lines that call $(MAKE) run even under make -n, so they
+# hold only the sub-makes, which inherit -n.
+SIGNOFF_ECO4_OUT := $(BUILD)/signoff/$(TOP)_eco4
 
-signoff: $(FLOW_BUILD)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_SUMS) $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/synth.v \
-		$(ECO2_BUILD)/final.gds $(ECO3_BUILD)/final.gds $(ECO3_BUILD)/synth.v
-	$(MAKE) --no-print-directory eco1-handoff
-	$(MAKE) --no-print-directory eco2-handoff
-	$(MAKE) --no-print-directory eco3-handoff
-	-@signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 & \
-	signoff run $(ECO1_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_ECO1_OUT) > $(BUILD)/signoff-eco1.log 2>&1 & \
-	signoff run $(ECO2_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_ECO2_OUT) > $(BUILD)/signoff-eco2.log 2>&1 & \
-	signoff run $(ECO3_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_ECO3_OUT) > $(BUILD)/signoff-eco3.log 2>&1 & \
-	wait
-	@tail -1 $(BUILD)/signoff.log
-	@tail -1 $(BUILD)/signoff-eco1.log
-	@tail -1 $(BUILD)/signoff-eco2.log
-	@tail -1 $(BUILD)/signoff-eco3.log
-	@status=0; \
-	for check in $(SIGNOFF_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
-	done; \
-	exit $$status
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || { echo "signoff did not pass, see $(BUILD)/signoff.log"; exit 1; }
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff-eco1.log || { echo "signoff did not pass on ECO 1, see $(BUILD)/signoff-eco1.log"; exit 1; }
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff-eco2.log || { echo "signoff did not pass on ECO 2, see $(BUILD)/signoff-eco2.log"; exit 1; }
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff-eco3.log || { echo "signoff did not pass on ECO 3, see $(BUILD)/signoff-eco3.log"; exit 1; }
+signoff:
+	$(MAKE) --no-print-directory eco4-gds
+	$(MAKE) --no-print-directory eco4-handoff
+	-@signoff run $(ECO4_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_ECO4_OUT) > $(BUILD)/signoff-eco4.log 2>&1
+	@tail -1 $(BUILD)/signoff-eco4.log
+	$(MAKE) --no-print-directory eco4-checks
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff-eco4.log || { echo "signoff did not pass on ECO 4, see $(BUILD)/signoff-eco4.log"; exit 1; }
 
 # checks, views and pictures on a build folder without layout, and make -n
 check-read-only:
 	sh scripts/check_read_only.sh $(BUILD)/read-only
 
 # the continuous-integration sequence
-# The checks on place.odb come after place, which builds it.
-ci: model-test cases-check check-read-only xcheck xcheck-bad function eco1-bench eco2-bench eco3-bench place flow-ci-checks check-floorplan early
+# It runs on ECO 4's copy and layout. The checks on place.odb come after
+# place, which builds it.
+ci: eco4-model-test eco4-cases-check check-read-only eco4-xcheck eco4-xcheck-bad eco4-function eco4-place \
+	eco4-flow-ci-checks eco4-check-floorplan eco4-early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -37,15 +37,91 @@ eco4-function: $(ECO4_BUILD)/design.json
 # change no file of the RTL list, so the copy's list is the root's.
 ECO4_RTL_FILES := $(addprefix $(BUILD)/eco4/src/,$(RTL_FILES))
 ECO4_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD)/eco4 SIGNOFF_CONFIG=$(ECO4_CONFIG) RTL_FILES="$(ECO4_RTL_FILES)"
-ECO4_FLOW_TARGETS := synth floorplan place cts global-route route eco final gds handoff checksums views early \
-	flow-ci-checks check-floorplan flow-ci-bad-inputs scan-sim scan-sim-bad check-targets check-targets-bad \
-	check-unit-loop check-unit-loop-bad hold-buffers hold-buffers-bad chain-ends hold-margins clock-report \
-	xcheck xcheck-bad pictures
+ECO4_FLOW_TARGETS := synth floorplan place cts global-route route eco final gds handoff early
+ECO4_READ_TARGETS := checksums flow-ci-checks check-floorplan flow-ci-bad-inputs scan-sim scan-sim-bad \
+	check-targets check-targets-bad check-unit-loop check-unit-loop-bad hold-buffers hold-buffers-bad chain-ends \
+	hold-margins clock-report xcheck xcheck-bad pictures
 
-.PHONY: $(addprefix eco4-,$(ECO4_FLOW_TARGETS))
+.PHONY: $(addprefix eco4-,$(ECO4_FLOW_TARGETS) $(ECO4_READ_TARGETS))
 
+# The flow targets remake the copy when a patch changes. The checks read
+# the copy as it is, so that a fault planted in it stays there.
 define eco4_flow_rule
 eco4-$(1): $(ECO4_BUILD)/design.json
 	+$(ECO4_MAKE) $(1)
 endef
+
+define eco4_read_rule
+eco4-$(1): | $(ECO4_BUILD)/design.json
+	+$(ECO4_MAKE) $(1)
+endef
+
 $(foreach target,$(ECO4_FLOW_TARGETS),$(eval $(call eco4_flow_rule,$(target))))
+$(foreach target,$(ECO4_READ_TARGETS),$(eval $(call eco4_read_rule,$(target))))
+
+# model and cases of the patched copy
+eco4-model-test: | $(ECO4_BUILD)/design.json
+	cd $(ECO4_SRC) && $(PYTHON) -m unittest discover -s model -t . -p 'test_*.py'
+
+eco4-cases-check: | $(ECO4_BUILD)/design.json
+	rm -rf $(ECO4_BUILD)/cases
+	cd $(ECO4_SRC) && $(PYTHON) -m model.gen_cases --out $(ECO4_BUILD)/cases
+	diff -r -x README.rst $(ECO4_SRC)/tests/cases $(ECO4_BUILD)/cases
+
+# proofs on the patched copy
+# The base's and ECO 1's proofs and the mutant proofs run on the copy, as
+# for ECO 3.
+ECO4_FORMAL := $(ECO4_BUILD)/formal
+ECO4_MUTANT_FORMAL := $(ECO4_BUILD)/mutant-formal
+
+.PHONY: eco4-formal eco4-formal-bad eco4-mutant-formal eco4-mutant-formal-bad eco4-checks eco4-views eco4-picture \
+	eco4-model-test eco4-cases-check
+
+eco4-formal: | $(ECO4_BUILD)/design.json
+	mkdir -p $(ECO4_FORMAL)
+	@status=0; \
+	for proof in $(ECO1_PROOFS); do \
+		if (cd $(ECO4_SRC)/formal && sby -f $$proof.sby proof -d $(ECO4_FORMAL)/$$proof-proof) > $(ECO4_FORMAL)/$$proof-proof.log 2>&1; then \
+			echo "FORMAL PASS $$proof"; \
+		else \
+			echo "FORMAL FAIL $$proof: $$(grep -o 'DONE (.*' $(ECO4_FORMAL)/$$proof-proof.log | tail -1)"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+eco4-formal-bad: | $(ECO4_BUILD)/design.json
+	mkdir -p $(ECO4_FORMAL)
+	@status=0; \
+	for proof in $(ECO1_PROOFS); do \
+		(cd $(ECO4_SRC)/formal && sby -f $$proof.sby bad -d $(ECO4_FORMAL)/$$proof-bad) > $(ECO4_FORMAL)/$$proof-bad.log 2>&1; \
+		if grep -q 'DONE (FAIL' $(ECO4_FORMAL)/$$proof-bad.log; then \
+			echo "FORMAL REFUTED $$proof: $$(grep -o 'failed assertion.*' $(ECO4_FORMAL)/$$proof-bad.log | head -1)"; \
+		else \
+			echo "FORMAL NOT REFUTED $$proof: $$(grep -o 'DONE (.*' $(ECO4_FORMAL)/$$proof-bad.log | tail -1)"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+eco4-mutant-formal: | $(ECO4_BUILD)/design.json
+	$(call mutant_proofs,$(ECO4_SRC)/tests/mutants,$(ECO1_MUTANT_PROOFS),$(ECO4_MUTANT_FORMAL))
+
+eco4-mutant-formal-bad: | $(ECO4_BUILD)/design.json
+	$(call mutant_proofs_bad,$(ECO4_SRC)/tests/mutants,$(ECO1_MUTANT_PROOFS),$(ECO4_MUTANT_FORMAL))
+
+# own checks on the layout
+ECO4_CHECKS := xcheck scan-sim check-floorplan check-targets check-unit-loop chain-ends hold-buffers
+
+eco4-checks:
+	@status=0; \
+	for check in $(ECO4_CHECKS) formal mutant-formal; do \
+		$(MAKE) --no-print-directory eco4-$$check || { echo "$$check failed on ECO 4"; status=1; }; \
+	done; \
+	exit $$status
+
+eco4-views: | $(ECO4_BUILD)/design.json
+	+$(ECO4_MAKE) views VIEWS_DIR=$(CURDIR)/views/eco4
+
+eco4-picture:
+	+$(ECO4_MAKE) pictures PICTURES_DIR=$(CURDIR)/runs/pictures/eco4

@@ -1,7 +1,8 @@
 # deliberate test bug for the floorplan check: the syndrome stream's valid
 # pin of the placed database is moved from the north edge to the south edge
 
-read_db build/flow/place.odb
+set flow_dir [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build"}]/flow
+read_db $flow_dir/place.odb
 
 set block [ord::get_db_block]
 set pin [lindex [[$block findBTerm s_synd_tvalid] getBPins] 0]
@@ -16,5 +17,5 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer $x $south [expr {$x + $width}] [expr {$south + $height}]
 puts "s_synd_tvalid moved to ([expr {$x / 1000.0}], [expr {$south / 1000.0}]) on [$layer getName]"
 
-write_db build/flow/place_broken.odb
-file rename -force build/flow/place_broken.odb build/flow/place.odb
+write_db $flow_dir/place_broken.odb
+file rename -force $flow_dir/place_broken.odb $flow_dir/place.odb

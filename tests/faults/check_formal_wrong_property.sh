@@ -3,6 +3,6 @@
 # its miter with the wrong property, so the proof must fail
 set -e
 
-file=formal/decoder_abort.sby
+file=${FAULT_SRC:-.}/formal/decoder_abort.sby
 sed -i 's/^proof: read_verilog -formal -sv decoder_abort_miter.sv$/proof: read_verilog -formal -sv -DWRONG decoder_abort_miter.sv/' $file
 grep -q '^proof: read_verilog -formal -sv -DWRONG decoder_abort_miter.sv$' $file

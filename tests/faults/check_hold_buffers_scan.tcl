@@ -4,7 +4,8 @@
 # nets that this changes are not in final.spef, so the check's hold
 # readings fail as well, and its classification still runs to the targets.
 
-read_db build/flow/final.odb
+set flow_dir [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build"}]/flow
+read_db $flow_dir/final.odb
 
 set block [ord::get_db_block]
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -44,5 +45,5 @@ if {$flops < 250} {
 }
 puts "$flops scan inputs behind two buffers each, up to eco_hold_[expr {$number - 1}]"
 
-write_db build/flow/final_broken.odb
-file rename -force build/flow/final_broken.odb build/flow/final.odb
+write_db $flow_dir/final_broken.odb
+file rename -force $flow_dir/final_broken.odb $flow_dir/final.odb

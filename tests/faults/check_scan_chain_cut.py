@@ -2,17 +2,18 @@
 # deliberate test bug for the scan shift simulation: chain 2 is cut halfway
 # in the final netlist, where one flop takes its scan input from a constant
 
+import os
 import re
 from pathlib import Path
 
 chain = 2
-listing = Path("build/flow/scan_chains_cts.txt").read_text().splitlines()
+listing = Path(os.environ.get("FAULT_BUILD", "build"), "flow/scan_chains_cts.txt").read_text().splitlines()
 start = next(i for i, line in enumerate(listing) if line.startswith(f"chain {chain} "))
 length = int(listing[start].split()[-3])
 flop = listing[start + 1 + length // 2].split()[1]
 name = re.sub(r"\\(.)", r"\1", flop)
 
-netlist = Path("build/flow/final.v")
+netlist = Path(os.environ.get("FAULT_BUILD", "build"), "flow/final.v")
 text = netlist.read_text()
 instance = re.search(rf"^\s*SDF\w*\s+{re.escape(chr(92) + name + ' ')}\s*\((.*?)\);", text, re.S | re.M)
 body = instance.group(0)

@@ -3,10 +3,11 @@
 # base-matrix SRAM is driven by scan_en in the final netlist, so the macro
 # is selected in every shift cycle
 
+import os
 import re
 from pathlib import Path
 
-netlist = Path("build/flow/final.v")
+netlist = Path(os.environ.get("FAULT_BUILD", "build"), "flow/final.v")
 text = netlist.read_text()
 instance = re.search(r"^\s*fakeram\w*\s+\\u_base_mem\.u_ram\s+\((.*?)\);", text, re.S | re.M)
 body = instance.group(0)

@@ -1,7 +1,8 @@
 # deliberate test bug for the target checks: LVT cells of the final
 # database are swapped for their SLVT twins until 40% of the cells are SLVT
 
-read_db build/flow/final.odb
+set flow_dir [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build"}]/flow
+read_db $flow_dir/final.odb
 
 set cells {}
 set slvt 0
@@ -29,5 +30,5 @@ if {$swapped < $wanted} {
 }
 puts "swapped $swapped of [llength $cells] cells to SLVT"
 
-write_db build/flow/final_broken.odb
-file rename -force build/flow/final_broken.odb build/flow/final.odb
+write_db $flow_dir/final_broken.odb
+file rename -force $flow_dir/final_broken.odb $flow_dir/final.odb
