@@ -625,11 +625,11 @@ still to come.
        Stated in the specification.
      - ``routing`` and ``drc`` on ECO 3 (run record ECO 3)
    * - T7
-     - The outcome for ``axil_rst_n`` sampled low at A said that no write
-       is accepted, where the interface description has the ready outputs
-       keep their old value at the first reset edge.
+     - The outcome for ``axil_rst_n`` sampled low at A must follow from
+       the value of the ready outputs at that first reset edge.
      - low
-     - Corrected: a write whose handshake completes at A is lost.
+     - Stated: the ready outputs are already 0 at A, so no write is
+       accepted there, and ``cfg_refused`` is 0 from A.
      - specification, section ECO 3 (text only)
    * - T8
      - The timing text left out the leaf's 12 other flops, whose capture

@@ -210,8 +210,8 @@ in full and discarded.
 Key frames leave in pair order. Register DROPPED counts dropped pairs. A
 long frame is found malformed at its expected last beat, when ``tlast`` is
 missing there, and a short one at its early ``tlast``. After every ``tlast``
-a stream's ready is 0 for one cycle. A stream never starts a frame more than
-one pair ahead of the other stream.
+a stream's ready is 0 for one cycle. The numbers of frames started on the
+two streams since the core reset never differ by more than one.
 
 A stream takes the next frame once the block has room for it. The
 quadrature buffer holds one frame and is free once slice 3 of the pair
@@ -240,13 +240,16 @@ So both halves of a pair always go together, and the pairing of the two
 streams survives any sequence of enable changes.
 
 A key frame has started once frame control has handed its pair to the key
-output, which happens when slice 3 has been decoded and at most a few cycles
-before ``m_key_tvalid`` rises. A change of CTRL.enable reaches the core two
-``core_clk`` edges after the ``axil_clk`` edge at which it is written: a
-frame whose first beat transfers at either of those edges still belongs to
-a dropped pair, and after enable is set again the first new frame can
-transfer at the third edge. The early-stop bit is sampled at each slice
-start.
+output, which happens when slice 3 has been decoded and seven ``core_clk``
+edges before the edge at which ``m_key_tvalid`` rises. A change of
+CTRL.enable reaches the core two ``core_clk`` edges after the ``axil_clk``
+edge at which CTRL changes, which is the edge that raises ``bvalid`` for a
+write and the first edge that samples ``axil_rst_n`` low for an AXI reset.
+A hand-over at the first of those edges still takes place, and none takes
+place from the second on while enable stays 0. A frame whose first beat
+transfers at either of those edges still belongs to a dropped pair, and
+after enable is set again the first new frame can transfer at the third
+edge. The early-stop bit is sampled at each slice start.
 
 Configuration registers must not be changed while CTRL.enable is 1, and the
 block refuses such writes (SLVERR).
@@ -393,7 +396,7 @@ Access rules
 * A CFG register or window access, read or write, is refused with SLVERR
   when CTRL.enable is 1 or STATUS.core_ready is 0 at the edge at which its
   address is accepted. A refused access has no effect.
-* A write to ID, STATUS or a counter, an access to an address that holds no
+* A write to an RO register, an access to an address that holds no
   register, and a window write whose ``wstrb`` is not 0xF get SLVERR and have
   no effect. Register writes honour ``wstrb`` byte by byte.
 * STATUS.core_ready is ``core_rst_n`` delayed by one ``core_clk`` cycle.
@@ -414,8 +417,9 @@ Access rules
 * Address bits 1:0 are ignored. CTRL can be written at any time, also while
   the core is in reset.
 * A window access that has been accepted always completes. If ``core_rst_n``
-  is asserted before it completes, it ends with SLVERR (a read then returns
-  0), and a write may or may not have reached ``u_base_mem``. A window write
+  is sampled low at a ``core_clk`` edge before the ``axil_clk`` edge that
+  raises its response, it ends with SLVERR (a read then returns 0), and a
+  write may or may not have reached ``u_base_mem``. A window write
   cut short by an AXI reset may or may not have reached it either.
 
 AXI4-Lite
@@ -425,10 +429,13 @@ The slave serves one access at a time. It takes a write when both AW and W
 are valid, with ``awready`` and ``wready`` high together, and a read when AR
 is valid. When a read and a write are both waiting as the slave falls idle,
 the write is served first, so a read of the same address returns the new
-value. Register accesses complete in a few cycles, window accesses in a
-few more. ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are
-0 from the first ``axil_clk`` edge at which ``axil_rst_n`` is sampled low
-until the first edge at which it is sampled high again.
+value. A register access raises ``bvalid`` or ``rvalid`` at the ``axil_clk``
+edge after the one that accepts it. A read returns the core-domain
+registers as they stand in the ``core_clk`` cycle before that edge. A
+window access raises its response four ``axil_clk`` cycles after acceptance
+once the decoder is idle. ``awready``, ``wready``, ``arready``, ``bvalid``
+and ``rvalid`` are 0 while ``axil_rst_n`` is low and until the first edge at
+which it is sampled high again.
 
 Resets
 ======
@@ -461,15 +468,16 @@ leaves the other domain running.
 The lengths cover the deepest pipeline that each reset clears, with both
 ends of every crossing handshake held idle meanwhile.
 
-The handshake outputs of a domain come from flops and fall at the first
-rising edge of the domain's clock at which its reset is sampled low, and
-stay 0 until the first edge at which it is sampled high again: ``s_quad_tready``,
-``s_synd_tready`` and ``m_key_tvalid`` for ``core_rst_n``, and the AXI4-Lite
-ready and valid outputs for ``axil_rst_n``. A transfer that completes at
+The stream handshake outputs ``s_quad_tready``, ``s_synd_tready`` and
+``m_key_tvalid`` come from flops. They fall at the first rising edge of
+``core_clk`` at which ``core_rst_n`` is sampled low, and stay 0 until the
+first edge at which it is sampled high again. A transfer that completes at
 that first edge, while the output still shows its value from before the
-reset, is dropped with the rest of its frame or access, so a master must
-treat it as lost. The restart rule below makes this harmless on the
-streams.
+reset, is dropped with the rest of its frame, so a master must treat it as
+lost. The restart rule below makes this harmless. The AXI4-Lite ready and
+valid outputs are 0 while ``axil_rst_n`` is low and until the first edge
+that samples it high, so no AXI4-Lite transfer completes at the first reset
+edge.
 
 A core reset breaks the framing of all three streams, since the block drops
 its partly taken frames. With every core reset the chip must restart both

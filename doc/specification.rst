@@ -372,14 +372,14 @@ each code, and the codes and their constructions are described with it.
 The frame cycle count is exact. With the next frame's quadratures loaded
 while a frame decodes, the cycles between two key frames' last beats are
 the decoder cycles of the frame's four slices, plus 4 x 2,048 /
-``DEMAP_LANES``, plus 426 for the slice changes, the key output and the
-hand-overs. Of these, 257 are the key output's read of the decisions, since
-the next frame's demapping must wait for its last word. The first frame
-after a core reset or after enable is set, counted from its first
-quadrature beat, takes 262 cycles more for loading.
-The constants were measured on the RTL at two lanes, and the bench holds
-every frame of its sustained runs to this count, so that the layer schedule
-is checked cycle by cycle. On the densest code at 10 iterations this gives
+``DEMAP_LANES``, plus 426 cycles at two lanes, 394 at four and 378 at eight
+for the slice changes, the key output and the hand-overs. Of these, 257 are
+the key output's read of the decisions, since the next frame's demapping
+must wait for its last word. The first frame after a core reset or after
+enable is set, counted from its first quadrature beat, takes 262 cycles
+more for loading at every lane count. The bench holds every frame of its
+sustained runs to this count, so that the layer schedule is checked cycle
+by cycle. On the densest code at 10 iterations and two lanes this gives
 15,412 + 4,096 + 426 = 19,934 cycles.
 
 ``DEMAP_LANES`` may be 2, 4 or 8. Trial synthesis gave about 50,200 cells at
@@ -1204,9 +1204,8 @@ accepted and edge D the next one, which ends the WRITE state.
    * - Any other access, read or write
      - ``cfg_refused`` is unchanged.
    * - ``axil_rst_n`` sampled low at A
-     - The ready outputs still show their value from before the reset at
-       A, so a write whose handshake completes at A is lost. It has no
-       effect and gets no response. ``cfg_refused`` is 0 from A.
+     - The ready outputs are already 0 at A, so no write is accepted there.
+       ``cfg_refused`` is 0 from A.
    * - ``axil_rst_n`` sampled low at D
      - The reset wins. The write has no effect and gets no response, the
        slave is idle, the SLICE registers hold their reset values and
