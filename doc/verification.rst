@@ -750,3 +750,92 @@ ends, the hold buffers, ``make spare-reach`` with the groups that ECO 3
 used left out (the cells that they no longer cover are listed as holes)
 and the mask list (``make eco3-masks``, whose bad run ``make
 eco3-masks-bad`` adds one M5 shape and must fail).
+
+ECO 4
+=====
+
+ECO 4's configuration, ``signoff/carnedd_rec_eco4.toml``, reads the ECO 4
+copy of the design (``make eco4-src``: ECO 1's and ECO 3's patches and then
+``eco/eco4.patch``). The patch adds five bench tests to the copy, each
+appended to an existing run of the copy's ``design.json``, so the bench
+keeps its twelve runs. Every test after the first in a run starts from both
+resets, as in ECO 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Run
+     - What it drives and checks
+   * - ``one_beat_pairing``
+     - ``sparse``
+     - Two dropped pairs whose quadrature frames have one beat each are
+       sent while the syndrome stream is held, followed by two well-formed
+       pairs of other frames. Quadrature ready must stay 0 after the first
+       one-beat frame until syndrome frame 0 has started, both dropped
+       pairs are discarded, and the two key frames must be bit-exact
+       against their own pairs. The same is then done with the streams
+       swapped (interface, Frame pairs).
+   * - ``one_beat_enable``
+     - ``reset_window``
+     - Pair 0 is dropped by a syndrome frame of seven beats, and both
+       frames of pair 1 are queued. Enable is cleared, and quadrature
+       frame 0 is sent as one beat 2 to 6 cycles after the ``axil_clk``
+       edge that raises ``bvalid``. No frame of pair 1 may start while
+       enable is 0, and pair 1 must decode bit-exact once enable is set
+       again. The same is done with the streams swapped (interface,
+       Enable).
+   * - ``one_beat_syndrome_memory``
+     - ``enable``
+     - A pair with a quadrature frame of one to three beats and a one-beat
+       syndrome frame is sent between two well-formed pairs of different
+       frames, so its syndrome beat is taken while the pair before decodes
+       slice 3. The pair after must decode bit-exact with its own
+       syndromes (interface, Frame pairs).
+   * - ``first_frame_cycles``
+     - ``r1``
+     - After a core reset, pair 0 is followed by pair 1, once with the
+       quadrature stream paused until pair 0's key frame has started and
+       once with a dropped pair of a 17-beat quadrature frame between.
+       FRAME_CYCLES read between the first two key frames must equal the
+       bench's count from pair 0's first quadrature beat, and after the
+       second key frame the count between the two last beats (interface,
+       Registers).
+   * - ``tlast_ready``
+     - ``tlast``
+     - A pair is dropped by a short frame on one stream, and the other
+       stream then sends its frame of that pair, of one beat and of full
+       length in turn, with the next pair's first beat offered from the
+       ``tlast`` edge. That beat must transfer exactly three edges after
+       the ``tlast``, on both streams, since ready is 0 for the two cycles
+       after every ``tlast`` from ECO 4 on and the block has room for the
+       frame (interface, Frame pairs).
+
+In every test the sources also hold each frame start to the pairing rule.
+A frame of pair ``n`` may start only once the other stream has started its
+frame of pair ``n-1``, counted from the last core reset, and frames that
+start at the same edge count as started together.
+
+In a scratch copy with only the bench and ``design.json`` parts of the
+patch, so with the RTL of ECO 3, every new test failed at its first case
+and the seven runs without a new test passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - First failure without the RTL change
+   * - ``one_beat_pairing``
+     - quadrature ready high after frame 0 with the syndrome stream held
+   * - ``one_beat_enable``
+     - quadrature frame of pair 1 started while enable is 0, two edges
+       after the one-beat frame
+   * - ``one_beat_syndrome_memory``
+     - quadrature frame of the pair after started before the syndrome
+       frame of the dropped pair
+   * - ``first_frame_cycles``
+     - FRAME_CYCLES reads 253 with the quadrature stream paused, the bench
+       counted 7,140
+   * - ``tlast_ready``
+     - the next quadrature frame's first beat two edges after a one-beat
+       frame's ``tlast``, expected three
