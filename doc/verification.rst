@@ -839,3 +839,17 @@ and the seven runs without a new test passed:
    * - ``tlast_ready``
      - the next quadrature frame's first beat two edges after a one-beat
        frame's ``tlast``, expected three
+
+ECO 4 adds three design faults, each of which undoes one mend in the copy.
+``eco4_quad_ready_stale`` and ``eco4_synd_ready_stale`` let an ingest unit
+take ready from frame control again while the ``tlast`` beat is still in
+its beat stage, and ``eco4_timer_restart_after_handover`` lets a frame
+start restart the key output's timer after a pair has been handed over.
+The four faults of ECO 1 and ECO 3 are moved to the ECO 4 copy with the
+same change. In scratch bench runs the quadrature fault and the syndrome
+fault each failed ``one_beat_pairing``, ``one_beat_enable``,
+``one_beat_syndrome_memory`` and ``tlast_ready``. With the syndrome fault,
+``one_beat_syndrome_memory`` failed on the key data, since the pair after
+the dropped one came out with ``tuser`` 1 where its case has none. The
+timer fault failed ``first_frame_cycles`` alone, with FRAME_CYCLES at 253.
+The moved faults were checked to apply to the copy and were not run.

@@ -115,22 +115,32 @@ min = 90
 figure = "branches_percent"
 min = 90
 
-# design faults of ECO 1 and ECO 3 that the bench must catch, planted in the
-# patched copy
+# design faults of ECO 1, ECO 3 and ECO 4 that the bench must catch, planted
+# in the patched copy
 [[fault]]
-patch = "tests/faults/eco3_counts_slice0.patch"
+patch = "tests/faults/eco4_counts_slice0.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/eco3_counts_kept_in_reset.patch"
+patch = "tests/faults/eco4_counts_kept_in_reset.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/eco3_count_bound_65.patch"
+patch = "tests/faults/eco4_count_bound_65.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/eco3_refused_core_reset.patch"
+patch = "tests/faults/eco4_refused_core_reset.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/eco4_quad_ready_stale.patch"
+fails = "bench"
 
+[[fault]]
+patch = "tests/faults/eco4_synd_ready_stale.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco4_timer_restart_after_handover.patch"
+fails = "bench"
