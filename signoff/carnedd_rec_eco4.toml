@@ -168,7 +168,8 @@ build = "env FAULT_SRC=build/eco4/src sh tests/faults/check_formal_wrong_propert
 command = "make eco4-formal FORMAL_PROOFS=decoder_abort"
 says = "FORMAL FAIL decoder_abort"
 
-# design faults that the bench must catch, planted in the patched copy
+# design faults of the base, ECO 1, ECO 3 and ECO 4 that the bench must
+# catch, planted in the patched copy
 [[fault]]
 patch = "tests/faults/eco4_offset_left_out.patch"
 fails = "bench"
@@ -183,6 +184,34 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/eco4_demap_before_key_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco4_counts_slice0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco4_counts_kept_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco4_count_bound_65.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco4_refused_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco4_quad_ready_stale.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco4_synd_ready_stale.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco4_timer_restart_after_handover.patch"
 fails = "bench"
 
 # hand-off views of ECO 4
