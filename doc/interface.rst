@@ -210,7 +210,8 @@ in full and discarded.
 Key frames leave in pair order. Register DROPPED counts dropped pairs. A
 long frame is found malformed at its expected last beat, when ``tlast`` is
 missing there, and a short one at its early ``tlast``. After every ``tlast``
-a stream's ready is 0 for one cycle. The numbers of frames started on the
+a stream's ready is 0 for two cycles, so the next frame's first beat can
+transfer at the third edge after the ``tlast`` at the earliest. The numbers of frames started on the
 two streams since the core reset never differ by more than one.
 
 A stream takes the next frame once the block has room for it. The

@@ -355,6 +355,14 @@ frame once the demapper has finished slice 3, and the syndrome memory takes
 the next frame once the decoder has finished slice 3. Frame pairs, drops and
 the effect of the enable bit are given in the interface description.
 
+Each ingest unit takes its ready from frame control's ``start_allowed``,
+which frame control registers one edge after a beat has passed the ingest
+unit's beat stage. After a ``tlast`` the ingest unit therefore holds ready
+at 0 until no beat is left in that stage, so that a frame of one beat has
+been seen by frame control before the next frame may start. The key
+output restarts its frame timer on a frame start only until it has been
+handed its first pair.
+
 Cycle budget
 ------------
 
@@ -1765,3 +1773,24 @@ a VIA12's M1 shape reaches past its pin, which the stage lists and the
 mask XOR shows (Metal-only method). M1 stays in ``layers`` as a held
 layer, and the item stands on the pending list with its figures from the
 run record ECO 3.
+
+ECO 4 (release 1.6)
+===================
+
+ECO 4 mends the frame pairing after a frame of one beat and the first
+FRAME_CYCLES after a core reset, so that the block does what the interface
+description gives (sections Frame pairs, Enable and Registers). Both
+ingest units hold ready at 0 for a second cycle after every ``tlast``, and
+the key output no longer restarts its timer once a pair has been handed
+over (Frame control). Every register, every port, the frame cycle count
+and the write-back bound are unchanged, and ID still reads version 3,
+since release 1.5 was not signed off and release 1.6 is the first
+release with ECO 3's function.
+
+The RTL and testbench changes are the patch ``eco/eco4.patch`` on ECO 3's
+patched copy (``make eco4-src``). The layout is a new run of the whole
+flow on that copy (``make eco4-gds``, build folder ``build/eco4``), with
+the base's floorplan, constraints and scripts. It holds none of ECO 2's
+spare cells, and ECO 1 to ECO 3's stages, which start from earlier
+databases, are not part of it.
+
