@@ -161,7 +161,7 @@ diff -ruN a/tb/carnedd_rec_tb.sv b/tb/carnedd_rec_tb.sv
      end
    end
  
-+  // A stream never starts a frame more than one pair ahead of the other stream. Both sources have run
++  // The numbers of frames started on the two streams never differ by more than one. Both sources have run
 +  // for the edge by the falling edge, so frames that start together are judged alike.
 +  always @(negedge core_clk) begin
 +    if (quad_start_check > pairing_first && !pair_synd_started[quad_start_check - 1])
