@@ -794,13 +794,17 @@ resets, as in ECO 1.
        syndromes (interface, Frame pairs).
    * - ``first_frame_cycles``
      - ``r1``
-     - After a core reset, pair 0 is followed by pair 1, once with the
-       quadrature stream paused until pair 0's key frame has started and
-       once with a dropped pair of a 17-beat quadrature frame between.
-       FRAME_CYCLES read between the first two key frames must equal the
-       bench's count from pair 0's first quadrature beat, and after the
-       second key frame the count between the two last beats (interface,
-       Registers).
+     - After a core reset, pair 0 is followed by pair 1 in two variants.
+       In the first, the quadrature stream is held after pair 0 until pair
+       0's key frame has started. In the second, a dropped pair with a
+       17-beat quadrature frame comes between, and the syndrome stream is
+       held after pair 0 until pair 0's key frame has started, so the
+       dropped pair's syndrome frame and pair 1's quadrature frame start
+       after the hand-over. In both, a frame starts after the hand-over
+       while the front pair slot is empty. FRAME_CYCLES read between the
+       first two key frames must equal the bench's count from pair 0's
+       first quadrature beat, and after the second key frame the count
+       between the two last beats (interface, Registers).
    * - ``tlast_ready``
      - ``tlast``
      - A pair is dropped by a short frame on one stream, and the other
@@ -840,6 +844,14 @@ and the seven runs without a new test passed:
      - the next quadrature frame's first beat two edges after a one-beat
        frame's ``tlast``, expected three
 
+A test stops at its first failure, so the second variant of
+``first_frame_cycles`` was also run alone on the RTL of ECO 3, in a scratch
+copy that skips the first. It failed with FRAME_CYCLES at 250 where the
+bench counted 7,140. Without the hold on the syndrome stream, the same
+variant read 7,140 and passed, because the dropped pair's syndrome frame
+and pair 1's quadrature frame then start while pair 0 still decodes slice
+3, before the hand-over.
+
 ECO 4 adds three design faults, each of which undoes one mend in the copy.
 ``eco4_quad_ready_stale`` and ``eco4_synd_ready_stale`` let an ingest unit
 take ready from frame control again while the ``tlast`` beat is still in
@@ -852,4 +864,6 @@ fault each failed ``one_beat_pairing``, ``one_beat_enable``,
 ``one_beat_syndrome_memory`` failed on the key data, since the pair after
 the dropped one came out with ``tuser`` 1 where its case has none. The
 timer fault failed ``first_frame_cycles`` alone, with FRAME_CYCLES at 253.
+In a scratch copy that skips the first variant, the timer fault also failed
+the second, with FRAME_CYCLES at 250 where the bench counted 7,140.
 The moved faults were checked to apply to the copy and were not run.

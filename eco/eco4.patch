@@ -196,7 +196,7 @@ diff -ruN a/tb/carnedd_rec_tb.sv b/tb/carnedd_rec_tb.sv
        default: return pair_quad_done[p];
      endcase
    endfunction
-@@ -2680,6 +2718,236 @@
+@@ -2680,6 +2718,234 @@
      accept_slice(0, slice_word(case_first[slot][0], case_layers[slot][0], 1), 4'h6, "after traffic");
    endtask
  
@@ -359,8 +359,9 @@ diff -ruN a/tb/carnedd_rec_tb.sv b/tb/carnedd_rec_tb.sv
 +      fail($sformatf("%s: FRAME_CYCLES reads %0d, the bench counted %0d", what, value, frame_cycles_last));
 +  endtask
 +
-+  // Pair 0 after a core reset, then either a pause of the quadrature stream until pair 0's key frame has
-+  // started, or a dropped pair with a short quadrature frame, then pair 1.
++  // Pair 0 after a core reset, then pair 1, with the quadrature stream held after pair 0, or with a dropped
++  // pair of a short quadrature frame between and the syndrome stream held after pair 0. The hold lasts until
++  // pair 0's key frame has started, so that a frame starts after the hand-over with the front pair slot empty.
 +  task automatic test_first_frame_cycles();
 +    int slot;
 +    int first;
@@ -368,20 +369,17 @@ diff -ruN a/tb/carnedd_rec_tb.sv b/tb/carnedd_rec_tb.sv
 +    slot = light_case();
 +    start_case(slot);
 +    for (int variant = 0; variant < 2; variant++) begin
-+      what = variant == 0 ? "quadrature paused until the key frame" : "dropped pair between";
++      what = variant == 0 ? "quadrature paused until the key frame" : "dropped pair between, syndrome paused";
 +      core_reset_start(CORE_RESET_CYCLES);
 +      wait_core_release();
 +      first = pair_count;
 +      add_pair(slot, 0, BEATS, -1);
-+      if (variant == 0)
-+        quad_allow = first + 1;
-+      else
++      if (variant == 1)
 +        add_pair(slot, 2, 17, -1);
 +      add_pair(slot, 1, BEATS, -1);
-+      if (variant == 0) begin
-+        wait_until(UNTIL_KEY_STARTED, first, FRAME_TIMEOUT, {what, ": first key frame"});
-+        quad_allow = PAIR_SLOTS;
-+      end
++      hold_stream(variant == 0, first + 1);
++      wait_until(UNTIL_KEY_STARTED, first, FRAME_TIMEOUT, {what, ": first key frame"});
++      hold_stream(variant == 0, PAIR_SLOTS);
 +      wait_until(UNTIL_KEY_DONE, first, FRAME_TIMEOUT, {what, ": first key frame"});
 +      check_frame_cycles({what, ", first key frame"});
 +      wait_until(UNTIL_KEY_DONE, pair_count - 1, 2 * FRAME_TIMEOUT, {what, ": second key frame"});
@@ -433,7 +431,7 @@ diff -ruN a/tb/carnedd_rec_tb.sv b/tb/carnedd_rec_tb.sv
    // a run of several tests starts each one after the first from both resets
    task automatic restart_bench();
      both_resets_start();
-@@ -2744,6 +3012,9 @@
+@@ -2744,6 +3010,9 @@
      key_last_cycle = -1;
      key_last_done_pair = -1;
      last_beat_cycle = -1;
@@ -443,7 +441,7 @@ diff -ruN a/tb/carnedd_rec_tb.sv b/tb/carnedd_rec_tb.sv
      for (int s = 0; s < 4; s++)
        count_slice_failed[s] = 16'd0;
      counter_changes = 0;
-@@ -2855,6 +3126,11 @@
+@@ -2855,6 +3124,11 @@
        "slice_refusals": test_slice_refusals();
        "refusal_resets": test_refusal_resets();
        "refusal_traffic": test_refusal_traffic();
