@@ -95,6 +95,15 @@ reason = "responses are only OKAY (00) and SLVERR (10), whose low bits are both 
 figure = "power_mw"
 max = 77.5
 
+# timing margins of the releases
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 # function figures
 [[goal]]
 figure = "bench_frame_cycles"
