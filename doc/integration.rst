@@ -213,6 +213,47 @@ the AXI clock's chain, after ``s_axil_bresp[1]``, so chain 7
 (``scan_in[7]`` to ``scan_out[7]``) holds 622 flops and no longer inverts
 from input to output. The core clock's chains are unchanged.
 
+ECO 4 (release 1.6)
+===================
+
+Release 1.6 is ECO 4, a new layout of the whole design: the frozen RTL
+with ECO 1's, ECO 3's and ECO 4's patches, laid out from synthesis to GDS
+with the base's floorplan, scripts and constraints (specification, section
+ECO 4). It holds ECO 1's slice failure counters and ECO 3's refused SLICE
+writes, and ID reads version 3. The outline, the pins, the layers and the
+power grid are those of release 1.2, so the LEF abstract is byte-equal to
+release 1.2's and 1.4's. ``make eco4-gds`` builds it in
+``build/eco4/flow``, and ``make eco4-handoff`` writes its views into
+``build/eco4/handoff``. Its committed views and checksums are in
+``views/eco4``.
+
+Chip integration must take again every view of release 1.6 except the LEF
+abstract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.4
+   * - ``carnedd_rec.lef``
+     - byte-equal
+   * - ``carnedd_rec.gds``, ``carnedd_rec.v``, both SPEF files
+     - new layout (``views/eco4/SHA256SUMS``)
+   * - ``carnedd_rec_slow.lib``, ``carnedd_rec_fast.lib``
+     - new: every arc and the area of the new layout
+   * - ``carnedd_rec_func.sdc``, ``carnedd_rec_scan_shift.sdc``
+     - new: the same constraints, with the reference register and clock
+       arrival of the new clock tree
+
+The layout holds no spare cells, so a later change of function needs
+cells again (specification, section ECO 2, Later metal-only changes).
+Scan stays eight chains with the same ports. Chains 1, 3, 5 and 6 hold
+1,402 flops, chains 0, 2 and 4 hold 1,401 and invert from input to
+output, and chain 7 of the AXI clock holds 622, 10,433 flops in all, so a
+shift of the core domain takes 1,402 cycles. The tables below give
+release 1.2's figures from run ``route-299b8dc`` unless they name release
+1.6. Release 1.6's sign-off figures are in the run record ECO 4.
+
 Outline and layers
 ==================
 
