@@ -63,3 +63,19 @@ carnedd_rec_eco3,setup_slack_ns,0.015599
 carnedd_rec_eco3,synth_cells,61029
 carnedd_rec_eco3,timed_endpoints,45393
 carnedd_rec_eco3,wire_length_um,482100
+carnedd_rec_eco4,bench_demap_lanes,2
+carnedd_rec_eco4,bench_frame_cycles,20196
+carnedd_rec_eco4,bench_writeback_cycles,14
+carnedd_rec_eco4,cell_area_um2,9061.12
+carnedd_rec_eco4,core_area_um2,35463.1
+carnedd_rec_eco4,die_area_um2,37125.6
+carnedd_rec_eco4,excepted_endpoints,0
+carnedd_rec_eco4,exceptions,2
+carnedd_rec_eco4,frame_cycle_margin,14900
+carnedd_rec_eco4,hold_slack_ns,0.007454
+carnedd_rec_eco4,period_ns,1
+carnedd_rec_eco4,power_mw,76.91
+carnedd_rec_eco4,setup_slack_ns,0.022723
+carnedd_rec_eco4,synth_cells,61645
+carnedd_rec_eco4,timed_endpoints,45393
+carnedd_rec_eco4,wire_length_um,480815
