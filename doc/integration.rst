@@ -7,6 +7,8 @@ Carnedd-REC is hardened flat on ASAP7 as the block ``carnedd_rec``: a die of
 257-bit pass-through of the frame bus from west to east. The chip places it
 as a hard macro from the hand-off views below. The function and the port
 behaviour are given in the specification and in the interface description.
+The current release is 1.6, a new layout with ECO 1, ECO 3 and ECO 4
+(section ECO 4 (release 1.6)).
 
 Release 1.2 is the layout of run ``route-299b8dc``, and the figures come
 from that run unless a table names another source. The run took the RTL

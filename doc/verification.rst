@@ -857,8 +857,10 @@ ECO 4 adds three design faults, each of which undoes one mend in the copy.
 take ready from frame control again while the ``tlast`` beat is still in
 its beat stage, and ``eco4_timer_restart_after_handover`` lets a frame
 start restart the key output's timer after a pair has been handed over.
-The four faults of ECO 1 and ECO 3 are moved to the ECO 4 copy with the
-same change. In scratch bench runs the quadrature fault and the syndrome
+The base's four design faults and the four of ECO 1 and ECO 3 are moved
+to the ECO 4 copy with the same change, and the seven faults of the own
+checks are planted in ECO 4's build and copy, whose folders the fault
+scripts take from ``FAULT_BUILD`` and ``FAULT_SRC``. In scratch bench runs the quadrature fault and the syndrome
 fault each failed ``one_beat_pairing``, ``one_beat_enable``,
 ``one_beat_syndrome_memory`` and ``tlast_ready``. With the syndrome fault,
 ``one_beat_syndrome_memory`` failed on the key data, since the pair after
@@ -866,4 +868,6 @@ the dropped one came out with ``tuser`` 1 where its case has none. The
 timer fault failed ``first_frame_cycles`` alone, with FRAME_CYCLES at 253.
 In a scratch copy that skips the first variant, the timer fault also failed
 the second, with FRAME_CYCLES at 250 where the bench counted 7,140.
-The moved faults were checked to apply to the copy and were not run.
+In the record run of ECO 4, sign-off's ``faults`` check planted all 18
+(eleven design faults and seven in the own checks), and each was caught
+(run record ECO 4).

@@ -272,11 +272,20 @@ worst corner. Area is standard cells plus macros.
      - none
      - routing: 23 opens and 61 rule violations in the new wiring
      - 19,418
+   * - ``eco4-1403d36``
+     - 1403d36 (ECO 4's copy, RTL equal to the release's); release 1.6
+     - new layout of ECO 4 to GDS, record and release runs
+     - +22.7
+     - 0.0
+     - +7.45 (FF)
+     - none
+     - none in 79 of 391 windows
+     - 19,299
 
 Records
 =======
 
-* ``releases.rst``: every release from 1.0 to 1.5 with its commit, layout
+* ``releases.rst``: every release from 1.0 to 1.6 with its commit, layout
   run, sign-off verdicts, figures and what stayed open.
 * ``synthesis-cell-count.rst``: cell counts by unit at the first synthesis,
   and the choice of ``DEMAP_LANES``.
@@ -313,6 +322,10 @@ Records
   the sign-off and own-check figures.
 * ``eco3.rst``: ECO 3, the metal-only change on ECO 2's spares, its
   attempts, sign-off and own checks.
+* ``eco4.rst``: ECO 4, the frame pairing mend, its bench, and the new
+  layout run with its sign-off and own checks.
+* ``pictures/eco4/placement.png``, ``pictures/eco4/routed.png``: the
+  placement by unit and the routed layout of ``eco4-1403d36``.
 * ``pictures/eco3.png``: the placement of ``eco3-r15-4``.
 * ``pictures/eco2.png``: the placement of ``eco2-r13-2`` with the spare
   groups marked.
