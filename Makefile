@@ -60,6 +60,10 @@ sim: $(ICG_MODEL)
 		$(BUILD)/sim/obj/V$(TOP)_tb $$args +period_ns=1.0 | grep -E "BENCH|FIGURE"; \
 	done
 
+# A patched copy's RTL is written by the copy's own rule, so under make -n
+# it may not exist yet. A missing file still stops iverilog.
+$(filter-out $(wildcard $(RTL_FILES)),$(RTL_FILES)):
+
 # four-state simulation in Icarus: no control output unknown after reset
 $(BUILD)/xcheck/xcheck.vvp: tb/$(TOP)_xcheck.v $(RTL_FILES) $(MODEL_FILES) $(ICG_MODEL)
 	mkdir -p $(dir $@)
