@@ -871,3 +871,83 @@ the second, with FRAME_CYCLES at 250 where the bench counted 7,140.
 In the record run of ECO 4, sign-off's ``faults`` check planted all 18
 (eleven design faults and seven in the own checks), and each was caught
 (run record ECO 4).
+
+Frame pairing check
+-------------------
+
+``make eco4-pairing`` checks the pairing rules at the core side in SBY
+(``formal/frame_pairing.sby``, smtbmc with z3, bounded model check). It
+takes the quadrature and syndrome ingest units and frame control of the ECO
+4 copy, joined as in the top level, on ``core_clk`` alone. Every other input
+of frame control is free in every cycle, and so are ``tvalid`` and ``tlast``
+of both streams. The stream data is 0, since no rule depends on it.
+``core_rst_n`` is low in the first two cycles and high from then on. The
+only assumptions are the ones that the interface description gives for the
+SLICE registers (sections Registers and Enable): every layer count is 2 to
+64, every iteration limit is at least 1, and the slice settings do not
+change while CTRL.enable is 1. The last-beat flags of both beat counters are
+cut and free in every cycle. This only widens what the streams can do, and
+it is needed because a well-formed quadrature frame takes 256 beats, so that
+with the real counters no pair could reach the decoder within the depth.
+With the cut a well-formed frame can end after two beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Checked in every cycle after the reset
+     - First failure on ECO 3's copy, alone
+   * - ``pairing``
+     - The numbers of frames started on the two streams since the reset
+       differ by at most one. A frame starts at the transfer of its first
+       beat, the first one after the reset or after a ``tlast`` (interface,
+       Frame pairs).
+     - step 8
+   * - ``quad_enable``, ``synd_enable``
+     - From the third ``core_clk`` edge on at which ``ctrl_enable`` is
+       sampled 0, a frame starts on a stream only when the other stream has
+       already started its frame of the same pair. That pair has a frame
+       started and no key frame, so it is dropped. This is the rule that a
+       stream takes only beats of frames of dropped pairs while enable is 0,
+       at the ports, after the two edges at which a frame can still start
+       (interface, Enable).
+     - step 8, both
+   * - ``syndrome_memory``
+     - No syndrome beat is written while frame control holds the front
+       pair's syndrome frame as complete, has not decoded its slice 3 and
+       does not drop it at that edge (interface, Frame pairs). This also
+       covers beats of frames of dropped pairs, so it is stricter than the
+       rule.
+     - step 29
+
+The task ``reach`` of the same file must reach three covers, a frame start
+on each stream while enable is 0 and a syndrome beat taken while the front
+pair decodes slice 3. It reached them at steps 8, 8 and 27, which shows that
+the cut and the assumptions leave these cases reachable. ``make
+eco4-pairing`` runs both tasks in ``build/eco4/pairing`` and prints
+``FORMAL PASS frame_pairing`` only when the check ends PASS and every cover
+is reached.
+
+The check found no violation within 32 steps on the ECO 4 copy, in 2 minutes
+17 seconds (the reach task 6 seconds), and a scratch run to 36 steps found
+none either, in 5 minutes 35 seconds. This is a bounded result. A scratch
+run of k-induction at depth 10 was undecided, since its induction step
+failed on ``synd_enable``, and no invariants were added to close it. Within
+the bound this takes the other stream's beats in every order, so it also
+covers a beat of the other stream in flight while an ingest unit loads
+ready from frame control.
+
+``make eco4-pairing-bad`` runs the same check on ECO 3's copy and must fail.
+It fails at step 8 on ``synd_enable``. CTRL.enable is 1 at steps 3 and 4
+and 0 from step 5 on. A one-beat quadrature frame transfers at step 5 and a
+one-beat syndrome frame at step 6, so pair 0 is dropped while its syndrome
+beat is still in the beat stage. Frame control owes the syndrome frame and
+raises ``synd_start_allowed`` for it, ECO 3's syndrome unit loads ready
+from that stale value one cycle after the ``tlast``, and the syndrome frame
+of pair 1 starts at step 8 with the streams level. The third column of the
+table comes from scratch runs on ECO 3's copy with one assertion at a time.
+``syndrome_memory`` fails at step 29. Pair 0 of two-beat frames decodes
+slice 3 when a one-beat quadrature frame drops pair 1. Pair 1's owed
+syndrome frame of one beat is taken, and pair 2's syndrome frame starts two
+edges after its ``tlast`` from the stale value, so its first beat is written
+while pair 0 still decodes slice 3.

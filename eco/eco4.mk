@@ -125,3 +125,35 @@ eco4-views: | $(ECO4_BUILD)/design.json
 
 eco4-picture:
 	+$(ECO4_MAKE) pictures PICTURES_DIR=$(CURDIR)/runs/pictures/eco4
+
+# frame pairing check
+# A bounded check of the pairing rules on the ingest units and frame
+# control of the copy, with every other input free. Its bad task runs the
+# same check on ECO 3's copy, from before the mend, and must fail.
+ECO4_PAIRING := $(ECO4_BUILD)/pairing
+
+.PHONY: eco4-pairing eco4-pairing-bad
+
+# The reach task must reach every cover, so that the check is seen to
+# come to frame starts while enable is 0 and to the decode of slice 3.
+eco4-pairing: | $(ECO4_BUILD)/design.json
+	mkdir -p $(ECO4_PAIRING)
+	@status=0; \
+	for task in proof reach; do \
+		if ! (cd formal && sby -f frame_pairing.sby $$task -d $(ECO4_PAIRING)/frame_pairing-$$task) > $(ECO4_PAIRING)/frame_pairing-$$task.log 2>&1; then \
+			echo "FORMAL FAIL frame_pairing $$task: $$(grep -o 'DONE (.*' $(ECO4_PAIRING)/frame_pairing-$$task.log | tail -1) $$(grep -o 'failed assertion.*\|unreached cover.*' $(ECO4_PAIRING)/frame_pairing-$$task.log | head -1)"; \
+			status=1; \
+		fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "FORMAL PASS frame_pairing"; fi; \
+	exit $$status
+
+eco4-pairing-bad: | $(ECO3_BUILD)/design.json
+	mkdir -p $(ECO4_PAIRING)
+	@(cd formal && sby -f frame_pairing.sby bad -d $(ECO4_PAIRING)/frame_pairing-bad) > $(ECO4_PAIRING)/frame_pairing-bad.log 2>&1; \
+	if grep -q 'DONE (FAIL' $(ECO4_PAIRING)/frame_pairing-bad.log && grep -q 'failed assertion' $(ECO4_PAIRING)/frame_pairing-bad.log; then \
+		echo "FORMAL REFUTED frame_pairing: $$(grep -o 'failed assertion.*' $(ECO4_PAIRING)/frame_pairing-bad.log | head -1)"; \
+	else \
+		echo "FORMAL NOT REFUTED frame_pairing: $$(grep -o 'DONE (.*' $(ECO4_PAIRING)/frame_pairing-bad.log | tail -1)"; \
+		exit 1; \
+	fi
