@@ -44,15 +44,19 @@ ECO4_READ_TARGETS := checksums flow-ci-checks check-floorplan flow-ci-bad-inputs
 
 .PHONY: $(addprefix eco4-,$(ECO4_FLOW_TARGETS) $(ECO4_READ_TARGETS))
 
-# The flow targets remake the copy when a patch changes. The checks read
-# the copy as it is, so that a fault planted in it stays there.
+# The flow targets remake the copy when a patch changes. The checks make it
+# only when it is missing and otherwise read it as it is, so that a fault
+# planted in it stays there.
+ECO4_COPY_MISSING = $(if $(wildcard $(ECO4_BUILD)/design.json),,$(ECO4_BUILD)/design.json)
+ECO3_COPY_MISSING = $(if $(wildcard $(ECO3_BUILD)/design.json),,$(ECO3_BUILD)/design.json)
+
 define eco4_flow_rule
 eco4-$(1): $(ECO4_BUILD)/design.json
 	+$(ECO4_MAKE) $(1)
 endef
 
 define eco4_read_rule
-eco4-$(1): | $(ECO4_BUILD)/design.json
+eco4-$(1): $(ECO4_COPY_MISSING)
 	+$(ECO4_MAKE) $(1)
 endef
 
@@ -60,10 +64,10 @@ $(foreach target,$(ECO4_FLOW_TARGETS),$(eval $(call eco4_flow_rule,$(target))))
 $(foreach target,$(ECO4_READ_TARGETS),$(eval $(call eco4_read_rule,$(target))))
 
 # model and cases of the patched copy
-eco4-model-test: | $(ECO4_BUILD)/design.json
+eco4-model-test: $(ECO4_COPY_MISSING)
 	cd $(ECO4_SRC) && $(PYTHON) -m unittest discover -s model -t . -p 'test_*.py'
 
-eco4-cases-check: | $(ECO4_BUILD)/design.json
+eco4-cases-check: $(ECO4_COPY_MISSING)
 	rm -rf $(ECO4_BUILD)/cases
 	cd $(ECO4_SRC) && $(PYTHON) -m model.gen_cases --out $(ECO4_BUILD)/cases
 	diff -r -x README.rst $(ECO4_SRC)/tests/cases $(ECO4_BUILD)/cases
@@ -77,7 +81,7 @@ ECO4_MUTANT_FORMAL := $(ECO4_BUILD)/mutant-formal
 .PHONY: eco4-formal eco4-formal-bad eco4-mutant-formal eco4-mutant-formal-bad eco4-checks eco4-views eco4-picture \
 	eco4-model-test eco4-cases-check
 
-eco4-formal: | $(ECO4_BUILD)/design.json
+eco4-formal: $(ECO4_COPY_MISSING)
 	mkdir -p $(ECO4_FORMAL)
 	@status=0; \
 	for proof in $(ECO1_PROOFS); do \
@@ -90,7 +94,7 @@ eco4-formal: | $(ECO4_BUILD)/design.json
 	done; \
 	exit $$status
 
-eco4-formal-bad: | $(ECO4_BUILD)/design.json
+eco4-formal-bad: $(ECO4_COPY_MISSING)
 	mkdir -p $(ECO4_FORMAL)
 	@status=0; \
 	for proof in $(ECO1_PROOFS); do \
@@ -104,10 +108,10 @@ eco4-formal-bad: | $(ECO4_BUILD)/design.json
 	done; \
 	exit $$status
 
-eco4-mutant-formal: | $(ECO4_BUILD)/design.json
+eco4-mutant-formal: $(ECO4_COPY_MISSING)
 	$(call mutant_proofs,$(ECO4_SRC)/tests/mutants,$(ECO1_MUTANT_PROOFS),$(ECO4_MUTANT_FORMAL))
 
-eco4-mutant-formal-bad: | $(ECO4_BUILD)/design.json
+eco4-mutant-formal-bad: $(ECO4_COPY_MISSING)
 	$(call mutant_proofs_bad,$(ECO4_SRC)/tests/mutants,$(ECO1_MUTANT_PROOFS),$(ECO4_MUTANT_FORMAL))
 
 # own checks on the layout
@@ -120,7 +124,7 @@ eco4-checks:
 	done; \
 	exit $$status
 
-eco4-views: | $(ECO4_BUILD)/design.json
+eco4-views: $(ECO4_COPY_MISSING)
 	+$(ECO4_MAKE) views VIEWS_DIR=$(CURDIR)/views/eco4
 
 eco4-picture:
@@ -136,7 +140,7 @@ ECO4_PAIRING := $(ECO4_BUILD)/pairing
 
 # The reach task must reach every cover, so that the check is seen to
 # come to frame starts while enable is 0 and to the decode of slice 3.
-eco4-pairing: | $(ECO4_BUILD)/design.json
+eco4-pairing: $(ECO4_COPY_MISSING)
 	mkdir -p $(ECO4_PAIRING)
 	@status=0; \
 	for task in proof reach; do \
@@ -148,7 +152,7 @@ eco4-pairing: | $(ECO4_BUILD)/design.json
 	if [ $$status = 0 ]; then echo "FORMAL PASS frame_pairing"; fi; \
 	exit $$status
 
-eco4-pairing-bad: | $(ECO3_BUILD)/design.json
+eco4-pairing-bad: $(ECO3_COPY_MISSING)
 	mkdir -p $(ECO4_PAIRING)
 	@(cd formal && sby -f frame_pairing.sby bad -d $(ECO4_PAIRING)/frame_pairing-bad) > $(ECO4_PAIRING)/frame_pairing-bad.log 2>&1; \
 	if grep -q 'DONE (FAIL' $(ECO4_PAIRING)/frame_pairing-bad.log && grep -q 'failed assertion' $(ECO4_PAIRING)/frame_pairing-bad.log; then \
