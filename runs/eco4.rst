@@ -33,8 +33,13 @@ holds a pair (``start`` or ``busy``).
 The other stream's beat in flight was also considered. Every beat that it
 can carry (a frame start, an owed frame's first beat, a ``tlast`` that
 drops a pair) can only widen what the stale ``start_allowed`` allows, so
-the stale value is never more permissive than the current one. This rests
-on reading frame control, not on a proof.
+the stale value is never more permissive than the current one. The bounded
+check ``make eco4-pairing`` (verification, Frame pairing check) backs this
+within 32 steps. On the ingest units and frame control with every other
+input free, it found no violation of the pairing, enable and syndrome
+memory rules on ECO 4's copy, and on ECO 3's copy it failed at step 8, on
+a one-beat syndrome frame whose own beat was still in flight. Its
+k-induction did not close, so it is no proof.
 
 Bench
 =====
@@ -62,8 +67,9 @@ ECO 3's RTL and pass with the mend. The bench on the patched copy
      - 29 of 30
      - 29 of 30
 
-``make eco4-formal`` (seven proofs) and ``make eco4-mutant-formal`` (six)
-passed on the copy, and ``make eco4-model-test``, ``make eco4-cases-check``,
+``make eco4-formal`` (seven proofs), ``make eco4-mutant-formal`` (six) and
+``make eco4-pairing`` (no violation within 32 steps) passed on the copy,
+``make eco4-pairing-bad`` failed on ECO 3's copy, and ``make eco4-model-test``, ``make eco4-cases-check``,
 ``make eco4-xcheck`` and ``make eco4-xcheck-bad`` passed or failed as
 they must.
 
@@ -177,4 +183,7 @@ Not done
 
 * The layout holds none of ECO 2's spare cells. ECO 2's stage starts from
   ECO 1's database and was not run on this one.
-* The argument on the other stream's beat in flight above is not proved.
+* The check on the other stream's beat in flight above is bounded to 32
+  steps, with the last-beat flags cut, and the quadrature buffer's room
+  rule is not in it.
+* The mend was simulated at two lanes, the lane count that is built.
