@@ -78,7 +78,8 @@ Layout run ``eco4-1403d36``
 
 The flow ran from synthesis to GDS on the copy of commit 1403d36, whose
 RTL equals the final patch's, with the base's scripts, floorplan and
-constraints, at 8 threads in 1 h 23 min. Stage by stage:
+constraints, at 8 threads in 1 h 39 min (5,938 s over the stages, with
+helpers' bench runs beside it). Stage by stage:
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +129,16 @@ longest 1,402, with every chain end within the 14 ps bound of the clock
 mean at both corners (two ends replaced). The LEF abstract is byte-equal
 to release 1.4's, as the outline, pins and grid are the base's.
 
+Rebuild from an empty folder
+============================
+
+The release clone ``r16``, a clone of commit cb6a387 with an empty build
+folder, ran ``make eco4-gds eco4-handoff NUM_CORES=8`` in 7,371 s over the
+stages, beside the record run. Its ECO stage repaired the same 368 hold
+buffers, and its GDS, netlist and SPEF gave the sums of
+``views/eco4/SHA256SUMS``, with every committed text view byte-equal
+(``signoff --only lock,rebuilt`` passed there).
+
 Sign-off
 ========
 
@@ -170,13 +181,31 @@ commit cb6a387, with the views of ``views/eco4`` committed, ended with::
      - 98.6% / 98.1% (ECO 1's bench)
      - 99.0% / 98.6%
 
+The release run, ``make signoff JOBS=5 NUM_CORES=8 SIGNOFF_ARGS=--release``
+started on commit e830215 with the record committed and the lock beside
+the checkout, built nothing new and ended with::
+
+    SIGNOFF PASS carnedd_rec_eco4: 31 passed; not applicable: frozen, antenna, levels
+
+``record`` found all 18 figures within 2% of the record run's, and
+``faults`` again caught all 18. Commits a92467a to 92d920b, which changed
+only the dry run of ``eco4-xcheck``, added the frame pairing check and the
+run records, landed while it ran, so its later fault copies and the own
+checks read them.
+
 The own checks (``make eco4-checks``) passed: the four-state check, the
 scan shift of all eight chains and the SRAM enables, the floorplan,
 ``check-targets`` (insertion delay 298.3 ps mean at SS for ``core_clk``,
 skew 58.8 ps, every SRAM's clock 48.1 to 81.1 ps ahead of its flops at
 SS), the check-unit loop (+310.9 ps, 32 of 32 units), the chain ends, the
 hold buffers (1,473 of at most 2,400, 63,701 cells of at most 64,000), the
-seven proofs and the six mutant proofs.
+seven proofs and the six mutant proofs. The release run's own checks
+passed again in the same command, which ended without an error after
+107 minutes.
+On this build the bad forms ``make eco4-scan-sim-bad``,
+``eco4-check-targets-bad``, ``eco4-check-unit-loop-bad``,
+``eco4-hold-buffers-bad``, ``eco4-formal-bad`` (seven refuted) and
+``eco4-mutant-formal-bad`` (six refuted) each rejected its bad input.
 
 Not done
 ========

@@ -8,7 +8,9 @@ run table, and the verdicts of its release run, ``make signoff
 SIGNOFF_ARGS=--release`` with the lock beside the checkout. Release 1.2 is
 the signed-off base. Releases 1.3 and 1.4 are ECOs, each made on the
 routed database of the release before it with a sign-off configuration of
-its own, and the release run judges every configuration side by side.
+its own, and their release run judges every configuration side by side.
+Release 1.6 is a new layout of the frozen RTL with ECO 1's, ECO 3's and
+ECO 4's patches, judged by its own configuration alone.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +20,11 @@ its own, and the release run judges every configuration side by side.
      - Layout run
      - Verdict
      - Run record
+   * - 1.6
+     - the commit that adds this row
+     - ``eco4-1403d36``
+     - SIGNOFF PASS ``--release`` for ``carnedd_rec_eco4``
+     - `ECO 4, the frame pairing mend in a new layout run <eco4.rst>`__
    * - 1.5 (not signed off)
      - the commit that adds this row
      - ``eco3-r15-4`` on ``eco2-r13-2``'s rebuild
@@ -51,6 +58,53 @@ its own, and the release run judges every configuration side by side.
      - ``route-126d9fc``
      - SIGNOFF PASS ``--release`` for ``carnedd_rec``
      - `Release 1.0 <release-1.0.rst>`__
+
+Release 1.6
+===========
+
+Release 1.6 is ECO 4: a frame of one beat no longer lets the next frame
+start before frame control has seen it, so the frame pairing, the enable
+rule and the syndrome memory hold after such frames, and FRAME_CYCLES of
+the first key frame after a core reset counts from that frame's own first
+quadrature beat (specification, section ECO 4). It also carries ECO 1's
+slice failure counters and ECO 3's refused SLICE writes, which release 1.5
+did not bring to sign-off, and ID reads version 3. The layout is run
+``eco4-1403d36``, a new run of the whole flow on the patched copy with the
+base's floorplan and scripts. It holds no spare cells (run record `ECO 4,
+the frame pairing mend in a new layout run <eco4.rst>`__).
+
+.. figure:: pictures/eco4/placement.png
+
+   The placement of ECO 4 (run ``eco4-1403d36``) by unit.
+
+The release clone ``r16`` rebuilt the layout from an empty folder to the
+sums of ``views/eco4/SHA256SUMS``, with every committed text view byte for
+byte (run record ECO 4, Rebuild from an empty folder). The record run,
+``signoff run --record`` for ``carnedd_rec_eco4`` on commit cb6a387 with
+the views committed, ended with::
+
+    SIGNOFF PASS carnedd_rec_eco4: 30 passed; not applicable: frozen, antenna, levels, record
+
+The release run, ``make signoff JOBS=5 NUM_CORES=8 SIGNOFF_ARGS=--release``
+started on commit e830215 with the lock beside the checkout, built nothing
+new and ended with::
+
+    SIGNOFF PASS carnedd_rec_eco4: 31 passed; not applicable: frozen, antenna, levels
+
+Every one of the project's own checks passed in the same command (``make
+eco4-checks``, with the proofs and the mutant proofs), which ended without
+an error after 107 minutes. Chip integration takes every view of release 1.6 again
+except the LEF abstract, which is byte-equal to release 1.4's
+(``views/eco4``, integration notes, section ECO 4 (release 1.6)).
+
+Open at release 1.6
+-------------------
+
+* The layout holds no spare cells.
+* The frame pairing check is bounded to 32 steps, and the mend was
+  simulated at two lanes only.
+* The DRC deck ran on 79 of the 391 windows, and the SRAM views are
+  typical only, as in every release.
 
 Release 1.5 (not signed off)
 ============================
