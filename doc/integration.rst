@@ -769,8 +769,9 @@ interface description, section Resets, gives the full behaviour.
        taken frame are dropped, ``s_quad_tready``, ``s_synd_tready`` and
        ``m_key_tvalid`` are held low (also in the middle of a key frame),
        the core counters and the frame pairing are cleared, and the
-       configuration is kept. A base-matrix window access in progress ends
-       with SLVERR. The AXI4-Lite slave keeps running.
+       configuration is kept. A window access in progress ends as the
+       interface description's Access rules give. The AXI4-Lite slave keeps
+       running.
    * - ``axil_rst_n``
      - 16 ``axil_clk`` cycles
      - Every register returns to its reset value. This clears

@@ -430,11 +430,13 @@ The slave serves one access at a time. It takes a write when both AW and W
 are valid, with ``awready`` and ``wready`` high together, and a read when AR
 is valid. When a read and a write are both waiting as the slave falls idle,
 the write is served first, so a read of the same address returns the new
-value. A register access raises ``bvalid`` or ``rvalid`` at the ``axil_clk``
-edge after the one that accepts it. A read returns the core-domain
-registers as they stand in the ``core_clk`` cycle before that edge. A
-window access raises its response four ``axil_clk`` cycles after acceptance
-once the decoder is idle. ``awready``, ``wready``, ``arready``, ``bvalid``
+value. A window access that the Access rules do not answer with SLVERR
+when its address is accepted raises its response four ``axil_clk`` cycles
+after acceptance once the decoder is idle, unless a reset cuts it short.
+Every other access raises ``bvalid`` or ``rvalid`` at the ``axil_clk`` edge
+after the one that accepts it, and a read returns the core-domain
+registers as they stand in the ``core_clk`` cycle before that edge.
+``awready``, ``wready``, ``arready``, ``bvalid``
 and ``rvalid`` are 0 while ``axil_rst_n`` is low and until the first edge at
 which it is sampled high again.
 
@@ -456,7 +458,8 @@ leaves the other domain running.
        partly taken frame, lowers ``s_quad_tready``, ``s_synd_tready`` and
        ``m_key_tvalid`` (also in the middle of a key frame), clears the
        core counters and the frame pairing, and keeps the configuration
-       and STATUS.cfg_refused. Window accesses in progress end with SLVERR.
+       and STATUS.cfg_refused. A window access in progress ends as the
+       interface description's Access rules give.
    * - ``axil_rst_n``
      - 16 ``axil_clk`` cycles
      - Returns every register to its reset value, which clears

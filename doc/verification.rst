@@ -98,7 +98,7 @@ Checks in every run
        response holds until its transfer, and only OKAY and SLVERR occur. No
        read is answered before a write accepted with it or before it.
    * - Access rules
-     - An unmapped address, a write to ID, STATUS or a counter, a window
+     - An unmapped address, a write to an RO register, a window
        write with ``wstrb`` other than 0xF, and a CFG or window access
        accepted while CTRL.enable is 1 or STATUS.core_ready is 0 get
        SLVERR, with core_ready taken as ``core_rst_n`` delayed by one
